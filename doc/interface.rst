@@ -1,0 +1,427 @@
+Traunsee-COR interface
+======================
+
+Traunsee-COR correlates the sample streams of antennas A and B in ``NUM_LANES``
+target lanes (4 in this build) and hands the lag sums to the host through two
+dump buffers on the AHB-Lite bus. This page gives every port, register, data
+format and rule that you need to drive the block or to verify it. The plan
+(``plan.rst``) explains how the block is built.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 
+     - Core clock, 133 MHz. Can be stopped by the power controller after
+       ``core_stop_ack``.
+   * - ``por_n``
+     - in
+     - async
+     - Power-on reset, active low, asserted asynchronously.
+   * - ``core_epoch``
+     - in
+     - ``clk_core``
+     - Epoch tick. A rising edge, sampled on ``clk_core``, is one tick.
+   * - ``core_stop_req``
+     - in
+     - ``clk_core``
+     - Clock-stop request, a level.
+   * - ``core_stop_ack``
+     - out
+     - ``clk_core``
+     - Clock-stop acknowledge, a level.
+   * - ``test_mode``
+     - in
+     - static
+     - 1 in scan test. Holds every reset inactive, enables every clock gate
+       and holds the SRAM enables low.
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     - chain clock
+     - Scan shift enable and the eight chains (see the plan).
+   * - ``clk_smp_a``, ``clk_smp_b``
+     - in
+     - 
+     - Sample clocks forwarded by the digitizers, 64 MHz, unrelated to each
+       other and to every other clock. Either can stop at any time.
+   * - ``smp_a_data[15:0]``, ``smp_a_valid``
+     - in
+     - ``clk_smp_a``
+     - Two complex samples per cycle and their valid flag.
+   * - ``smp_b_data[15:0]``, ``smp_b_valid``
+     - in
+     - ``clk_smp_b``
+     - The same for antenna B.
+   * - ``hclk``
+     - in
+     - 
+     - Fabric clock, 50 MHz. Never stops.
+   * - ``hsel`` ... ``hrdata``
+     - 
+     - ``hclk``
+     - AHB-Lite slave, 32 bits, 13-bit byte address.
+   * - ``irq``
+     - out
+     - ``hclk``
+     - Interrupt, ``|(IRQ_STATUS & IRQ_ENABLE)``, active high.
+
+Samples
+-------
+
+Each ``clk_smp`` cycle carries two complex samples. Sample 0 is the earlier one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[3:0]``
+     - sample 0, in-phase (I), two's complement
+   * - ``[7:4]``
+     - sample 0, quadrature (Q)
+   * - ``[11:8]``
+     - sample 1, I
+   * - ``[15:12]``
+     - sample 1, Q
+
+After its reset ends, a capture unit starts at the first cycle with ``valid``
+high. From then on every cycle is stored, whatever ``valid`` says, so that the
+sample index keeps counting time. A cycle with ``valid`` low is stored as two
+samples of value 0 (I = Q = 0) and increments the antenna's gap count.
+
+Two cycles form one 32-bit word, the first cycle in bits ``[15:0]``. Sample
+``k`` of word ``w`` (``k`` = 0 to 3) has the sample index ``s = 4w + k`` and sits
+in bits ``[8k+7:8k]``. Word ``w`` is written to bank ``w mod 4``, row
+``(w / 4) mod 256``. The word count ``W`` (16 bits) is the number of words
+written since ``por_n``. It is not cleared by any other reset, so the ring
+keeps its time base across a capture restart. Sample indices are 18 bits wide
+and wrap with the word count.
+
+Ring read window
+----------------
+
+A lane may read word ``r`` of an antenna only while
+``GUARD < d < 1024 - GUARD``, with ``d = (W - r) mod 65536`` computed from the
+core's view of ``W`` and ``GUARD = 8`` words. With ``d <= GUARD`` or
+``d >= 32768`` the lane is ahead of the writer and waits. With
+``1024 - GUARD <= d < 32768`` the word may already be overwritten, and the
+lane ends its integration with the ``OVERRUN`` flag.
+
+The core's view of ``W`` is frozen while that antenna's capture logic is in
+reset, and for 3 core cycles after a clock stop ends.
+
+Epoch ticks and the time base
+-----------------------------
+
+Each accepted tick is stamped in both capture domains: ``T_A(e)`` and
+``T_B(e)`` are the indices of the first sample of each antenna that is stored
+after the tick has crossed into that domain. Stamps have a resolution of one
+sample clock cycle (two samples). Ticks within 8,192 core cycles of the last
+accepted tick are ignored. While a tick's stamps are in flight (at most 16 core
+cycles), every lane holds.
+
+The first accepted tick after the first lane is enabled, after every capture
+restart of either antenna and after every clock stop sets the reference:
+``BASE = T_B(e) - T_A(e)`` (mod 2^18). Later ticks do not change ``BASE``.
+All lane positions are in antenna A's sample time.
+
+Lane operation
+--------------
+
+A lane is disabled, idle or active. Setting its bit in ``CTRL.LANE_ENABLE``
+makes it idle. An idle lane becomes active at the first accepted tick ``e`` at
+which it holds a pending model (see Models below), starting at A index
+``n = T_A(e)``.
+
+An active lane takes one step per A sample, in order, as fast as the ring
+allows (at most one step per core cycle). At step ``i`` of a model it reads A
+sample ``n`` and B sample ``m = n + BASE + K``, where ``K`` is the integer
+delay below. Each step:
+
+#. ``D`` is the 45-bit delay (13 integer and 32 fraction bits of a sample),
+   loaded as ``DELAY * 2^13`` and advanced by ``DELAY_RATE`` (sign-extended)
+   after every step. ``K = D >>> 32``, limited to -1,920 to +1,920. A step
+   that clips ``K`` sets the ``CLAMPED`` flag.
+#. ``P`` is the 32-bit phase in turns, loaded from ``PHASE`` and advanced by
+   ``PHASE_RATE`` after every step (mod 2^32). ``t = P[31:27]``.
+#. B is rotated by ``-2*pi*t/32``:
+   ``Br = bI*C[t] + bQ*S[t]``, ``Bi = bQ*C[t] - bI*S[t]``.
+#. Both antennas are requantized to two bits: ``q(x) = sign(x) * (|x| >= thr ? 3 : 1)``,
+   with ``sign(0) = +1``, ``thr = THRESHOLD.A`` for the raw A parts and
+   ``thr = THRESHOLD.B`` for ``Br`` and ``Bi``.
+#. The requantized B sample is pushed into an eight-entry history ``H``
+   (``H[0]`` is this step's, ``H[j]`` the one pushed ``j`` steps before).
+   Entries from before the lane became active contribute zero.
+#. For each lag ``j`` = 0 to 7, the product ``qA * conj(H[j])`` is added to
+   the accumulators: ``RE[j] += aI*hI + aQ*hQ`` and ``IM[j] += aQ*hI - aI*hQ``.
+
+Because ``H`` holds the samples pushed, a change of ``K`` by one makes one lag
+entry repeat or skip a sample for eight steps. The reference model does the
+same.
+
+The rotation table, with ``C[t] = round(7 cos(2 pi t / 32))`` and
+``S[t] = round(7 sin(2 pi t / 32))``:
+
+==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+t    0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
+==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+C    7    7    6    6    5    4    3    1    0    -1   -3   -4   -5   -6   -6   -7
+S    0    1    3    4    5    6    6    7    7    7    6    6    5    4    3    1
+==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+
+For ``t`` = 16 to 31, ``C[t] = -C[t-16]`` and ``S[t] = -S[t-16]``.
+
+Integrations
+------------
+
+Every lane uses the integration length ``N = INTEG_LEN`` (4,096 to 262,144
+samples). An integration starts where a lane becomes active or where the
+previous one ended. It ends after ``N`` steps, or at the A index of the next
+accepted tick, whichever comes first. Every lane that is active therefore
+integrates over the same A indices. An integration that a tick ends after fewer
+than 1,024 steps is discarded: no record is written, and ``SHORT_COUNT``
+counts it once for that tick.
+
+A lane leaves the active state, ends its integration with a status-only record
+and becomes idle on:
+
+* an overrun of either antenna (``OVERRUN``);
+* a capture restart of either antenna (``CLOCK``), which a sample clock loss
+  or a capture soft reset causes;
+* the end of a clock stop (``STOP``);
+* clearing its enable bit (``DISABLED``).
+
+Pending models applied before such an event are discarded, so the lane stays
+idle until a tick at which it holds a model armed after the event.
+
+Models
+------
+
+Each lane has four model registers (``DELAY``, ``DELAY_RATE``, ``PHASE``,
+``PHASE_RATE``) on ``hclk``. The host writes them and writes 1 to ``ARM``. The
+lane's ``ARMED`` bit then reads 1 until the core has copied the four values into
+the lane's pending copy and returned. While ``ARMED`` is 1, writes to that
+lane's model registers and to its ``ARM`` register get an ERROR response and
+change nothing.
+
+A model copied in core cycle ``c`` belongs to the first accepted tick after
+cycle ``c``, so an arm and a tick in one cycle apply the model at the next
+tick. A newer copy replaces a pending model that no tick has marked yet. From
+an accepted tick until the lane has reached that tick's A index (or left the
+active state), the core defers copying a newly armed model and holds
+``ARMED`` at 1.
+
+At a tick's A index an active lane with a marked pending model loads it: ``D``,
+``P`` and the rates restart from the new values. At a tick without a pending
+model the active model runs on unchanged.
+
+Dump records
+------------
+
+Each integration writes one record of 22 words per lane, at word
+``22 * lane`` of one dump buffer. Lanes that were not active in it (idle,
+disabled, or ended by an event) get a status-only record: the header with its
+flags, and 16 lag words of zero.
+
+===== ======================================================================
+Word  Contents
+===== ======================================================================
+0     ``[31:28]`` lane, ``[27:16]`` flags, ``[15:0]`` sequence number
+1     steps in this integration (0 for a lane that was not active)
+2     ``DELAY`` at the first step: ``D[44:13]``
+3     ``DELAY_RATE`` in force at the first step
+4     ``PHASE`` at the first step (``P``)
+5     ``PHASE_RATE`` in force at the first step
+6+2j  ``RE[j]``, sign-extended from 24 bits, for lag ``j`` = 0 to 7
+7+2j  ``IM[j]``
+===== ======================================================================
+
+Words 2 to 5 are 0 in a status-only record.
+
+===== =========== ==========================================================
+Bit   Flag        Meaning
+===== =========== ==========================================================
+16    ``DATA``    the lag words hold sums (the lane was active to the end)
+17    ``OVERRUN`` the lane fell out of the ring window
+18    ``CLOCK``   a capture restart of either antenna
+19    ``STOP``    a clock stop
+20    ``CLAMPED`` ``K`` was clipped at some step
+21    ``GAP``     a synchronized gap count of either antenna changed during
+                  this integration or the one before it
+22    ``TICK``    the integration was ended by a tick before ``N`` steps
+23    ``SWITCH``  a model was loaded at the first step
+24    ``IDLE``    the lane was idle for the whole integration
+25    ``DISABLED`` the lane was disabled
+===== =========== ==========================================================
+
+The sequence number counts integrations from ``por_n`` or a core reset,
+starting at 0, including dropped ones.
+
+Dump hand-off
+-------------
+
+The core writes each integration into the buffer after the one it last wrote,
+if the host has released it, otherwise into the other one, otherwise it drops
+the integration (``DROP_COUNT`` counts it). The check is made when the first
+record of the integration is about to be written, not at the previous hand-off.
+When the last record is written, the buffer passes to the host:
+``STATUS.HOST_OWNS[b]`` and ``IRQ_STATUS.READY[b]`` are set. The host reads the
+records and writes 1 to ``RELEASE[b]``, which returns the buffer to the core.
+Both buffers belong to the core after reset.
+
+Clock loss, restart and stop
+----------------------------
+
+A loss monitor on ``hclk`` declares a sample clock lost after 4 ``hclk``
+cycles without a change of that capture unit's alive toggle. ``STATUS.LOST_A``
+and ``IRQ_STATUS.LOSS_A`` rise on the same ``hclk`` edge, and ``irq`` with
+them if enabled. The flag comes at most 24 core cycles (180 ns) after the
+clock's last edge. While lost, the capture logic is held in reset. When the
+toggle runs again, the loss clears and the capture unit stores again within 64
+of its cycles.
+
+On ``core_stop_req`` the lanes stop issuing reads, reads in flight land, the
+dump writer pauses at a word boundary, and ``core_stop_ack`` rises within 16
+core cycles. ``clk_core`` may then stop. After the clock runs again and the
+request falls, ``core_stop_ack`` falls and the core runs again within 64
+cycles, with every active lane ended by ``STOP``.
+
+With ``clk_core`` stopped every AHB access completes as usual (at most 2
+``hclk`` cycles), because every register lives on ``hclk``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+     - Other domains see
+   * - ``por_n`` low
+     - everything
+     - 100 ns
+     - 
+   * - ``CTRL.SOFT_RESET_CORE``
+     - lanes, arbiters, crossbars, time base, dump writer; on ``hclk`` the
+       buffer ownership, hand-off, release and arm state
+     - 4 ``hclk`` cycles
+     - ``STATUS.CORE_READY`` is 0 until the core has left reset; ``ARM`` and
+       ``RELEASE`` writes get ERROR meanwhile; buffer reads get ERROR until
+       the next hand-off
+   * - ``CTRL.SOFT_RESET_A``, ``_B``
+     - capture logic of that antenna (not its word count)
+     - 4 ``hclk`` cycles
+     - a capture restart (``CLOCK``) when it ends
+   * - sample clock loss
+     - capture logic of that antenna
+     - as long as the loss
+     - the same, plus ``LOST`` and ``LOSS``
+
+Each soft reset lasts while its bit is 1. Every reset asserts asynchronously
+and is released through a synchronizer of its own domain. A domain whose clock
+is stopped stays in reset until that clock runs.
+
+AHB-Lite
+--------
+
+Only 32-bit accesses (``hsize = 2``) to word-aligned addresses are accepted.
+Every OKAY access has no wait state. An ERROR response takes two cycles
+(``hreadyout`` low with ``hresp`` high, then both high). These get ERROR: any
+other size, an unmapped address, a write to a read-only register or to a dump
+buffer, a read of a buffer the host does not own, and the cases named in the
+register table. ``hburst`` and ``hprot`` are ignored.
+
+Register map
+------------
+
+======== =============== ====== ==============================================
+Address  Name            Access Fields
+======== =============== ====== ==============================================
+0x000    ``ID``          RO     ``0x54434F52``
+0x004    ``CONFIG``      RO     ``[3:0]`` ``NUM_LANES``
+0x008    ``CTRL``        RW     ``[4:0]`` ``LANE_ENABLE`` (bits above
+                                ``NUM_LANES`` read 0), ``[8]``
+                                ``SOFT_RESET_CORE``, ``[9]`` ``SOFT_RESET_A``,
+                                ``[10]`` ``SOFT_RESET_B``
+0x00C    ``STATUS``      RO     ``[0]`` ``LOST_A``, ``[1]`` ``LOST_B``,
+                                ``[2]`` ``CORE_READY``, ``[5:4]``
+                                ``HOST_OWNS``, ``[12:8]`` ``ARMED`` per lane
+0x010    ``IRQ_STATUS``  W1C    ``[0]`` ``LOSS_A``, ``[1]`` ``LOSS_B``,
+                                ``[3:2]`` ``READY``, ``[4]`` ``DROP``
+0x014    ``IRQ_ENABLE``  RW     as ``IRQ_STATUS``
+0x018    ``INTEG_LEN``   RW     ``[18:0]`` samples, 4,096 to 262,144; reset
+                                4,096
+0x01C    ``THRESHOLD``   RW     ``[3:0]`` ``A`` (reset 2), ``[14:8]`` ``B``
+                                (reset 14)
+0x020    ``RELEASE``     WO     ``[1:0]`` release buffer 0 or 1
+0x024    ``DROP_COUNT``  RO     ``[15:0]`` dropped integrations
+0x028    ``SHORT_COUNT`` RO     ``[15:0]`` discarded short integrations
+0x100+   lane registers         ``0x100 + 0x20 * lane``, below
+0x1000   buffer 0       RO      256 words
+0x1400   buffer 1       RO      256 words
+======== =============== ====== ==============================================
+
+Lane registers, at offset from the lane's base:
+
+====== ================ ====== =============================================
+Offset Name             Access Fields
+====== ================ ====== =============================================
+0x00   ``DELAY``        RW     signed, 13 integer and 19 fraction bits of a
+                               sample
+0x04   ``DELAY_RATE``   RW     signed, 2^-32 samples per sample
+0x08   ``PHASE``        RW     turns, 2^-32
+0x0C   ``PHASE_RATE``   RW     signed, 2^-32 turns per sample
+0x10   ``ARM``          RW     write 1 to arm; reads ``ARMED``
+====== ================ ====== =============================================
+
+A write of ``INTEG_LEN`` outside its range, and a write of ``INTEG_LEN`` or
+``THRESHOLD`` while any ``LANE_ENABLE`` bit is 1, gets ERROR. Model, arm and
+release writes get ERROR while ``STATUS.CORE_READY`` is 0. A ``RELEASE`` of a
+buffer that the host does not own is ignored with OKAY.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two lanes request one bank in one cycle
+     - Round-robin per bank: the lane after the one last granted by that bank
+       goes first. The other waits one or more cycles. A lane is granted at most
+       once per cycle and antenna, and its words return in order within 5 core
+       cycles of the request without contention.
+   * - Arm and tick in one core cycle
+     - The model applies at the next accepted tick.
+   * - Arm between a tick and the lane reaching its index
+     - The copy waits until the lane reaches the index; ``ARMED`` stays 1.
+   * - Write to an armed lane's model or ``ARM``
+     - ERROR, register unchanged.
+   * - Host reads the buffer the core owns
+     - ERROR.
+   * - ``RELEASE`` in the same cycle as the hand-off of that buffer
+     - The release is ignored (the host does not own it yet), and the hand-off
+       takes effect.
+   * - ``RELEASE`` of the other buffer during a hand-off
+     - Both take effect.
+   * - Core soft reset during a hand-off
+     - Both buffers return to the core, ``HOST_OWNS`` and ``ARMED`` clear;
+       ``READY`` stays as it was.
+   * - Access in the first cycle after ``por_n`` rises
+     - Served normally; ``CORE_READY`` is 0 until the core has left reset, so
+       model, arm and release writes get ERROR.
+   * - Access in the first cycle after a soft reset bit clears
+     - Served normally; for the core reset as in the table above.
+   * - Two writes of ``IRQ_STATUS`` and a new event in one cycle
+     - The event wins: the bit is set.
