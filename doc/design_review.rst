@@ -1,0 +1,197 @@
+Traunsee-COR design review
+==========================
+
+The plan was reviewed before design work against the requirements by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Each row below is a fault that a case showed, the fix
+that the plan and the specification took, and the test or run that covers it.
+Bench runs are named as ``traunsee_cor_tb`` takes them (``+test=NAME``).
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 20
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - With five-cycle latency and a word every four cycles, a lane keeps two
+       reads in flight. Bank 0 grants lane 1 late under contention in the same
+       cycle that bank 1 grants its next word, and both land in lane 1's one
+       crossbar register, so a word is lost and the order breaks.
+     - A lane keeps at most one request per antenna waiting for a grant, so it
+       is granted at most once per cycle and its words return in order.
+     - Run ``contention``; arbiter assertion that no lane is granted twice in
+       a cycle.
+   * - O2
+     - Re-latching the word counts at every epoch moves the A-B alignment by up
+       to 4 samples, because counts are in words and arrive two cycles late.
+     - Each tick is stamped in samples in both capture domains. The first tick
+       of a pass fixes the A-B offset, later ticks only place the model switch.
+     - Run ``epochs``: a fixed delay across several ticks at varied clock
+       phases, with the lag peak checked at every record.
+   * - O3
+     - Choosing the next buffer at the hand-off halves the host's time: a host
+       that takes 1.2 ms per 1 ms integration loses every other integration.
+     - The release is checked when the next integration's first record is
+       about to be written, and the integration is dropped only if both
+       buffers are still held.
+     - Run ``release``: a late release that still avoids a drop, and one too
+       late that gives exactly one counted drop.
+   * - O4
+     - A delay near the ring's edge overruns at the first dump, and the
+       hand-off waits for the lane that overran.
+     - The usable delay is bounded by the ring less both guards and the
+       largest backlog, and clipped and flagged beyond. A lane that overruns
+       writes a status-only record.
+     - Run ``bounds``: the largest delay through several dumps, and one beyond
+       it.
+   * - L1
+     - A loss monitor on ``clk_core`` stops with the core clock, so a re-slew
+       between passes goes unseen and the lanes integrate across the gap.
+     - The monitors run on ``hclk``, hold the capture logic in reset and raise
+       ``irq`` with the core stopped.
+     - Run ``loss``, with the core running and stopped; restart simulation.
+   * - L2
+     - A 100 ms clock stop is 3,200,000 words, 54,272 modulo 65,536, so the
+       lane reads itself as ahead, stalls and continues its old integration
+       with new data.
+     - A clock stop ends every active lane's integration with ``STOP``, the
+       lanes restart from the next tick's reference, and the counts are
+       ignored for 3 cycles after the restart.
+     - Run ``stop``, with stops of several lengths including one over 2^16
+       words.
+   * - L3
+     - A capture reset clears the Gray register from an arbitrary value, so
+       the core can see any mix of bits and then reads the writer as far
+       behind.
+     - Count, Gray copy, restart count, gap count and alive toggle are reset by
+       ``por_n`` alone, the core freezes its view during a capture reset, and
+       the restart ends the lanes' integrations with ``CLOCK``.
+     - Run ``loss``; restart simulation scoreboard.
+   * - L4
+     - After an odd number of hand-offs a core reset clears the core's toggle,
+       ``hclk`` sees a phantom hand-off, and the core then writes the buffer
+       that the host is reading.
+     - A core reset resets both ends of every core-``hclk`` handshake, the
+       ``hclk`` ends are held until the core has left reset, and arm and
+       release writes get ERROR meanwhile.
+     - Run ``core_reset``: soft resets after odd and even counts, and an
+       access in the first cycle after the reset ends.
+   * - L5
+     - Model values cross to the core without ownership: a write during the
+       copy tears the phase by up to pi.
+     - Arming hands the model registers to the core until the applied toggle
+       returns, and writes meanwhile get ERROR.
+     - Run ``arm``: model writes in every cycle around an arm, with the core
+       running and stopped.
+   * - B1
+     - An alive toggle reset straight from ``por_n`` has an untimed or
+       disabled reset arc.
+     - A second reset synchronizer per sample domain, released by ``por_n``
+       alone, resets the toggle and the counts.
+     - Sign-off timing (recovery and removal) in both modes.
+   * - B2
+     - Scan ports timed against ``clk_core`` in ``func`` give ``scan_in[6]``
+       into a ``clk_smp_a`` flop a 0.625 ns window.
+     - ``scan_en`` and ``test_mode`` are held at 0 by case analysis in
+       ``func``, and each scan port is timed against its chain's clock.
+     - Sign-off constraint checks in ``func``; the early check in CI.
+   * - R1
+     - With one pending copy, a model armed soon after a tick overwrites the
+       model that a lane far behind the writer has not yet switched to.
+     - From a tick until the lane reaches the tick's index, the core defers
+       copying a newly armed model and holds ``ARMED``.
+     - Run ``epochs``: an arm soon after a tick is applied at the following
+       tick.
+   * - R2
+     - A packer that skips cycles with ``valid`` low shortens one stream, so
+       the A-B alignment is lost for the rest of the pass without any flag.
+     - Every cycle after the capture start is stored, a cycle with ``valid``
+       low as zeros, and the gap count marks the integrations around it
+       (``GAP``).
+     - Run ``gaps``.
+   * - R3
+     - A step between two legal delays of +/-3,000 samples puts a lane's older
+       stream 6,000 samples behind, outside the ring, with no way back.
+     - The delay bound is halved to +/-1,920 samples, so any legal step stays
+       in the ring, and a lane that overruns stays idle until a tick with a
+       newly armed model.
+     - Run ``bounds``: a step from +1,900 to -1,900 samples.
+   * - R4
+     - After a clock loss or stop a lane restarts with a stale model and
+       reports good sums with an arbitrary fringe phase.
+     - A tick without a pending model leaves the active model running. After
+       a loss, stop or overrun the lane stays idle until a tick at which it
+       holds a model armed since the event.
+     - Runs ``loss`` and ``stop``: lanes idle until re-armed.
+   * - R5
+     - The effect of a tick inside an integration is undefined, and the
+       stamp's one-cycle jitter makes it routine.
+     - Each accepted tick ends the running integration with its true step
+       count (``TICK``) and restarts the count. An integration shorter than
+       1,024 steps is discarded and counted in ``SHORT_COUNT``.
+     - Run ``gaps``.
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 20
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - O5
+     - The header does not fit in 4 words: the model alone takes 4.
+     - A 6-word header, 22-word records, 110 of 256 words at five lanes.
+     - Every bench run that checks records.
+   * - O6
+     - With the rate added to a Q13.19 delay, the rate step is 244 samples per
+       second.
+     - A rate step of 2^-32 samples per sample, with the delay accumulated in
+       45 bits.
+     - Model self-test; run ``workload`` with a small rate over whole
+       integrations.
+   * - B3
+     - A 2,400 x 1,600 die gives 50.3% utilization, and at 52% the north arm
+       is 708 um against a 720 um stack.
+     - The outline follows 52% on the L, the B channels are 60 um (668 um in
+       all), and bank B0 moves into the elbow if the height falls short.
+     - Floorplan check in CI.
+   * - B4
+     - A core-clock monitor, a crossing to ``hclk``, a status register and a
+       registered ``irq`` add up to 186 ns against 180.
+     - The monitor runs on ``hclk`` and sets the status bit and ``irq`` on one
+       edge; the chain is 142 ns.
+     - Bench figure ``loss_flag_cycles``.
+   * - B5
+     - The SRAM read margin is 1.1 ns, not 1.3, at the worst slew and load.
+     - A 1.1 ns budget, and each macro's clock and read-data registers on
+       shared leaf buffers with a local skew of 0.15 ns at most.
+     - Placed and routed timing of the read paths; the clock skew script.
+   * - D1
+     - A lane at the top of its window is about 16 samples behind the writer,
+       and a tick's stamps take about 11 samples to return, so the lane could
+       pass the tick's index before it is known.
+     - Every lane holds from an accepted tick until its stamps have returned.
+     - Run ``epochs``.
+   * - D2
+     - Lanes at different delays finish an integration up to 3,950 samples
+       apart, so a short integration could let one lane start the next record
+       set while another still writes the last.
+     - ``INTEG_LEN`` is at least 4,096 samples and ticks at least 8,192 core
+       cycles apart, so only one buffer is written at a time.
+     - Run ``bounds``.
+   * - D3
+     - A lane whose clock is gated off never answers an arm, so ``ARMED``
+       would stay set.
+     - The model handshake runs on the ungated ``clk_core`` inside the lane.
+     - Run ``arm``.

@@ -1,0 +1,370 @@
+Traunsee-COR design plan
+========================
+
+Traunsee-COR is the delta-DOR correlator of the ground-station ranging chip.
+It stores the sample streams of two co-located antennas in on-chip ring
+buffers and correlates them in ``NUM_LANES`` target lanes, each with its own
+delay and fringe model, so that the chip can track a lunar relay orbiter, its
+landers and calibrator quasars in one beam. The block is one flat level,
+``traunsee_cor``, in IHP SG13G2 with ten of the kit's two-port 256 x 32 SRAMs,
+and runs at 133 MHz (7.5 ns) on ``clk_core``.
+
+``interface.rst`` gives the ports, registers, formats and rules that you need
+to drive or verify the block. This page explains how it is built and derives
+its main sizes and margins.
+
+Units and data flow
+-------------------
+
+Samples enter at the notch, are packed into 32-bit words and written into four
+interleaved banks per antenna. Each lane reads both antennas' words through a
+bank arbiter and read crossbar, aligns antenna B to the integer sample delay,
+rotates and requantizes it, and accumulates eight complex lags. At the end of
+each integration the lanes' sums go into a dump buffer that the host reads
+over AHB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Clock
+     - Contents
+   * - ``cor_capture``
+     - 2
+     - ``clk_smp_a``, ``clk_smp_b``
+     - Sample registers at the pins, packer, bank write ports, word count
+       with a registered Gray copy, restart and gap counts, alive toggle,
+       epoch stamp
+   * - ``cor_timebase``
+     - 1
+     - ``clk_core``
+     - Synchronized word counts, epoch tick filter, stamp handshake, A-B
+       reference, clock events
+   * - ``cor_bank_arbiter``
+     - 2
+     - ``clk_core``
+     - Request registers beside the banks, round-robin grant per bank,
+       address to the read port, read-data register at the macro
+   * - ``cor_read_xbar``
+     - 2
+     - ``clk_core``
+     - One register per lane toward the lanes
+   * - ``cor_lane``
+     - ``NUM_LANES``
+     - ``clk_core`` (gated)
+     - Model, fetch, integer-sample align, rotator, requantizer, lag
+       correlator with 16 accumulators of 24 bits
+   * - ``cor_dump``
+     - 1
+     - ``clk_core``
+     - Dump sequencer, ping-pong select, hand-off and release handshake
+   * - ``cor_ahb_slave``
+     - 1
+     - ``hclk``
+     - AHB-Lite protocol, register file, dump window, interrupt
+   * - ``cor_clock_reset``
+     - 1
+     - all
+     - Reset synchronizers and regional stages, loss monitors, clock-stop
+       handshake
+   * - Wrappers
+     - 
+     - 
+     - ``cor_sram_2p``, ``cor_sync``, ``cor_reset_sync``, ``cor_clock_gate``
+
+``cor_timebase`` gathers the core side of the capture crossings, which the
+architecture leaves with the lanes and the arbiters, so that the lanes see one
+registered copy of each count.
+
+Rates
+-----
+
+Each antenna delivers two complex 4-bit samples per ``clk_smp`` cycle
+(64 MHz), which is 128 Msample/s, so it writes one 32-bit word every
+31.25 ns and each bank one every 125 ns. A lane consumes one sample of each
+antenna per core cycle, which is 133.3 Msample/s of capacity against 128 of
+input. The 4% margin lets a lane catch up after a dump or a tick. With four
+lanes the banks of one antenna see one read per core cycle in total, against
+four read ports.
+
+A lane keeps at most one request per antenna waiting for a grant, so it is
+granted at most once per cycle and antenna, and its words return in order at
+a fixed latency. Without contention the word reaches the lane's buffer five
+cycles after the lane registers its request:
+
+#. the lane registers the request;
+#. the arbiter registers it beside the bank, grants it and drives the address;
+#. the macro reads and the data is registered at its pins;
+#. the crossbar registers it toward the lane;
+#. the lane registers it in its word buffer.
+
+The next request on that antenna can leave once the grant has returned, so a
+lane can fetch one word every three cycles per antenna, against the one every
+four cycles that it needs.
+
+Ring buffer and read window
+---------------------------
+
+Four banks of 256 words hold 4,096 samples (32 us) per antenna. Port A of
+each macro is written on the sample clock and port B is read on ``clk_core``.
+The macro has no conflict handling, so a lane reads only inside the window
+that ``interface.rst`` gives, with a guard of 8 words at both ends. The guard
+covers the Gray-count synchronizer (up to 3 core cycles, under one word), the
+reads in flight (5 cycles, 1.2 words) and the stamp latency at a tick (about
+11 samples), with margin.
+
+The usable delay follows from the ring. A lane's position is set by the newer
+of its two streams, which waits for its writer, so the older stream runs
+``|K|`` samples behind its own writer. A model switch from ``+K`` to ``-K``
+puts the older stream ``2K`` behind. The largest backlog after a dump is
+``NUM_LANES * 22`` core cycles, 110 samples at five lanes. With
+``2K + 110 + 2 * 32 < 4096`` the bound is ``|K| <= 1920`` samples, so any legal
+step between two models stays inside the ring. A model beyond the bound is
+clipped and flagged.
+
+Word counts cross to ``clk_core`` as registered Gray codes through
+``cor_sync``. The count, its Gray copy, the restart and gap counts and the
+alive toggle are reset only by ``por_n``, through a second reset synchronizer
+in each sample domain, so a loss or soft reset of the capture logic never
+makes a Gray code jump. The core freezes its view of a count while that
+capture logic is in reset.
+
+Lanes
+-----
+
+The delay is signed Q13.19 samples and its rate has a step of 2^-32 samples
+per sample, so the delay is accumulated in 45 bits (13 integer, 32 fraction).
+The phase is in turns with a rate step of 2^-32 turns per sample. The top five
+phase bits select a 4-bit sine and cosine. Rotated B and raw A are requantized
+to two bits (levels of 1 and 3), so one complex product is at most 18 in
+magnitude, and 24-bit accumulators hold 2^18 samples (2.05 ms) without
+overflow. This bounds ``INTEG_LEN``.
+
+The lower bound of ``INTEG_LEN``, 4,096 samples, exceeds the largest spread
+between lanes (3,840 samples plus the backlog), so a lane can never finish an
+integration before every other active lane has finished the one before. The
+dump therefore writes one buffer at a time. Ticks closer than 8,192 core
+cycles are ignored for the same reason: every lane passes a tick's index before
+the next tick.
+
+Each tick is stamped in samples by both capture domains through a marker
+toggle synchronized into each. The first tick after the lanes are started sets
+the A-B offset for the pass at a resolution of one sample clock cycle per
+antenna. Later ticks only place the model switch in antenna A's time, so the
+A-B alignment never moves between epochs. The reference is set again after a
+capture restart or a clock stop.
+
+Dump buffers and hand-off
+-------------------------
+
+The dump buffers follow the double-buffered hand-off of "An FPGA-DSP Digital
+Tomograph with USB Connectivity", section 4.2.2, where one buffer fills while
+the other is read. Two changes are made. The buffers are written on
+``clk_core`` and read on ``hclk``, so ownership passes by toggles that cross
+in both directions. The core checks the release of the next buffer only when
+the first record of the next integration is about to be written, so a host
+has a whole integration to return a buffer.
+
+A core reset resets the ``hclk`` ends of every handshake with the core, and
+holds them until the core has confirmed that it left reset. Otherwise a toggle
+reset on one side only would make the other side see a phantom hand-off.
+
+Synchronizers
+-------------
+
+The synchronizer follows "An FPGA-DSP Digital Tomograph with USB
+Connectivity", section 5.2, in that every signal from another clock passes
+through flops of the receiving clock before any logic reads it. It departs in
+two ways. Both stages run on the rising edge, because the falling-edge stage of
+that design halves the settling time at 133 MHz. Events cross as toggles and
+are detected by comparing the synchronized toggle with its last value, which
+gives the single-cycle pulse without the asynchronous flag process, and
+multi-bit values either cross in Gray code or are held stable behind such a
+toggle.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin edge
+     - func
+     - shift
+     - Insertion, skew
+     - Domain holds
+   * - ``clk_core``
+     - west
+     - 7.5 ns
+     - 40 ns
+     - 3.5, 0.6 ns
+     - Lanes, arbiters, crossbars, time base, dump write
+   * - ``hclk``
+     - south
+     - 20 ns
+     - 40 ns
+     - 2.7, 0.6 ns
+     - AHB slave, registers, dump read, loss monitors
+   * - ``clk_smp_a``
+     - notch floor
+     - 15.625 ns
+     - 40 ns
+     - 3.5, 0.5 ns
+     - Capture A, bank A write ports
+   * - ``clk_smp_b``
+     - notch west wall
+     - 15.625 ns
+     - 40 ns
+     - 3.5, 0.5 ns
+     - Capture B, bank B write ports
+
+All four clocks are unrelated. Each crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of at most 7.5 ns with
+``set_false_path -hold``, and no clock groups are used.
+
+Resets
+------
+
+``por_n`` is the only reset pin. It feeds a ``cor_reset_sync`` in each domain
+(asynchronous assertion, two-flop release). In ``clk_core`` the synchronizer
+feeds one registered stage per region (elbow, east arm, north arm), so that
+every lane accumulator leaves reset on the same edge with short local paths
+for recovery and removal. No reset arc is disabled.
+
+The capture logic of an antenna is also held in reset while its clock is lost
+or its soft-reset bit is set, and the core while its soft-reset bit is set.
+``interface.rst`` gives each reset's minimum length and what the other domains
+see. Every reset asserts asynchronously, so the minimum only has to cover the
+release path and the handshakes it clears: 100 ns for ``por_n`` and four
+``hclk`` cycles for a soft-reset bit, which is longer than two cycles of every
+clock that runs.
+
+Clock loss, clock stop and the host
+-----------------------------------
+
+The loss monitors run on ``hclk``, which never stops, so they work while
+``clk_core`` is stopped. Each samples its capture unit's alive toggle, which
+flips every sample clock cycle, through ``cor_sync``. A 32 MHz square wave
+sampled at 50 MHz never shows more than two equal samples in a row, three with
+one metastable sample, so four cycles without a change mean a lost clock. The
+flag chain from the last sample clock edge is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+   * - Toggle flop after the last edge
+     - 0.5 ns
+   * - First synchronizer stage samples it, one cycle late if metastable
+     - 40 ns
+   * - Second stage
+     - 20 ns
+   * - Four ``hclk`` cycles without a change
+     - 80 ns
+   * - Status register and ``irq`` output
+     - 1.5 ns
+   * - Total
+     - 142 ns, 18.9 core cycles
+
+This is within the 24 core cycles (180 ns) that the specification allows.
+
+The clock-stop handshake takes one cycle to register ``core_stop_req``, one
+to stop the lanes' requests, five for reads in flight to land, one for the
+dump writer to finish its word and two to gather and register the quiet state
+into ``core_stop_ack``: 10 cycles against the 16 allowed.
+
+Every register lives on ``hclk``, and commands that need the core (arm,
+release, soft reset) are recorded on ``hclk`` and cross when the core runs. No
+access waits for ``clk_core``, so every access completes in one cycle, or two
+with ERROR, whether the core runs or not.
+
+Scan
+----
+
+Scan shift runs every clock pin at 25 MHz. In ``func``, ``scan_en`` and
+``test_mode`` are held at 0 by case analysis. ``test_mode`` holds every
+flop's reset inactive, enables every clock gate and holds the SRAM enables
+low. There are eight chains, each within one domain: chains 0 to 4 on
+``clk_core``, 5 on ``hclk``, 6 on ``clk_smp_a`` and 7 on ``clk_smp_b``.
+``scan_in[k]`` and ``scan_out[k]`` are timed against chain ``k``'s clock in
+both modes. No chain ends on a synchronizer's first stage. Flops are
+``sg13g2_sdfrbpq_1`` after scan insertion.
+
+Memories
+--------
+
+The ten ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros (702.83 x 136.97 um, every
+pin on the south edge in Metal2, obstructions up to Metal4) are four banks per
+antenna and two dump buffers. ``cor_sram_2p`` ties the BIST inputs low and
+``A_DLY`` and ``B_DLY`` high, sets the bit mask to all ones, and gates the
+enables with ``test_mode``.
+
+The read path binds. The clock-to-output time is 5.25 to 5.57 ns at the slow
+corner, up to 5.85 ns with the 5% derate. With 0.225 ns of uncertainty and
+0.34 ns of setup for ``sg13g2_sdfrbpq_1``, 7.5 - 5.85 - 0.225 - 0.34 = 1.09 ns
+is left for wire and skew, so ``DOUT`` goes straight into a register beside
+the pin. Each macro's clock pin and its 32 read-data registers hang on shared
+leaf buffers, with a local skew of 0.15 ns at most. Address and enable need up
+to 0.85 ns of setup and up to 1.0 ns of hold at the slow corner, so hold
+buffers are expected on those pins.
+
+Floorplan
+---------
+
+The outline is an L, the bounding box of about 1.5:1 with the notch (40% of
+the width and 45% of the height) at the northeast. The notch holds the
+digitizer interface outside this block. It carries a hard placement blockage,
+routing blockages on every layer, no power straps and a 10 um keep-out.
+
+The sizes come from the first synthesis: the L's core area is
+``(cell area + macro area) / 0.52``, and the bounding box is that area
+divided by ``1 - 0.40 * 0.45 = 0.82``, at 1.5:1. The north arm is the binding
+dimension: four macros and two 60 um channels take
+``4 * 137 + 2 * 60 = 668`` um against ``0.45`` of the box height. If the
+height falls short, bank B0 moves below the notch floor into the elbow.
+
+The A banks sit flush with the east core edge below the notch, in facing
+pairs (one mirrored) whose pins face a 60 um channel holding the read-data
+registers, address logic and write logic, with the A arbiter and crossbar in
+a column to their west. The B banks sit against the notch's west wall, with
+their channels opening onto the wall where the B sample pins are. The dump
+buffers form a facing pair in the southwest corner beside the AHB logic. The
+lanes fill the elbow and the north arm west of the B banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - ``clk_core``, ``por_n``, ``core_epoch``, ``core_stop_req``,
+       ``core_stop_ack``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+   * - Notch floor
+     - ``clk_smp_a``, ``smp_a_data``, ``smp_a_valid``
+   * - Notch west wall
+     - ``clk_smp_b``, ``smp_b_data``, ``smp_b_valid``
+   * - South
+     - ``hclk``, AHB-Lite, ``irq``
+
+Port budgets count from the mean clock arrival at the registers, except the
+sample ports, which are timed at the pin against the forwarded clock (7.0 ns
+maximum and 1.5 ns minimum). With 3.5 ns of insertion delay the sample
+inputs' hold needs about 2 ns of delay ahead of their first register.
+
+Power grid and clock trees
+--------------------------
+
+Cells get Metal1 rails. Metal5 straps run horizontally over every macro and
+cross its Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``).
+TopMetal1 straps run vertically over the whole L and carry the block's supply
+pins. TopMetal2 belongs to the chip grid, and the block draws nothing on it.
+Signals use Metal2 to Metal5.
+
+The ``clk_core`` tree starts at the west pin, runs a trunk to the elbow and
+branches to the lanes, the dump write port and both arms. Each other tree
+stays in its region. Every tree is built to the slow corner, with a fanout
+limit of 8.
