@@ -235,7 +235,7 @@ flags, and 16 lag words of zero.
 Word  Contents
 ===== ======================================================================
 0     ``[31:28]`` lane, ``[27:16]`` flags, ``[15:0]`` sequence number
-1     steps in this integration (0 for a lane that was not active)
+1     steps in this integration
 2     ``DELAY`` at the first step: ``D[44:13]``
 3     ``DELAY_RATE`` in force at the first step
 4     ``PHASE`` at the first step (``P``)
@@ -244,7 +244,8 @@ Word  Contents
 7+2j  ``IM[j]``
 ===== ======================================================================
 
-Words 2 to 5 are 0 in a status-only record.
+Words 1 to 21 are 0 in a status-only record, including one that an event
+ended after some steps.
 
 ===== =========== ==========================================================
 Bit   Flag        Meaning

@@ -1,0 +1,2 @@
+model/cor_model_pkg.sv
+tests/model/cor_model_test.sv
