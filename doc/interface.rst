@@ -336,7 +336,9 @@ AHB-Lite
 --------
 
 Only 32-bit accesses (``hsize = 2``) to word-aligned addresses are accepted.
-Every OKAY access has no wait state. An ERROR response takes two cycles
+Every OKAY access has no wait state. Bits of a write above a register's
+fields are ignored, except in ``INTEG_LEN``, whose whole word is checked
+against the range. A read of ``RELEASE`` returns 0. An ERROR response takes two cycles
 (``hreadyout`` low with ``hresp`` high, then both high). These get ERROR: any
 other size, an unmapped address, a write to a read-only register or to a dump
 buffer, a read of a buffer the host does not own, and the cases named in the
@@ -420,8 +422,10 @@ Requests that meet
      - Both buffers return to the core, ``HOST_OWNS`` and ``ARMED`` clear;
        ``READY`` stays as it was.
    * - Access in the first cycle after ``por_n`` rises
-     - Served normally; ``CORE_READY`` is 0 until the core has left reset, so
-       model, arm and release writes get ERROR.
+     - ``hreadyout`` stays low until the slave's own reset has been released
+       (2 ``hclk`` edges), and the access is then served normally.
+       ``CORE_READY`` is 0 until the core has left reset, so model, arm and
+       release writes get ERROR.
    * - Access in the first cycle after a soft reset bit clears
      - Served normally; for the core reset as in the table above.
    * - Two writes of ``IRQ_STATUS`` and a new event in one cycle
