@@ -1,0 +1,72 @@
+# Traunsee-COR tool commands
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+NUM_CORES ?= 4
+NUM_LANES ?= 4
+DESIGN_JSON ?= design.json
+
+SYNTH_DIR = build/synth
+FLOW_WORK = build/flow
+FLOW_VARIANT = base
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/traunsee_cor/$(FLOW_VARIANT)
+
+# Run the stock flow on laypnr. Pass over its own synthesis results with -o once the netlist is
+# copied in, because every call would run all stages again otherwise.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES)
+ORFS_KEEP_SYNTH = -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
+
+# synthesis
+$(SYNTH_DIR)/traunsee_cor.v: $(DESIGN_JSON) tools/synth.tcl constraints/func.sdc constraints/common.sdc $(wildcard rtl/*.sv)
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl design=$(DESIGN_JSON) lanes=$(NUM_LANES) out=$(SYNTH_DIR) threads=$(NUM_CORES) \
+		2>&1 | tee $(SYNTH_DIR)/synth.log
+
+synth-lanes-%: $(DESIGN_JSON) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)/lanes$*
+	$(GATESYN) tools/synth.tcl design=$(DESIGN_JSON) lanes=$* out=$(SYNTH_DIR)/lanes$* threads=$(NUM_CORES) \
+		2>&1 | tee $(SYNTH_DIR)/lanes$*/synth.log
+
+# netlist into the flow
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_DIR)/traunsee_cor.v
+	rm -f $(FLOW_RESULTS)/1_*
+	$(ORFS) synth
+
+# flow stages
+flow-floorplan: $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) $(ORFS_KEEP_SYNTH) floorplan
+
+flow-global-place: $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) $(ORFS_KEEP_SYNTH) 3_3_place_gp
+
+flow-place: $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) $(ORFS_KEEP_SYNTH) place
+
+# script on a saved stage, in the flow's own setting
+flow-run-%: $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/$*.tcl RUN_LOG_NAME_STEM=$*
+
+# equivalence of the placed netlist and the RTL
+# The checker refuses a path through a link and inputs in its own folder, so it runs in the real
+# build folder with its inputs one level down.
+EQCHECK_DIR = $(realpath build)/eqcheck
+SLOW_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+RTL_FILES = $(shell python3 -c 'import json, os, sys; d = sys.argv[1]; print(" ".join(os.path.join(os.path.dirname(d), f) for f in json.load(open(d))["files"]))' $(DESIGN_JSON))
+
+tool-eqcheck:
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	$(GATESYN) ref --top traunsee_cor -G NUM_LANES=$(NUM_LANES) --lib $(SLOW_CELLS) --lib $(SLOW_SRAM) \
+		--findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
+	cp $(FLOW_RESULTS)/placed.v $(EQCHECK_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	cp $(SLOW_CELLS) $(EQCHECK_DIR)/in/cells.lib
+	cp $(SLOW_SRAM) $(EQCHECK_DIR)/in/sram.lib
+	cp tools/eqcheck.yaml $(EQCHECK_DIR)/job.yaml
+	echo "threads: $(NUM_CORES)" >> $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml
