@@ -1,0 +1,4 @@
+# Traunsee-COR functional mode
+
+set mode func
+source constraints/common.sdc

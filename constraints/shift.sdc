@@ -1,0 +1,4 @@
+# Traunsee-COR scan shift mode
+
+set mode shift
+source constraints/common.sdc
