@@ -2,7 +2,7 @@ Traunsee-COR interface
 ======================
 
 Traunsee-COR correlates the sample streams of antennas A and B in ``NUM_LANES``
-target lanes (4 in this build) and hands the lag sums to the host through two
+target lanes (3 in this build, chosen as the count nearest the planned 31,000 cells) and hands the lag sums to the host through two
 dump buffers on the AHB-Lite bus. This page gives every port, register, data
 format and rule that you need to drive the block or to verify it. The plan
 (``plan.rst``) explains how the block is built.
