@@ -4,7 +4,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 NUM_CORES ?= 4
-NUM_LANES ?= 4
+NUM_LANES ?= 3
 DESIGN_JSON ?= design.json
 
 SYNTH_DIR = build/synth
