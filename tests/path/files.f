@@ -1,0 +1,6 @@
+rtl/cor_sync.sv
+rtl/cor_capture.sv
+rtl/cor_timebase.sv
+rtl/cor_dump.sv
+tests/path/capture_check.sv
+tests/path/path_tb.sv
