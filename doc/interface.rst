@@ -116,7 +116,7 @@ core's view of ``W`` and ``GUARD = 8`` words. With ``d <= GUARD`` or
 lane ends its integration with the ``OVERRUN`` flag.
 
 The core's view of ``W`` is frozen while that antenna's capture logic is in
-reset, and for 3 core cycles after a clock stop ends.
+reset, and from ``core_stop_req`` until 3 core cycles after the stop ends.
 
 Epoch ticks and the time base
 -----------------------------
@@ -124,8 +124,9 @@ Epoch ticks and the time base
 Each accepted tick is stamped in both capture domains: ``T_A(e)`` and
 ``T_B(e)`` are the indices of the first sample of each antenna that is stored
 after the tick has crossed into that domain. Stamps have a resolution of one
-sample clock cycle (two samples). Ticks within 8,192 core cycles of the last
-accepted tick are ignored. While a tick's stamps are in flight (at most 16 core
+sample clock cycle (two samples). A tick fewer than 8,192 core cycles after the
+last accepted tick is ignored, and so is a tick during a clock stop or within
+16 cycles of a core reset. While a tick's stamps are in flight (at most 16 core
 cycles), every lane holds.
 
 The first accepted tick after the first lane is enabled, after every capture
