@@ -57,7 +57,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=epochs +seed=1",
+      "+test=handoff",
+      "+test=limits",
+      "+test=loss +seed=1",
+      "+test=stops",
+      "+test=core_reset",
+      "+test=model_writes",
+      "+test=resets +seed=3",
+      "+test=ticks",
+      "+test=registers",
+      "+test=loss +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
