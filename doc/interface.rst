@@ -195,8 +195,9 @@ A lane leaves the active state, ends its integration with a status-only record
 and becomes idle on:
 
 * an overrun of either antenna (``OVERRUN``);
-* a capture restart of either antenna (``CLOCK``), which a sample clock loss
-  or a capture soft reset causes;
+* a capture reset of either antenna (``CLOCK``), which a sample clock loss
+  or a capture soft reset causes; the lanes end when the capture logic is
+  held, and the restart counts as a second event;
 * the end of a clock stop (``STOP``);
 * clearing its enable bit (``DISABLED``).
 
@@ -323,7 +324,8 @@ Resets
    * - ``CTRL.SOFT_RESET_A``, ``_B``
      - capture logic of that antenna (not its word count)
      - 4 ``hclk`` cycles
-     - a capture restart (``CLOCK``) when it ends
+     - ``CLOCK`` on every active lane when it starts, and a second event
+       when it ends
    * - sample clock loss
      - capture logic of that antenna
      - as long as the loss
