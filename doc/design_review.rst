@@ -26,7 +26,7 @@ Serious
        crossbar register, so a word is lost and the order breaks.
      - A lane keeps at most one request per antenna waiting for a grant, so it
        is granted at most once per cycle and its words return in order.
-     - Run ``contention``; arbiter assertion that no lane is granted twice in
+     - Runs ``workload`` and ``handoff``; arbiter assertion that no lane is granted twice in
        a cycle.
    * - O2
      - Re-latching the word counts at every epoch moves the A-B alignment by up
@@ -41,7 +41,7 @@ Serious
      - The release is checked when the next integration's first record is
        about to be written, and the integration is dropped only if both
        buffers are still held.
-     - Run ``release``: a late release that still avoids a drop, and one too
+     - Run ``handoff``: a late release that still avoids a drop, and one too
        late that gives exactly one counted drop.
    * - O4
      - A delay near the ring's edge overruns at the first dump, and the
@@ -49,7 +49,7 @@ Serious
      - The usable delay is bounded by the ring less both guards and the
        largest backlog, and clipped and flagged beyond. A lane that overruns
        writes a status-only record.
-     - Run ``bounds``: the largest delay through several dumps, and one beyond
+     - Run ``limits``: the largest delay through several dumps, and one beyond
        it.
    * - L1
      - A loss monitor on ``clk_core`` stops with the core clock, so a re-slew
@@ -64,7 +64,7 @@ Serious
      - A clock stop ends every active lane's integration with ``STOP``, the
        lanes restart from the next tick's reference, and the counts are
        ignored for 3 cycles after the restart.
-     - Run ``stop``, with stops of several lengths including one over 2^16
+     - Run ``stops``, with stops of several lengths including one over 2^16
        words.
    * - L3
      - A capture reset clears the Gray register from an arbitrary value, so
@@ -88,7 +88,7 @@ Serious
        copy tears the phase by up to pi.
      - Arming hands the model registers to the core until the applied toggle
        returns, and writes meanwhile get ERROR.
-     - Run ``arm``: model writes in every cycle around an arm, with the core
+     - Run ``model_writes``: model writes in every cycle around an arm, with the core
        running and stopped.
    * - B1
      - An alive toggle reset straight from ``por_n`` has an untimed or
@@ -107,7 +107,7 @@ Serious
        model that a lane far behind the writer has not yet switched to.
      - From a tick until the lane reaches the tick's index, the core defers
        copying a newly armed model and holds ``ARMED``.
-     - Run ``epochs``: an arm soon after a tick is applied at the following
+     - Run ``ticks``: an arm soon after a tick is applied at the following
        tick.
    * - R2
      - A packer that skips cycles with ``valid`` low shortens one stream, so
@@ -115,28 +115,28 @@ Serious
      - Every cycle after the capture start is stored, a cycle with ``valid``
        low as zeros, and the gap count marks the integrations around it
        (``GAP``).
-     - Run ``gaps``.
+     - Run ``ticks``.
    * - R3
      - A step between two legal delays of +/-3,000 samples puts a lane's older
        stream 6,000 samples behind, outside the ring, with no way back.
      - The delay bound is halved to +/-1,920 samples, so any legal step stays
        in the ring, and a lane that overruns stays idle until a tick with a
        newly armed model.
-     - Run ``bounds``: a step from +1,900 to -1,900 samples.
+     - Run ``workload``: a step from +1,900 to -1,900 samples on every lane.
    * - R4
      - After a clock loss or stop a lane restarts with a stale model and
        reports good sums with an arbitrary fringe phase.
      - A tick without a pending model leaves the active model running. After
        a loss, stop or overrun the lane stays idle until a tick at which it
        holds a model armed since the event.
-     - Runs ``loss`` and ``stop``: lanes idle until re-armed.
+     - Runs ``loss`` and ``stops``: lanes idle until re-armed.
    * - R5
      - The effect of a tick inside an integration is undefined, and the
        stamp's one-cycle jitter makes it routine.
      - Each accepted tick ends the running integration with its true step
        count (``TICK``) and restarts the count. An integration shorter than
        1,024 steps is discarded and counted in ``SHORT_COUNT``.
-     - Run ``gaps``.
+     - Run ``ticks``.
 
 Minor
 -----
@@ -189,9 +189,17 @@ Minor
        set while another still writes the last.
      - ``INTEG_LEN`` is at least 4,096 samples and ticks at least 8,192 core
        cycles apart, so only one buffer is written at a time.
-     - Run ``bounds``.
+     - Run ``limits``.
    * - D3
      - A lane whose clock is gated off never answers an arm, so ``ARMED``
        would stay set.
      - The model handshake runs on the ungated ``clk_core`` inside the lane.
-     - Run ``arm``.
+     - Run ``model_writes``.
+   * - D4
+     - A lane started by a tick soon after a capture start, with a large
+       negative delay, reads ring words from before that start (another pass,
+       or power-on contents) and reports them as good sums.
+     - The time base holds the first word of each capture start, and a word
+       before it counts as overwritten (``OVERRUN``). The first tick after a
+       capture start comes at least 16 us after it.
+     - Run ``limits`` from a random start state.

@@ -115,6 +115,12 @@ core's view of ``W`` and ``GUARD = 8`` words. With ``d <= GUARD`` or
 ``1024 - GUARD <= d < 32768`` the word may already be overwritten, and the
 lane ends its integration with the ``OVERRUN`` flag.
 
+A word written before the antenna's latest capture start, or before the
+core's latest reset, is from another pass (or from before power-on) and counts
+as overwritten in the same way. To avoid an ``OVERRUN`` there, issue the first
+tick after a capture start no sooner than 16 us (2,048 samples) after it,
+which covers the largest delay.
+
 The core's view of ``W`` is frozen while that antenna's capture logic is in
 reset, and from ``core_stop_req`` until 3 core cycles after the stop ends.
 
