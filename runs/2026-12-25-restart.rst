@@ -32,7 +32,7 @@ Clock (seed 1)        Restarts  Longest resume Words checked Lost Duplicated Cor
 Seed 2 gave the same verdict (591,910 and 592,188 sample words, 3,060,160 core
 words, 455 integrations). Both seeds print ``RESTART PASS``.
 
-An earlier version of the scoreboard expected the CLOCK record of a sample
+An earlier version of the scoreboard expected the ``CLOCK`` record of a sample
 clock loss only after the clock returned. The lanes end their integration as
 soon as the capture logic is held, which the specification now states, and the
 scoreboard checks that instead.
