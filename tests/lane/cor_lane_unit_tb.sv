@@ -118,6 +118,8 @@ module cor_lane_unit_tb;
         .applied_toggle   (applied_toggle),
         .words_a          (words_a),
         .words_b          (words_b),
+        .start_a          (words_a - 16'd1024),
+        .start_b          (words_b - 16'd1024),
         .gaps_a           (gaps_a),
         .gaps_b           (gaps_b),
         .tick_hold        (tick_hold),

@@ -111,6 +111,8 @@ module path_tb;
   logic        smp_b_held;
   logic [15:0] words_a;
   logic [15:0] words_b;
+  logic [15:0] start_a;
+  logic [15:0] start_b;
   logic [7:0]  gaps_a;
   logic [7:0]  gaps_b;
   logic        tick_hold;
@@ -190,6 +192,8 @@ module path_tb;
     .epoch_marker_b  (epoch_marker_b),
     .words_a         (words_a),
     .words_b         (words_b),
+    .start_a         (start_a),
+    .start_b         (start_b),
     .gaps_a          (gaps_a),
     .gaps_b          (gaps_b),
     .tick_hold       (tick_hold),
