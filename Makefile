@@ -35,10 +35,66 @@ timing: flow-place
 # the placed netlist against the RTL
 equivalence: flow-place
 	$(MAKE) --no-print-directory flow-run-write_placed
-	$(MAKE) --no-print-directory tool-eqcheck
+	$(MAKE) --no-print-directory tool-equivalence
 
 # constraints and taps of the placed design, ahead of routing
 early: flow-place
 	$(MAKE) --no-print-directory flow-run-write_placed
 	test -f signoff/traunsee_cor.toml
 	signoff run -j $(NUM_CORES) signoff/traunsee_cor.toml --early $(FLOW_RESULTS)/placed.def --out build/signoff/early
+
+# layout through clock trees, routing and the final database
+.PHONY: cts global-route route final views picture signoff backend-checks equivalence-final
+
+VIEWS_DIR ?= build/views
+PICTURES_DIR ?= build/pictures
+PICTURE_STAGE ?= 6_final
+
+cts: flow-cts
+	$(MAKE) --no-print-directory flow-run-stage_report STAGE=4_cts LOG_STEM=report_4_cts
+
+global-route: flow-global-route
+	$(MAKE) --no-print-directory flow-run-stage_report STAGE=5_1_grt LOG_STEM=report_5_1_grt
+
+route: flow-route
+
+final: flow-finish
+	$(MAKE) --no-print-directory flow-run-stage_report STAGE=6_final LOG_STEM=report_6_final
+
+# scan chains and clock trees of the final database
+backend-checks: flow-finish
+	$(MAKE) --no-print-directory flow-run-check_scan
+	$(MAKE) --no-print-directory flow-run-check_clocks
+
+# the final netlist against the RTL
+equivalence-final: flow-finish
+	$(MAKE) --no-print-directory tool-equivalence EQUIVALENCE_NETLIST=$(FLOW_RESULTS)/6_final.v
+
+# abstract, timing views a corner a session, netlist, parasitics and constraints a mode
+views: flow-finish
+	mkdir -p $(VIEWS_DIR)
+	$(MAKE) --no-print-directory flow-run-final_views VIEW=lef VIEWS_DIR=$(abspath $(VIEWS_DIR)) LOG_STEM=views_lef
+	for corner in slow typ fast; do \
+		$(MAKE) --no-print-directory flow-run-final_views VIEW=liberty VIEW_CORNER=$$corner \
+			VIEWS_DIR=$(abspath $(VIEWS_DIR)) LOG_STEM=views_liberty_$$corner || exit 1; \
+	done
+	for mode in func shift; do \
+		$(MAKE) --no-print-directory flow-run-final_views VIEW=sdc VIEW_MODE=$$mode \
+			VIEWS_DIR=$(abspath $(VIEWS_DIR)) LOG_STEM=views_sdc_$$mode || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/traunsee_cor.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/traunsee_cor.spef
+	ls -l $(VIEWS_DIR)
+
+# layout picture of the final database, or of the latest placed one
+picture:
+	mkdir -p $(PICTURES_DIR)
+	def=$(FLOW_RESULTS)/$(PICTURE_STAGE).def; \
+	test -f $$def || def=$(FLOW_RESULTS)/placed.def; \
+	test -f $$def || { echo "picture: no layout in $(FLOW_RESULTS)"; exit 1; }; \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$$def \
+		PICTURE_PNG=$(PICTURES_DIR)/traunsee_cor.png openroad -exit flow/picture.tcl
+
+# the whole flow, then every sign-off check
+signoff: final backend-checks
+	signoff run signoff/traunsee_cor.toml --out build/signoff/full

@@ -6,7 +6,8 @@ export PLATFORM = ihp-sg13g2
 export PROJECT_DIR ?= $(CURDIR)
 
 # netlist and constraints
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/traunsee_cor.v
+export SYNTH_DIR ?= build/synth
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(SYNTH_DIR)/traunsee_cor.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # SRAM views at both corners
@@ -31,9 +32,25 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
+# placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# clock trees, and repair once they are built
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The flow unsets SDC_FILE before the tree step, so the hook reads the constraints by a name of
+# its own.
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
 # routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_global.tcl
+# Fill with plain fill cells only, because IHP's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # repair
 # Hold into the SRAM address and enable pins needs extra margin at the fast corner.

@@ -1,0 +1,71 @@
+# Traunsee-COR hand-off views
+
+set view $::env(VIEW)
+set views $::env(VIEWS_DIR)
+set design $::env(DESIGN_NAME)
+file mkdir $views
+
+# libraries of one corner
+proc corner_libraries {corner} {
+    if {$corner eq "typ"} {
+        set libraries [concat $::env(TYP_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+    } else {
+        set libraries $::env([string toupper $corner]_LIB_FILES)
+    }
+    lsort -unique $libraries
+}
+
+# the final database with one corner's libraries, extracted wires and one mode's constraints
+proc load_final {corner mode} {
+    define_corners $corner
+    foreach library [corner_libraries $corner] {
+        read_liberty -corner $corner $library
+    }
+    read_db $::env(RESULTS_DIR)/6_final.odb
+    set ::clock_tree_built 1
+    read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+}
+
+switch $view {
+    lef {
+        # Take the routing obstructions off the notch first, so that the abstract leaves it free.
+        source $::env(PROJECT_DIR)/flow/outline.tcl
+        read_db $::env(RESULTS_DIR)/6_final.odb
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [die_notch] notch_x0 notch_y0
+        set removed 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box xMin] >= round($notch_x0 * $dbu) && [$box yMin] >= round($notch_y0 * $dbu)} {
+                odb::dbObstruction_destroy $obstruction
+                incr removed
+            }
+        }
+        write_abstract_lef $views/$design.lef
+        puts "views: $views/$design.lef, $removed notch obstructions left out"
+    }
+    liberty {
+        # One corner a session, because with several loaded the fast view gets the slow
+        # clock-to-output times. The board driver is left out, because the model would count
+        # it into every arc.
+        set corner $::env(VIEW_CORNER)
+        rename ::set_driving_cell ::board_driving_cell
+        proc ::set_driving_cell {args} {}
+        load_final $corner func
+        rename ::set_driving_cell {}
+        rename ::board_driving_cell ::set_driving_cell
+        write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
+        puts "views: $views/${design}_$corner.lib"
+    }
+    sdc {
+        set mode $::env(VIEW_MODE)
+        load_final slow $mode
+        write_sdc -no_timestamp $views/${design}_$mode.sdc
+        puts "views: $views/${design}_$mode.sdc"
+    }
+    default {
+        error "views: unknown view $view"
+    }
+}
