@@ -32,8 +32,9 @@ if {$mode eq "func"} {
     # Hold scan shift and test mode off, because both pins are static at 0 in functional operation.
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
-    # Hold test mode on, because the tester keeps it static at 1 for the whole shift.
-    set_case_analysis 1 [get_ports test_mode]
+    # Hold test mode and scan enable on, because the tester keeps both static at 1 for the whole
+    # shift and switches scan enable only between shift and capture, at a slow rate.
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
 
 # board drivers and loads
@@ -87,14 +88,6 @@ if {$mode eq "func"} {
     set_input_delay {*}$outside(clk_core) -min 0.0 $core_inputs
     set_output_delay {*}$outside(clk_core) -max 12.0 [get_ports core_stop_ack]
     set_output_delay {*}$outside(clk_core) -min 0.0 [get_ports core_stop_ack]
-
-    # scan enable reaches the chains of every clock
-    set add {}
-    foreach clock {clk_core hclk clk_smp_a clk_smp_b} {
-        set_input_delay {*}$outside($clock) -max 12.0 {*}$add [get_ports scan_en]
-        set_input_delay {*}$outside($clock) -min 0.0 -add_delay [get_ports scan_en]
-        set add -add_delay
-    }
 
     # scan ports on their chain clocks
     for {set chain 0} {$chain < 8} {incr chain} {
