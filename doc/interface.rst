@@ -208,7 +208,22 @@ and becomes idle on:
 * clearing its enable bit (``DISABLED``).
 
 Pending models applied before such an event are discarded, so the lane stays
-idle until a tick at which it holds a model armed after the event.
+idle until a tick at which it holds a model armed after the event. A model
+armed during a clock stop is copied only once the stop has ended, so it counts
+as armed after that event.
+
+The following details hold for the flags:
+
+* ``SWITCH`` is also set on the first integration after a lane becomes active.
+* An integration whose ``N`` steps end exactly at a tick's index ends by its
+  length, without ``TICK``, and a marked model loads at that index.
+* An event that arrives while a ``DATA`` record waits for the dump leaves that
+  record as it is; the next integration then gets the status-only record.
+* A status-only record carries the flags of the events that ended it, and no
+  ``GAP``, ``CLAMPED`` or ``SWITCH``.
+* For ``GAP``, an integration lasts from its start until its record has been
+  taken, the first integration after a lane becomes active has no integration
+  before it, and a discarded short integration counts as part of the next.
 
 Models
 ------
