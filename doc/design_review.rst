@@ -202,4 +202,5 @@ Minor
      - The time base holds the first word of each capture start, and a word
        before it counts as overwritten (``OVERRUN``). The first tick after a
        capture start comes at least 16 us after it.
-     - Run ``limits`` from a random start state.
+     - Run ``limits``: a lane ticked a few microseconds after a capture
+       restart of B, at -1,920 samples, must overrun.
