@@ -368,3 +368,11 @@ The ``clk_core`` tree starts at the west pin, runs a trunk to the elbow and
 branches to the lanes, the dump write port and both arms. Each other tree
 stays in its region. Every tree is built to the slow corner, with a fanout
 limit of 8.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``2a376e0``, after the first routed layout and the
+restart simulation. From there on an RTL change needs a reason from a report,
+a review or a failing test, and the design review covers any change to the
+architecture.
