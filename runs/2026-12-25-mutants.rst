@@ -32,8 +32,8 @@ Control              11 of 20       15 of 20
 
 The figures after the new tests are from ``signoff run
 signoff/traunsee_cor.toml --only design,bench,mutants`` on commit ``0f30f5f``.
-Nine survivors are left. They change nothing that the specification fixes at
-the ports:
+Nine survivors are left. The first seven change nothing that the
+specification fixes at the ports:
 
 * the round-robin order of one bank (92, 9), which moves a grant by a cycle
   without changing any word or record;
@@ -44,9 +44,10 @@ the ports:
   earlier within the 16 cycles allowed;
 * the dump's open condition stuck at 1 as the clear of its written mask (91),
   where the mask is cleared again before it is read;
-* the bank A clock inverted at one SRAM's write port (12), a bit of the read
-  window's distance stuck at 0 (28) and a gap count bit stuck at 1 (30),
-  which the short bench runs do not reach.
+* the sample clock inverted at one SRAM's write port (12), which writes the
+  same registered word half a cycle later.
 
-The last three could be caught by longer runs (a wrapped word count, a gap
-count past 127), which the 40-second budget of the bench does not allow.
+Two more are not reached by the bench's short runs: a bit of the read
+window's distance stuck at 0 (28) shows only for a lane more than 512 words
+behind its writer, and a gap count bit stuck at 1 (30) only after 128 gaps.
+Runs long enough for them do not fit the bench's 40-second budget.
