@@ -47,7 +47,9 @@ specification fixes at the ports:
 * the sample clock inverted at one SRAM's write port (12), which writes the
   same registered word half a cycle later.
 
-Two more are not reached by the bench's short runs: a bit of the read
-window's distance stuck at 0 (28) shows only for a lane more than 512 words
-behind its writer, and a gap count bit stuck at 1 (30) only after 128 gaps.
-Runs long enough for them do not fit the bench's 40-second budget.
+Two more are not reached by the bench: a bit of the read window's distance
+stuck at 0 (28) hides an overrun only where a lane falls more than 1,016 words
+behind its writer, which no run provokes (the bench's overrun comes from words
+older than a capture restart), and a gap count bit stuck at 1 (30) shows only
+after 128 gaps. A run that lets a lane fall out of the window behind, by a
+stall longer than the ring, would answer the first.
