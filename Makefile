@@ -98,3 +98,12 @@ picture:
 # the whole flow, then every sign-off check
 signoff: final backend-checks
 	signoff run signoff/traunsee_cor.toml --out build/signoff/full
+
+# scan shift of the final netlist, and unknown outputs after reset in the RTL and the netlist
+.PHONY: scan-sim xprop-sim
+
+scan-sim:
+	SCAN_NETLIST=$(CURDIR)/$(FLOW_RESULTS)/6_final.v tests/scan/run.sh
+
+xprop-sim:
+	XPROP_NETLIST=$(CURDIR)/$(FLOW_RESULTS)/6_final.v tests/xprop/run.sh

@@ -60,3 +60,7 @@ reason = "the model registers are held by the ARM handshake: writes get ERROR un
 scheme = "static"
 from = ["u_ahb.threshold_a_q", "u_ahb.threshold_b_q", "u_ahb.integ_len_q"]
 reason = "INTEG_LEN and THRESHOLD writes get ERROR while any lane is enabled, and a lane reads them only while it is enabled"
+
+# The extra rules run on one core over the whole die; the main deck runs on every layout
+[decks]
+extra_rules = false
