@@ -66,6 +66,31 @@ backend-checks: flow-finish
 	$(MAKE) --no-print-directory flow-run-check_scan
 	$(MAKE) --no-print-directory flow-run-check_clocks
 
+# clock trees at each corner and mode, the GDS against the notch and TopMetal2, and the above
+.PHONY: clock-corners gds-check layout-checks
+
+PYTHON_EXE ?= python3
+GDS_CHECK_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# Run every corner and mode before failing, so that each table is printed.
+clock-corners: flow-finish
+	status=0; \
+	for mode in func shift; do \
+		for corner in slow typ fast; do \
+			$(MAKE) --no-print-directory flow-run-check_clock_corners CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+				LOG_STEM=check_clock_corners_$${mode}_$$corner || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+gds-check: flow-finish
+	$(PYTHON_EXE) flow/check_gds.py --gds $(FLOW_RESULTS)/6_final.gds --def $(FLOW_RESULTS)/6_final.def \
+		--outline flow/outline.tcl --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+		$(foreach lef,$(GDS_CHECK_LEFS),--lef $(lef))
+
+layout-checks: backend-checks clock-corners gds-check
+
 # the final netlist against the RTL
 equivalence-final: flow-finish
 	$(MAKE) --no-print-directory tool-equivalence EQUIVALENCE_NETLIST=$(FLOW_RESULTS)/6_final.v
@@ -96,7 +121,7 @@ picture:
 		PICTURE_PNG=$(PICTURES_DIR)/traunsee_cor.png openroad -exit flow/picture.tcl
 
 # the whole flow, then every sign-off check
-signoff: final backend-checks
+signoff: final backend-checks layout-checks scan-sim xprop-sim
 	signoff run signoff/traunsee_cor.toml --out build/signoff/full
 
 # scan shift of the final netlist, and unknown outputs after reset in the RTL and the netlist

@@ -107,7 +107,7 @@ if {!$placement_blocked} {
 set blocked_layers {}
 foreach obstruction [$block getObstructions] {
     set box [box_um [$obstruction getBBox]]
-    if {[lindex $box 0] <= $notch_x0 + 1.01 && [lindex $box 1] <= $notch_y0 + 1.01 && [lindex $box 2] >= $die_x1 - 0.01} {
+    if {[lindex $box 0] <= $notch_x0 + 0.01 && [lindex $box 1] <= $notch_y0 + 0.01 && [lindex $box 2] >= $die_x1 - 0.01} {
         lappend blocked_layers [[$obstruction getBBox] getTechLayer]
     }
 }
@@ -139,8 +139,9 @@ proc side_of {box} {
     lassign $box x0 y0 x1 y1
     if {$x0 <= 0.01} { return west }
     if {$y0 <= 0.01} { return south }
-    if {abs($y1 - $notch_y0) <= 0.01 && $x0 >= $notch_x0} { return floor }
-    if {abs($x1 - $notch_x0) <= 0.01 && $y0 >= $notch_y0} { return wall }
+    # The notch pins stand up to 0.3 um back from its edge, clear of the routing blockage.
+    if {$y1 <= $notch_y0 + 0.01 && $y1 >= $notch_y0 - 0.31 && $x0 >= $notch_x0} { return floor }
+    if {$x1 <= $notch_x0 + 0.01 && $x1 >= $notch_x0 - 0.31 && $y0 >= $notch_y0} { return wall }
     return none
 }
 set sides {

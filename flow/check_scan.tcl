@@ -203,8 +203,13 @@ while {[llength $pending]} {
         if {![$iterm isInputSignal]} {
             continue
         }
-        incr loads
         set inst [$iterm getInst]
+
+        # skip the antenna diodes that routing repair puts on the tree
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            continue
+        }
+        incr loads
         if {[[$iterm getMTerm] getName] eq "SCE"} {
             if {$parity} {
                 fail "scan_en reaches [$inst getName] inverted"

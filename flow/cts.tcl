@@ -349,7 +349,8 @@ foreach inst [$block getInsts] {
 }
 
 # Trees on the regional taps, the gated clocks and the other three clocks, built to the slow
-# corner with the Liberty fanout limit of 8 at the leaves.
+# corner with the Liberty fanout limit of 8 at the leaves. The roots are of drive 8, because the
+# clock gate cell has drive 1 and a root of drive 16 slows its edge past 150 ps at typical.
 lappend tree_nets hclk clk_smp_a clk_smp_b
 set ::env(CTS_ARGS) [concat \
     [list -clk_nets $tree_nets] \
@@ -360,6 +361,6 @@ set ::env(CTS_ARGS) [concat \
     -balance_levels \
     -repair_clock_nets \
     [list -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}] \
-    -root_buf sg13g2_buf_16 \
+    -root_buf sg13g2_buf_8 \
     [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]]
 puts "clock trees: building on [llength $tree_nets] nets"

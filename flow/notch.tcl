@@ -34,9 +34,8 @@ puts "notch: $trimmed rows cut at x = $keep_x0"
 odb::dbBlockage_create $block $keep_x $keep_y \
     [expr {round($keep_x1 * $dbu)}] [expr {round($keep_y1 * $dbu)}]
 
-# Block routing over the notch on every layer, starting 1 um beyond its edge so that the pins on
-# the edge keep their spacing.
-set inset 1.0
+# Block routing over the whole notch on every layer. The pins stand 0.3 um back from its edge.
+set inset 0.0
 set layers 0
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} {

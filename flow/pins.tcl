@@ -71,14 +71,18 @@ set south [concat $inputs [ports hclk] [ports hreadyout] [ports hresp] [ports hr
 spread $south Metal4 x [expr {$::pin_length / 2}] $south_from $south_to 0.48
 puts "pins: [llength $south] pins on the south edge"
 
+# Keep the notch pins 0.3 um back from its edge, so that the routing blockage can start at the
+# edge itself with the pins at their spacing from it, and no wire end reaches into the notch.
+set notch_gap 0.3
+
 # notch floor: antenna A, just below the notch
 set data [ports smp_a_data*]
 set antenna_a [concat [lrange $data 0 7] [ports clk_smp_a] [lrange $data 8 end] [ports smp_a_valid]]
-spread $antenna_a Metal4 x [expr {$notch_y0 - $::pin_length / 2}] $notch_x0 $die_x1 0.48
+spread $antenna_a Metal4 x [expr {$notch_y0 - $notch_gap - $::pin_length / 2}] $notch_x0 $die_x1 0.48
 puts "pins: [llength $antenna_a] pins on the notch floor"
 
 # notch west wall: antenna B, just west of the notch
 set data [ports smp_b_data*]
 set antenna_b [concat [lrange $data 0 7] [ports clk_smp_b] [lrange $data 8 end] [ports smp_b_valid]]
-spread $antenna_b Metal3 y [expr {$notch_x0 - $::pin_length / 2}] $notch_y0 $die_y1 0.42
+spread $antenna_b Metal3 y [expr {$notch_x0 - $notch_gap - $::pin_length / 2}] $notch_y0 $die_y1 0.42
 puts "pins: [llength $antenna_b] pins on the notch west wall"

@@ -115,14 +115,16 @@ foreach clock [lrange $chain_clocks $core_chains end] {
     lappend chains [dict get $flops $clock]
 }
 
-# Order each chain by location, with the synchronizers' first stages at its head, because a
-# chain that ends on one fails the crossing checks.
+# Order each chain by location, with the synchronizers' first stages and the SRAM read-data
+# registers at its head. A chain that ends on a first stage fails the crossing checks, and one
+# that ends on a read-data register drives scan_out with the SRAM's output, which is unknown
+# until the first read after reset.
 set ordered {}
 foreach members $chains {
     set first_stages {}
     set others {}
     foreach item $members {
-        if {[string match *stage1* [lindex $item 0]]} {
+        if {[string match *stage1* [lindex $item 0]] || [string match *bank_data* [lindex $item 0]]} {
             lappend first_stages $item
         } else {
             lappend others $item
@@ -136,8 +138,8 @@ set stitched 0
 for {set chain 0} {$chain < [llength $ordered]} {incr chain} {
     set members [lindex $ordered $chain]
     set last_name [lindex $members end 0]
-    if {[string match *stage1* $last_name]} {
-        error "scan stitch: chain $chain ends on the first stage $last_name"
+    if {[string match *stage1* $last_name] || [string match *bank_data* $last_name]} {
+        error "scan stitch: chain $chain ends on $last_name, a first stage or SRAM read-data register"
     }
 
     # input buffer at the scan_in pin
