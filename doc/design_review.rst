@@ -204,3 +204,17 @@ Minor
        capture start comes at least 16 us after it.
      - Run ``limits``: a lane ticked a few microseconds after a capture
        restart of B, at -1,920 samples, must overrun.
+   * - D5
+     - The capture start of D4 is compared with the lanes' word index modulo
+       2^16, so after 32,768 words (1 ms) of running every word reads as older
+       than the start and every lane overruns.
+     - The time base keeps the start within one ring (1,024 words) of the
+       word count.
+     - Restart simulation (18 ms of load per seed).
+   * - D6
+     - A scan chain that ends on an SRAM read-data register drives its
+       ``scan_out`` in functional mode with the macro's output, which is
+       unknown from reset until the first read.
+     - The stitching puts the read-data registers at the head of their
+       chains, as it does with the synchronizers' first stages.
+     - Four-state reset simulation of the final netlist (``make xprop-sim``).
