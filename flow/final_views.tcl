@@ -45,6 +45,22 @@ switch $view {
         }
         write_abstract_lef $views/$design.lef
         puts "views: $views/$design.lef, $removed notch obstructions left out"
+
+        # Give the abstract the L as an overlap polygon, so that the chip can place the notch
+        # block inside the bounding box. The abstract writer draws rectangles only.
+        lassign [die_notch] notch_x0 notch_y0 die_x1 die_y1
+        set polygon [format "0 0 %.3f 0 %.3f %.3f %.3f %.3f %.3f %.3f 0 %.3f" \
+            $die_x1 $die_x1 $notch_y0 $notch_x0 $notch_y0 $notch_x0 $die_y1 $die_y1]
+        set handle [open $views/$design.lef r]
+        set text [read $handle]
+        close $handle
+        if {[regsub "\n  OBS\n" $text "\n  OBS\n    LAYER OVERLAP ;\n     POLYGON $polygon ;\n" text] != 1} {
+            error "views: no OBS section in $views/$design.lef"
+        }
+        set handle [open $views/$design.lef w]
+        puts -nonewline $handle $text
+        close $handle
+        puts "views: L outline as an overlap polygon: $polygon"
     }
     liberty {
         # One corner a session, because with several loaded the fast view gets the slow
