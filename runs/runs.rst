@@ -38,3 +38,53 @@ figure that the stage does not give yet.
      - -
      - 0.691 mm2 (cells)
      - 34,114 at synthesis
+   * - ``2026-12-25-clock-trees-first``
+     - ``0037294`` (frozen copy)
+     - clock trees and repair
+     - -0.819
+     - -97.4
+     - +0.10
+     - -
+     - -
+     - -
+     - -
+   * - ``2026-12-25-clock-trees-balanced``
+     - ``0037294`` (frozen copy)
+     - clock trees and repair
+     - +0.74
+     - 0
+     - +0.10
+     - -
+     - -
+     - 0.717 mm2
+     - 42,242
+   * - ``2026-12-25-route-final-snapshot``
+     - ``0037294`` (frozen copy)
+     - GDS, sign-off
+     - +0.977
+     - 0
+     - +0.055
+     - 0 over real capacity
+     - 0
+     - 0.729 mm2
+     - 43,693
+   * - ``2026-12-25-signoff-first``
+     - ``52f20ce``
+     - GDS, whole sign-off
+     - +0.986
+     - 0
+     - +0.029
+     - 0 over real capacity
+     - 0
+     - 0.726 mm2
+     - 43,152
+   * - ``2026-12-25-layout-checks``
+     - ``71e003a``
+     - GDS, own layout checks
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 0.731 mm2
+     - 43,616
