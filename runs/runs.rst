@@ -88,3 +88,13 @@ figure that the stage does not give yet.
      - 0
      - 0.731 mm2
      - 43,616
+   * - ``2026-12-25-signoff-pass``
+     - ``71e003a``
+     - GDS, whole sign-off: PASS
+     - +0.937
+     - 0
+     - +0.049
+     - 0 over real capacity
+     - 0
+     - 0.730 mm2
+     - 43,381
