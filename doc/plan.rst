@@ -321,10 +321,32 @@ routing blockages on every layer, no power straps and a 10 um keep-out.
 
 The sizes come from the first synthesis: the L's core area is
 ``(cell area + macro area) / 0.52``, and the bounding box is that area
-divided by ``1 - 0.40 * 0.45 = 0.82``, at 1.5:1. The north arm is the binding
-dimension: four macros and two 60 um channels take
-``4 * 137 + 2 * 60 = 668`` um against ``0.45`` of the box height. If the
-height falls short, bank B0 moves below the notch floor into the elbow.
+divided by ``1 - 0.40 * 0.45 = 0.82``, at 1.5:1. Every flop counts at the size
+of its scan twin, because the swap after the floorplan makes each one a scan
+flop. The floorplan script then grows the box until the placeable L, less the
+notch and its keep-out on the site and row grid, holds the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cells, with 5,896 flops at scan size
+     - 643,902 um2
+   * - Ten SRAMs
+     - 962,666 um2
+   * - L core at 52%
+     - 3,089,553 um2 needed, 3,096,745 um2 placeable
+   * - Core box, die
+     - 2,384.64 x 1,591.38 um, 2,404.80 x 1,614.06 um
+   * - Notch (die corner)
+     - from (1,442.88, 888.30) um, 961.92 x 725.76 um
+
+The north arm is the binding dimension: four macros and two channels take
+``4 * 136.97 + 2 * 82.27 = 712.4`` um, with channels of 82 um where room
+allows, against the 718 um between the core's north edge and the notch
+keep-out, so bank B0 stays in the arm. If the height falls short, B0 moves
+below the notch floor into the elbow.
 
 The A banks sit flush with the east core edge below the notch, in facing
 pairs (one mirrored) whose pins face a 60 um channel holding the read-data
@@ -350,6 +372,9 @@ lanes fill the elbow and the north arm west of the B banks.
    * - South
      - ``hclk``, AHB-Lite, ``irq``
 
+The notch pins stand 0.3 um back from the notch edge, so that the routing
+blockage can start at the edge itself without breaking their spacing.
+
 Port budgets count from the mean clock arrival at the registers, except the
 sample ports, which are timed at the pin against the forwarded clock (7.0 ns
 maximum and 1.5 ns minimum). With 3.5 ns of insertion delay the sample
@@ -364,10 +389,21 @@ TopMetal1 straps run vertically over the whole L and carry the block's supply
 pins. TopMetal2 belongs to the chip grid, and the block draws nothing on it.
 Signals use Metal2 to Metal5.
 
-The ``clk_core`` tree starts at the west pin, runs a trunk to the elbow and
-branches to the lanes, the dump write port and both arms. Each other tree
-stays in its region. Every tree is built to the slow corner, with a fanout
-limit of 8.
+The ``clk_core`` tree starts at the west pin, runs a trunk of repeaters to
+the elbow and branches to taps in the elbow, the east arm and the north arm.
+The three lane clock gates are fed from the end of the trunk, each by a buffer
+of its own, because the gated trees are the deepest. After the trees are
+built, each regional tree that arrives more than 0.12 ns before the latest is
+padded at its root until the taps agree. Each SRAM's clock pin and its 32
+read-data registers hang on shared leaf buffers under one local driver. Each
+other tree stays in its region. Every tree is built to the slow corner, with a
+fanout limit of 8, and the three regional reset stages are placed in their
+regions before the tree.
+
+Scan stitching by location gives five ``clk_core`` chains of 1,003 and 1,004
+flops, one ``hclk`` chain of 550 and one chain of 164 on each sample clock.
+The synchronizers' first stages and the SRAM read-data registers stand at the
+head of their chains, never at the end.
 
 RTL freeze
 ----------
