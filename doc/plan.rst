@@ -344,7 +344,7 @@ notch and its keep-out on the site and row grid, holds the target.
 
 The north arm is the binding dimension: four macros and two channels take
 ``4 * 136.97 + 2 * 82.27 = 712.4`` um, with channels of 82 um where room
-allows, against the 718 um between the core's north edge and the notch
+allows, against the 726 um between the core's north edge and the notch
 keep-out, so bank B0 stays in the arm. If the height falls short, B0 moves
 below the notch floor into the elbow.
 
