@@ -2,11 +2,14 @@
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 
-.PHONY: synth synth-lanes floorplan place ci-flow floorplan-check timing equivalence early
+.PHONY: all synth synth-lanes floorplan place ci-flow floorplan-check timing equivalence early
+
+# the routed block and its hand-off views
+all: views
 
 # synthesis, and the lane count study
 synth: $(SYNTH_DIR)/traunsee_cor.v
