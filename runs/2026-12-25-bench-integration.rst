@@ -74,3 +74,8 @@ After the fixes the sign-off command's ``bench`` check passed 18 of 18 items
 (``signoff run signoff/traunsee_cor.toml --only lock,design,bench``), with
 ``lane_msps`` 132.33, ``loss_flag_cycles`` at most 18, ``stop_ack_cycles`` at
 most 8 and ``ahb_stopped_cycles`` at most 3.
+
+On the frozen RTL (commit ``2a376e0``) all twelve runs also
+passed in the team's four-state simulator (``tools/README.rst``), run by hand
+with the same sources and the kit's SRAM model; that simulator is not part of
+CI for the bench.
