@@ -13,7 +13,7 @@ FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/traunsee_cor/$(FLOW_VARIANT)
 
 # Bound skew and slew of laypnr's tree builder, which otherwise spends skew on timing.
-CTS_TOOL_ARGS = -max_skew 0.4 -max_slew 0.2
+CTS_TOOL_ARGS = -max_skew 0.4 -max_slew 0.11
 
 # Run the stock flow on laypnr. Pass over its own synthesis results with -o once the netlist is
 # copied in, because every call would run all stages again otherwise.
