@@ -16,6 +16,9 @@ foreach clock {clk_core hclk clk_smp_a clk_smp_b} {
     set_clock_uncertainty -hold 0.05 [get_clocks $clock]
 }
 
+# clock-path transition limit, derived in the plan and built to at the slow corner
+set_max_transition -clock_path 0.150 [all_clocks]
+
 # propagated clocks once the trees exist
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -392,13 +392,49 @@ Signals use Metal2 to Metal5.
 The ``clk_core`` tree starts at the west pin, runs a trunk of repeaters to
 the elbow and branches to taps in the elbow, the east arm and the north arm.
 The three lane clock gates are fed from the end of the trunk, each by a buffer
-of its own, because the gated trees are the deepest. After the trees are
+of its own, because the gated trees are the deepest. The gate cell has drive
+1, so a buffer of drive 4 stands beside each gate's output and the gated tree
+hangs below it. After the trees are
 built, each regional tree that arrives more than 0.12 ns before the latest is
 padded at its root until the taps agree. Each SRAM's clock pin and its 32
 read-data registers hang on shared leaf buffers under one local driver. Each
 other tree stays in its region. Every tree is built to the slow corner, with a
 fanout limit of 8, and the three regional reset stages are placed in their
 regions before the tree.
+
+Clock-path transition
+~~~~~~~~~~~~~~~~~~~~~
+
+Every pin of every clock tree (buffers, gates, clock pins of flops and SRAMs)
+is held to a transition of 150 ps at every corner, and the trees are built to
+meet it at the slow corner. The limit stands in the constraints of both modes
+(``set_max_transition -clock_path``). It follows from the slow-corner tables
+of the scan flop and the SRAM:
+
+=================================== ======= ======= ======= =======
+Clock transition at the pin (ps)    19      97      150     174
+=================================== ======= ======= ======= =======
+Flop clock to Q, rising (ns)        0.272   0.315   0.338   0.349
+SRAM clock to read data (ns)        5.28    5.30    5.32    5.33
+=================================== ======= ======= ======= =======
+
+The flop's clock-to-Q grows by 0.56 ps per ps of clock transition up to
+97 ps and by 0.44 ps per ps beyond, and the SRAM's read access by 0.33 ps per
+ps (read data loaded with 5 fF). Setup of both falls as the clock edge slows,
+so clock-to-output sets the limit. At 150 ps a flop loses 66 ps and the SRAM
+42 ps against a 19 ps edge, which the SRAM read path's 1.1 ns margin and the
+225 ps of setup uncertainty absorb, while a looser limit of 250 ps would cost
+a flop about 100 ps. The same 150 ps is sign-off's bar on clock pins at the
+typical corner, which the slow tree meets with room, because slews at typical
+are about 0.6 of those at slow.
+
+The clock check reads the slews on each corner's own parasitics. The kit's
+nominal extraction rules are spread by 17% in resistance and 12% in
+capacitance, up at slow and down at fast, because the kit's minimum and
+maximum rule sets put about 2.5 times the nominal capacitance on the wires
+and do not match its calibrated nominal rules. The tree builder is given a
+transition target of 110 ps, so that the built tree keeps the limit on those
+wires.
 
 Scan stitching by location gives five ``clk_core`` chains of 1,003 and 1,004
 flops, one ``hclk`` chain of 550 and one chain of 164 on each sample clock.

@@ -336,17 +336,31 @@ foreach inst $::clock_buffers {
 }
 puts "clock trees: [llength $::clock_buffers] trunk and leaf buffers kept"
 
-# Give the gated lane clocks plain names, so that the tree builder can be handed them.
+# Put a buffer of drive 4 beside each clock gate and give the gated tree a plain name on its
+# output. The gate cell has drive 1, and with the tree's root buffer at the middle of the lane
+# its edge was 155 ps at the slow corner.
 set tree_nets [list clk_core_elbow clk_core_east clk_core_north]
+set gate_driver_master [$db findMaster sg13g2_buf_4]
 set gates 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_*gcp* [[$inst getMaster] getName]]} {
-        set net [[$inst findITerm GCLK] getNet]
-        $net rename "clk_core_gated_$gates"
+        set gate_net [[$inst findITerm GCLK] getNet]
+        $gate_net rename "clk_core_gate_out_$gates"
+        set tree_net [odb::dbNet_create $block "clk_core_gated_$gates"]
+        $tree_net setSigType CLOCK
+        foreach iterm [$gate_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $tree_net
+            }
+        }
+        set driver [clock_buffer $gate_driver_master "clk_core_gate_driver_$gates" [inst_centre $inst] $gate_net $tree_net]
+        $driver setDoNotTouch 1
         lappend tree_nets "clk_core_gated_$gates"
         incr gates
     }
 }
+puts "clock trees: $gates clock gates with a driver beside them"
 
 # Trees on the regional taps, the gated clocks and the other three clocks, built to the slow
 # corner with the Liberty fanout limit of 8 at the leaves. The roots are of drive 8, because the
