@@ -55,3 +55,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # repair
 # Hold into the SRAM address and enable pins needs extra margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
+
+# post-route ECO ahead of the final database, on the routed wires at both corners
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/eco.tcl
+export ECO_FILL_CELLS = $(FILL_CELLS)
+export ECO_SETUP_MARGIN ?= 0.0
+export ECO_HOLD_MARGIN ?= 0.02
