@@ -433,9 +433,33 @@ module restart_tb;
     int          pending_cycle [2][NUM_LANES][READ_DEPTH];
     logic [31:0] pending_data [2][NUM_LANES][READ_DEPTH];
     bit          pending_held [2][NUM_LANES][READ_DEPTH];
+    int          next_request [2][NUM_LANES];
+    longint      requests_ordered = 0;
+
+    initial begin
+        for (int antenna = 0; antenna < 2; antenna++) begin
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+                next_request[antenna][lane] = -1;
+            end
+        end
+    end
+
+    // Watch each fetch unit's restart, which sets the word that its lane requests next. The
+    // scoreboard cannot tell a repeated or skipped word from the ring ports alone.
+    logic [NUM_LANES-1:0]       fetch_restart_a;
+    logic [NUM_LANES-1:0]       fetch_restart_b;
+    logic [NUM_LANES-1:0][15:0] fetch_restart_word_a;
+    logic [NUM_LANES-1:0][15:0] fetch_restart_word_b;
+
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_fetch
+        assign fetch_restart_a[lane] = u_dut.g_lane[lane].u_lane.u_fetch_a.restart;
+        assign fetch_restart_b[lane] = u_dut.g_lane[lane].u_lane.u_fetch_b.restart;
+        assign fetch_restart_word_a[lane] = u_dut.g_lane[lane].u_lane.u_fetch_a.restart_word;
+        assign fetch_restart_word_b[lane] = u_dut.g_lane[lane].u_lane.u_fetch_b.restart_word;
+    end
 
     function automatic void reader_edge(int antenna, int lane, logic request, logic [15:0] request_word_in, logic grant,
-                                        logic word_valid, logic [31:0] data);
+                                        logic word_valid, logic [31:0] data, logic restart, logic [15:0] restart_word);
         logic [15:0] word;
         int head;
         int slot;
@@ -505,6 +529,29 @@ module restart_tb;
             end
         end
 
+        // Request the words in order. A request seen with the restart comes from before it.
+        if (request && next_request[antenna][lane] >= 0 && int'(request_word_in) != next_request[antenna][lane]) begin
+            distance = (int'(request_word_in) - next_request[antenna][lane]) & 16'hffff;
+            if (distance < 32768) begin
+                words_lost[CORE] += distance;
+                failure($sformatf("request order lane %0d %s", lane, name), $sformatf("word %0d", next_request[antenna][lane]),
+                        $sformatf("word %0d, %0d words skipped", request_word_in, distance));
+            end else begin
+                words_duplicated[CORE] += 65536 - distance;
+                failure($sformatf("request order lane %0d %s", lane, name), $sformatf("word %0d", next_request[antenna][lane]),
+                        $sformatf("word %0d, %0d words repeated", request_word_in, 65536 - distance));
+            end
+        end
+        if (request) begin
+            if (next_request[antenna][lane] >= 0) begin
+                requests_ordered++;
+            end
+            next_request[antenna][lane] = (int'(request_word_in) + 1) & 16'hffff;
+        end
+        if (restart) begin
+            next_request[antenna][lane] = int'(restart_word);
+        end
+
         // new request, at most one waiting per lane and antenna
         if (request) begin
             if (request_waiting[antenna][lane]) begin
@@ -544,9 +591,9 @@ module restart_tb;
         core_cycle++;
         for (int lane = 0; lane < NUM_LANES; lane++) begin
             reader_edge(SMP_A, lane, u_dut.req_valid_a[lane], u_dut.req_word_a[lane], u_dut.grant_a[lane],
-                        u_dut.word_valid_a[lane], u_dut.word_data_a[lane]);
+                        u_dut.word_valid_a[lane], u_dut.word_data_a[lane], fetch_restart_a[lane], fetch_restart_word_a[lane]);
             reader_edge(SMP_B, lane, u_dut.req_valid_b[lane], u_dut.req_word_b[lane], u_dut.grant_b[lane],
-                        u_dut.word_valid_b[lane], u_dut.word_data_b[lane]);
+                        u_dut.word_valid_b[lane], u_dut.word_data_b[lane], fetch_restart_b[lane], fetch_restart_word_b[lane]);
         end
         for (int buffer = 0; buffer < 2; buffer++) begin
             if (u_dut.dump_wr_en[buffer]) begin
@@ -1090,6 +1137,7 @@ module restart_tb;
         $display("dump: %0d integrations read, %0d data and %0d status-only records, %0d dropped, %0d short",
                  integrations_read, records_with_data, records_status_only, drop_count, short_count);
         $display("capture starts checked: A %0d, B %0d", capture_starts[0], capture_starts[1]);
+        $display("lane requests checked in order: %0d", requests_ordered);
         if (drop_count != 0) begin
             failure("dropped integrations", "none with the buffers released at once", $sformatf("%0d", drop_count));
         end
@@ -1101,7 +1149,7 @@ module restart_tb;
                 clocks_short++;
             end
         end
-        if (failure_count == 0 && clocks_short == 0 && integrations_read > 0) begin
+        if (failure_count == 0 && clocks_short == 0 && integrations_read > 0 && requests_ordered > 0) begin
             $display("RESTART PASS");
         end else begin
             $display("%0d failures", failure_count);
