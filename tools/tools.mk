@@ -93,4 +93,5 @@ tool-equivalence:
 	cp $(SLOW_SRAM) $(EQCHECK_DIR)/in/sram.lib
 	cp tools/eqcheck.yaml $(EQCHECK_DIR)/job.yaml
 	echo "threads: $(NUM_CORES)" >> $(EQCHECK_DIR)/job.yaml
-	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml
+	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml; status=$$?; \
+		python3 $(CURDIR)/tools/equivalence_report.py report.json && exit $$status
