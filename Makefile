@@ -114,6 +114,17 @@ views: flow-finish
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/traunsee_cor.spef
 	ls -l $(VIEWS_DIR)
 
+# hand-off views loaded as a chip team reads them, against the flat block at each corner
+.PHONY: views-check
+
+views-check: views
+	status=0; \
+	for corner in slow typ fast; do \
+		$(MAKE) --no-print-directory flow-run-check_views VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+			VIEW_CORNER=$$corner LOG_STEM=check_views_$$corner || status=1; \
+	done; \
+	exit $$status
+
 # layout picture of the final database, or of the latest placed one
 picture:
 	mkdir -p $(PICTURES_DIR)
@@ -124,11 +135,18 @@ picture:
 		PICTURE_PNG=$(PICTURES_DIR)/traunsee_cor.png openroad -exit flow/picture.tcl
 
 # the whole flow, then every sign-off check
-signoff: final backend-checks layout-checks scan-sim xprop-sim
+signoff: final backend-checks layout-checks scan-sim xprop-sim restart-sim views-check
 	signoff run signoff/traunsee_cor.toml --out build/signoff/full
 
-# scan shift of the final netlist, and unknown outputs after reset in the RTL and the netlist
-.PHONY: scan-sim xprop-sim
+# scan shift of the final netlist, unknown outputs after reset in the RTL and the netlist, and
+# the clock restarts with and without planted faults
+.PHONY: scan-sim xprop-sim restart-sim restart-plants
+
+restart-sim:
+	tests/restart/run.sh
+
+restart-plants:
+	tests/restart/plant.sh
 
 scan-sim:
 	SCAN_NETLIST=$(CURDIR)/$(FLOW_RESULTS)/6_final.v tests/scan/run.sh
