@@ -119,6 +119,7 @@ views: flow-finish
 
 views-check: views
 	status=0; \
+	python3 flow/check_lef_pins.py $(VIEWS_DIR)/traunsee_cor.lef --notch-pins 36 | grep -v ', clear$$' || status=1; \
 	for corner in slow typ fast; do \
 		$(MAKE) --no-print-directory flow-run-check_views VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
 			VIEW_CORNER=$$corner LOG_STEM=check_views_$$corner || status=1; \
