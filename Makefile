@@ -98,7 +98,7 @@ layout-checks: backend-checks clock-corners gds-check
 equivalence-final: flow-finish
 	$(MAKE) --no-print-directory tool-equivalence EQUIVALENCE_NETLIST=$(FLOW_RESULTS)/6_final.v
 
-# abstract, timing views a corner a session, netlist, parasitics and constraints a mode
+# layout, abstract, timing views a corner a session, netlist, parasitics and constraints a mode
 views: flow-finish
 	mkdir -p $(VIEWS_DIR)
 	$(MAKE) --no-print-directory flow-run-final_views VIEW=lef VIEWS_DIR=$(abspath $(VIEWS_DIR)) LOG_STEM=views_lef
@@ -110,6 +110,7 @@ views: flow-finish
 		$(MAKE) --no-print-directory flow-run-final_views VIEW=sdc VIEW_MODE=$$mode \
 			VIEWS_DIR=$(abspath $(VIEWS_DIR)) LOG_STEM=views_sdc_$$mode || exit 1; \
 	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/traunsee_cor.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/traunsee_cor.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/traunsee_cor.spef
 	ls -l $(VIEWS_DIR)

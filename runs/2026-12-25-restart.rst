@@ -39,5 +39,6 @@ scoreboard checks that instead.
 
 The scoreboard does not check the lag sums against the reference model, the
 GAP and CLAMPED flags, the loss-flag latency or soft resets; the
-top-level bench covers those. Its duplicated-word check has not been seen to
-fail on a planted fault.
+top-level bench covers those. The record *Restart simulation with planted
+faults* shows its checks failing on planted faults, and the lane request
+order check that a planted duplicated word needed.

@@ -1,0 +1,235 @@
+Traunsee-COR integration notes
+==============================
+
+Traunsee-COR is a hard block of the ranging chip: one flat level,
+``traunsee_cor``, in IHP SG13G2, with ten SRAMs inside and four unrelated
+clocks. This guide gives what you need to place it, feed it, clock it, reset
+it, test it and time it at the chip level. What the block does at its ports and
+registers is specified in *Traunsee-COR interface*, and how it is built in
+*Traunsee-COR design plan*.
+
+Outline
+-------
+
+The block is an L. Its bounding box is 2,404.80 x 1,614.06 um with the origin
+at the lower left, and the notch is the northeast rectangle from
+(1,442.88, 888.30) to the box's corner. The notch is outside the block. It is
+meant for the digitizer interface block, and anything of the chip may be placed
+or routed there, on every layer.
+
+The block keeps a margin of its own inside the L: no cell stands within
+10.08 um of the notch's two edges (11.34 um from the floor), and the core
+starts 10.08 um inside the west and east edges and 11.34 um inside the south
+and north edges. Nothing of the block lies in the notch on any layer, which the
+own GDS check reads from the final GDS (``make gds-check``).
+
+The abstract (``traunsee_cor.lef``) is a rectangular macro of the bounding box
+whose obstructions cover only the L. It also carries the L as a polygon on the
+``OVERLAP`` layer, so that a placer that reads overlap shapes lets another block
+stand in the notch. A placer that reads only the macro's size sees the whole
+box as taken, and then needs a placement blockage cut out of the notch by hand.
+
+TopMetal2 belongs to the chip grid. The block draws nothing on it, so the chip
+grid may run TopMetal2 straps anywhere over the block. Note that the kit's
+rule TM2.bR (5 um between TopMetal2 lines where one is wider than 5 um and they
+run side by side for over 50 um) is then the chip grid's to keep.
+
+Pins
+----
+
+Every signal pin is a 0.2 x 1.0 um rectangle on a routing track, with its long
+side across the edge.
+
+=================== ======== ============================================ =====================================
+Edge                Layer    Pins                                         Position
+=================== ======== ============================================ =====================================
+west                Metal3   ``clk_core``, ``por_n``, ``core_epoch``,     spread over the elbow (y 11 to 888)
+                             ``core_stop_req``, ``core_stop_ack``
+west                Metal3   ``test_mode``, ``scan_en``, ``scan_in``,     spread over the north arm
+                             ``scan_out``                                 (y 888 to 1,603)
+south               Metal4   AHB-Lite (``h*``), ``irq``                   between the dump buffers and the
+                                                                          A banks (x 733 to 1,672)
+notch floor         Metal4   ``clk_smp_a``, ``smp_a_data``,               0.3 um below the floor
+                             ``smp_a_valid``                              (y 887.0 to 888.0)
+notch west wall     Metal3   ``clk_smp_b``, ``smp_b_data``,               0.3 um west of the wall
+                             ``smp_b_valid``                              (x 1,441.58 to 1,442.58)
+=================== ======== ============================================ =====================================
+
+The notch pins stand 0.3 um back from the notch edge, so that the block's
+routing blockage can start at the edge itself and no wire of the block ends in
+the notch. Each is reached from the notch by a wire of its own layer over those
+0.3 um. ``make views-check`` reads the abstract and walks every signal pin to
+its nearest edge of the L. On the release views no obstruction lies between a
+pin and its edge::
+
+   lef pins: 18 pins reach the notch floor
+   lef pins: 18 pins reach the notch west wall
+   lef pins: 96 pins reach the south edge
+   lef pins: 23 pins reach the west edge
+   lef pins: passed, every pin reaches its edge without crossing an obstruction
+
+The sample pins are timed at the pin (7.0 ns maximum and 1.5 ns minimum after
+their forwarded clock), so the wire from the digitizer block to them counts
+against the digitizer's budget, not the block's.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` (1.2 V nominal) and ``VSS``. Their pins
+are the block's TopMetal1 straps: vertical, 2.2 um wide, a pair of ``VDD``
+and ``VSS`` every 75.6 um over the whole L (31 ``VDD`` and 32 ``VSS``
+shapes). The SRAMs' array supply is tied to ``VDD`` inside the block. Feed every
+strap from the chip's TopMetal2 grid, with vias wherever the chip straps cross
+them.
+
+The static IR drop of the block was 0.11% on ``VDD`` and 0.09% on ``VSS`` in
+the release sign-off run, against the specification's 3% per rail. That figure
+assumes ideal supplies at every TopMetal1 pin shape. The drop of the chip grid
+down to those pins comes on top, and the two levels share the 3%, so the chip
+grid has close to 2.9% left if it feeds every strap.
+
+Clocks
+------
+
+================ ======== ================================== ==============================
+Clock            Period   Source and relation                Stops
+================ ======== ================================== ==============================
+``clk_core``     7.5 ns   chip pad, main clock               by the power controller,
+                                                             after ``core_stop_ack``
+``hclk``         20 ns    chip fabric, unrelated to the core never
+``clk_smp_a``    15.625   forwarded by digitizer A,          when antenna A re-slews or its
+                 ns       unrelated to every other clock     digitizer retunes
+``clk_smp_b``    15.625   forwarded by digitizer B,          as for A
+                 ns       unrelated to every other clock
+================ ======== ================================== ==============================
+
+Every crossing inside the block ends on a synchronizer, a Gray-coded count or
+a handshake-held word, and is bounded by one core period. Treat the four clocks
+as unrelated at the chip level too, and time nothing between them.
+
+The block's own trees add these insertion delays from each clock pin to its
+registers and SRAM clock pins (late arrivals, from ``make clock-corners`` on the
+release layout; func and shift mode give the same):
+
+============ ============== ============== ==============
+Clock        Slow           Typical        Fast
+============ ============== ============== ==============
+clk_core     2.64 to 3.01   1.63 to 1.86   1.09 to 1.25
+hclk         1.60 to 1.94   0.98 to 1.20   0.65 to 0.79
+clk_smp_a    2.06 to 2.44   1.27 to 1.50   0.84 to 0.99
+clk_smp_b    2.44 to 2.80   1.51 to 1.74   1.02 to 1.17
+============ ============== ============== ==============
+
+Times are in ns. The port budgets count from the mean arrival at the port
+registers, so the chip's tree should balance its other sinks of the same clock
+against those means: at the slow corner 2.80 ns for ``clk_core``, 1.85 ns for
+``hclk``, 2.29 ns for ``clk_smp_a`` and 2.67 ns for ``clk_smp_b`` (sign-off's
+port-skew figures). The Liberty views hold the same latencies in their arcs.
+
+The power controller stops ``clk_core`` only with ``core_stop_req`` high and
+``core_stop_ack`` high, and may stop it in any phase after the acknowledge. The
+acknowledge rises within 16 core cycles of the request. To restart, run the
+clock first and then lower the request; the acknowledge falls and the core runs
+again within 64 cycles. A stop ends every active lane's integration with
+``STOP``, so that the host re-arms the lanes for the next tracking pass. The
+AHB slave and every register run on ``hclk``, so the host keeps full access
+while the core clock is stopped.
+
+A sample clock may stop at any time. A loss monitor on ``hclk`` sees it within
+24 core cycles, raises ``STATUS.LOST_A`` or ``_B`` and ``irq`` (if enabled) and
+holds that capture unit in reset. When the clock runs again the unit leaves
+reset by itself and stores again within 64 of its own cycles. The lanes end
+their integration with ``CLOCK`` and must be armed again. See *Traunsee-COR
+interface*, section *Clock loss, restart and stop*.
+
+Resets
+------
+
+``por_n`` is the only reset pin. It is active low and asserted
+asynchronously, and it must stay low for at least 100 ns. Every domain releases it through a two-flop synchronizer of its own,
+and a domain whose clock is stopped stays in reset until its clock runs. The
+soft resets (``CTRL.SOFT_RESET_CORE``, ``_A`` and ``_B``) last while their bit
+is 1, for at least 4 ``hclk`` cycles. The section *Resets* of *Traunsee-COR
+interface* gives what each one clears and what the other domains see.
+
+The AHB slave holds ``hreadyout`` low while it is in reset and for two ``hclk``
+rising edges after ``por_n`` rises, while its own reset synchronizer releases.
+AMBA expects a slave's ``hreadyout`` high in reset, so the chip fabric must not
+select the block by default while ``por_n`` is low or just after, and must
+not take a transfer to it before ``hreadyout`` has risen.
+
+Scan
+----
+
+There are eight chains, each on one clock. In shift mode every clock pin runs
+at 25 MHz.
+
+====== =============== ========= ==================================
+Chain  Clock           Flops     Ports
+====== =============== ========= ==================================
+0 to 4 ``clk_core``    1,003 or  ``scan_in[0:4]``, ``scan_out[0:4]``
+                       1,004
+5      ``hclk``        550       ``scan_in[5]``, ``scan_out[5]``
+6      ``clk_smp_a``   164       ``scan_in[6]``, ``scan_out[6]``
+7      ``clk_smp_b``   164       ``scan_in[7]``, ``scan_out[7]``
+====== =============== ========= ==================================
+
+============== =============== ===================================
+Mode           ``test_mode``   ``scan_en``
+============== =============== ===================================
+functional     0               0
+scan shift     1               1
+scan capture   1               0
+============== =============== ===================================
+
+``test_mode`` holds every flop's reset inactive, enables every clock gate and
+holds the SRAM enables low. The SRAMs are not tested by scan. Each
+``scan_in[k]`` and ``scan_out[k]`` is timed against chain ``k``'s own clock,
+with 12 ns in and out in shift mode. The scan shift simulation of the final
+netlist (``make scan-sim``) shifts a pattern through all eight chains and finds
+each after exactly its length.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views``:
+
+===================================== ================================================
+View                                  Represents
+===================================== ================================================
+``traunsee_cor.gds``                  the final layout, SRAMs merged
+``traunsee_cor.lef``                  abstract, pins, obstructions on Metal1 to
+                                      TopMetal1, the L on ``OVERLAP``
+``traunsee_cor_slow.lib``             timing model at slow (1.08 V, 125 C), func mode
+``traunsee_cor_typ.lib``              timing model at typical (1.2 V, 25 C), func mode
+``traunsee_cor_fast.lib``             timing model at fast (1.32 V, -40 C), func mode
+``traunsee_cor.v``                    final netlist, without fill and tap cells
+``traunsee_cor.spef``                 parasitics of the final layout, nominal rules
+``traunsee_cor_func.sdc``,            constraints of each mode as the block was
+``traunsee_cor_shift.sdc``            signed off
+===================================== ================================================
+
+Each timing model was written in a session of its own, with one corner loaded,
+from the func-mode constraints without the board driver. Clock-to-output and
+combinational arcs carry no OCV derate, so apply the chip's own; setup and hold
+arcs already contain the block's. ``make views-check`` loads the views as you
+would and compares each model with the flat block at its corner (see the
+record *Hand-off views*).
+
+Not checked in the views or the sign-off: the insides of the SRAMs (black
+boxes in DRC and LVS), metal fill and density (the layout has fill cells but
+no metal fill), the chip grid's feed points (the IR figure assumes ideal
+supplies at the block's pins), and the block in shift mode through its timing
+models (only the flat block was timed in shift mode).
+
+Restart simulation
+------------------
+
+The restart simulation (``tests/restart/run.sh``, also run by
+``make signoff``) stops and restarts each sample clock and ``clk_core`` 50
+times at random phase under sustained load on seeds 1 and 2. It found no lost,
+duplicated or corrupted word in a running domain, and the restarted domains
+resumed within 12 cycles (sample clocks) and 5 cycles (``clk_core``) against
+64. The record *Restart simulation* gives the figures, and the record *Restart
+simulation with planted faults* shows each of its checks failing on a planted
+fault.
