@@ -127,7 +127,7 @@ views-check: views
 	done; \
 	exit $$status
 
-# layout picture of the final database, or of the latest placed one
+# layout picture of the final database, or of the latest placed one, and its small copy
 picture:
 	mkdir -p $(PICTURES_DIR)
 	def=$(FLOW_RESULTS)/$(PICTURE_STAGE).def; \
@@ -135,6 +135,8 @@ picture:
 	test -f $$def || { echo "picture: no layout in $(FLOW_RESULTS)"; exit 1; }; \
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PICTURE_DEF=$$def \
 		PICTURE_PNG=$(PICTURES_DIR)/traunsee_cor.png openroad -exit flow/picture.tcl
+	convert $(PICTURES_DIR)/traunsee_cor.png -resize 640x -colors 256 $(PICTURES_DIR)/layout.png
+	@echo "picture: $(PICTURES_DIR)/layout.png, the README's copy is doc/images/layout.png"
 
 # the whole flow, then every sign-off check
 signoff: final backend-checks layout-checks scan-sim xprop-sim restart-sim views-check
