@@ -270,21 +270,21 @@ Word  Contents
 Words 1 to 21 are 0 in a status-only record, including one that an event
 ended after some steps.
 
-===== =========== ==========================================================
-Bit   Flag        Meaning
-===== =========== ==========================================================
-16    ``DATA``    the lag words hold sums (the lane was active to the end)
-17    ``OVERRUN`` the lane fell out of the ring window
-18    ``CLOCK``   a capture restart of either antenna
-19    ``STOP``    a clock stop
-20    ``CLAMPED`` ``K`` was clipped at some step
-21    ``GAP``     a synchronized gap count of either antenna changed during
-                  this integration or the one before it
-22    ``TICK``    the integration was ended by a tick before ``N`` steps
-23    ``SWITCH``  a model was loaded at the first step
-24    ``IDLE``    the lane was idle for the whole integration
+===== ============ ==========================================================
+Bit   Flag         Meaning
+===== ============ ==========================================================
+16    ``DATA``     the lag words hold sums (the lane was active to the end)
+17    ``OVERRUN``  the lane fell out of the ring window
+18    ``CLOCK``    a capture restart of either antenna
+19    ``STOP``     a clock stop
+20    ``CLAMPED``  ``K`` was clipped at some step
+21    ``GAP``      a synchronized gap count of either antenna changed during
+                   this integration or the one before it
+22    ``TICK``     the integration was ended by a tick before ``N`` steps
+23    ``SWITCH``   a model was loaded at the first step
+24    ``IDLE``     the lane was idle for the whole integration
 25    ``DISABLED`` the lane was disabled
-===== =========== ==========================================================
+===== ============ ==========================================================
 
 The sequence number counts integrations from ``por_n`` or a core reset,
 starting at 0, including dropped ones.
@@ -314,9 +314,13 @@ of its cycles.
 
 On ``core_stop_req`` the lanes stop issuing reads, reads in flight land, the
 dump writer pauses at a word boundary, and ``core_stop_ack`` rises within 16
-core cycles. ``clk_core`` may then stop. After the clock runs again and the
-request falls, ``core_stop_ack`` falls and the core runs again within 64
-cycles, with every active lane ended by ``STOP``.
+core cycles. While ``core_stop_ack`` is high, no ring read is in flight and no
+dump word is half written. A stepping lane registers a read at least every 5
+core cycles and each read takes 5, so while a lane steps the acknowledge comes
+no sooner than 4 core cycles after the request. ``clk_core`` may then stop.
+After the clock runs again and the request falls, ``core_stop_ack`` falls and
+the core runs again within 64 cycles, with every active lane ended by
+``STOP``.
 
 With ``clk_core`` stopped every AHB access completes as usual (at most 2
 ``hclk`` cycles), because every register lives on ``hclk``.
@@ -394,8 +398,8 @@ Address  Name            Access Fields
 0x024    ``DROP_COUNT``  RO     ``[15:0]`` dropped integrations
 0x028    ``SHORT_COUNT`` RO     ``[15:0]`` discarded short integrations
 0x100+   lane registers         ``0x100 + 0x20 * lane``, below
-0x1000   buffer 0       RO      256 words
-0x1400   buffer 1       RO      256 words
+0x1000   buffer 0        RO     256 words
+0x1400   buffer 1        RO     256 words
 ======== =============== ====== ==============================================
 
 Lane registers, at offset from the lane's base:
@@ -428,7 +432,10 @@ Requests that meet
      - Round-robin per bank: the lane after the one last granted by that bank
        goes first. The other waits one or more cycles. A lane is granted at most
        once per cycle and antenna, and its words return in order within 5 core
-       cycles of the request without contention.
+       cycles of the request without contention. With ``N`` lanes requesting
+       one bank, a lane waits at most ``N - 1`` grants of that bank after its
+       request is registered beside it, because each grant moves the priority
+       past the lane granted.
    * - Arm and tick in one core cycle
      - The model applies at the next accepted tick.
    * - Arm between a tick and the lane reaching its index

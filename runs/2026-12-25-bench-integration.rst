@@ -63,12 +63,12 @@ design review.
 Results
 -------
 
-============================== ============ ============
-Runs (``tb/run.sh``)           Before       After
-============================== ============ ============
-Passing, zero start            0 of 12      12 of 12
-Passing, random start (3 seeds) not run     11 runs x 3 seeds and ``resets`` x 12 seeds
-============================== ============ ============
+================================ ============ ============================================
+Runs (``tb/run.sh``)             Before       After
+================================ ============ ============================================
+Passing, zero start              0 of 12      12 of 12
+Passing, random start (3 seeds)  not run      11 runs x 3 seeds and ``resets`` x 12 seeds
+================================ ============ ============================================
 
 After the fixes the sign-off command's ``bench`` check passed 18 of 18 items
 (``signoff run signoff/traunsee_cor.toml --only lock,design,bench``), with
