@@ -50,7 +50,11 @@ Mutant 9       2, 1, 2
 Only the order of the grants differs, which moves a word by a cycle. The bench
 prints no figure for it, because the sign-off command runs the bench on flat
 netlists for the mutants and at gate level, where the arbiter's signals do not
-exist, and because the bench must not reach inside the design.
+exist, and because the bench must not reach inside the design. The arbiter's
+own unit bench (``tests/arbiter``, record *Bank arbiter unit test*) checks the
+exact round-robin order and the wait bound at 3, 4 and 5 lanes under full
+contention, and fails on both mutants. The sign-off command's draw does not
+count it, since it runs only the top-level bench.
 
 For the read window (28, a distance bit of lane 1's B fetch stuck at 0) the
 ``limits`` run now takes the reference tick while A waits for its first valid
