@@ -98,3 +98,33 @@ figure that the stage does not give yet.
      - 0
      - 0.730 mm2
      - 43,381
+   * - ``2026-12-25-clock-transition``
+     - ``c4e7561``
+     - GDS, own clock checks on spread wires
+     - +0.97 (flow's report)
+     - 0
+     - +0.05 (flow's report)
+     - -
+     - 0
+     - 0.729 mm2
+     - 43,479
+   * - ``2026-12-25-eco`` (forced margins, scratch)
+     - ``71e003a`` layout
+     - ECO stage, incremental route
+     - +0.749 (spread wires)
+     - 0
+     - +0.104
+     - -
+     - 0
+     - -
+     - 571 cells changed
+   * - ``2026-12-25-release``
+     - ``42e323b``
+     - GDS, whole sign-off and release: PASS
+     - +0.916
+     - 0
+     - +0.039
+     - 0 over real capacity
+     - 0
+     - 0.729 mm2
+     - 43,479
