@@ -216,6 +216,10 @@ arcs already contain the block's. ``make views-check`` loads the views as you
 would and compares each model with the flat block at its corner (see the
 record *Hand-off views*).
 
+The kit's extra DRC rules stand outside the sign-off configuration, as it
+allows above 10,000 cells. All six of their parts were run apart on the
+release layout and found no marker (record *The kit's extra DRC rules*).
+
 Not checked in the views or the sign-off: the insides of the SRAMs (black
 boxes in DRC and LVS), metal fill and density (the layout has fill cells but
 no metal fill), the chip grid's feed points (the IR figure assumes ideal
