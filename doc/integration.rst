@@ -18,9 +18,9 @@ meant for the digitizer interface block, and anything of the chip may be placed
 or routed there, on every layer.
 
 The block keeps a margin of its own inside the L: no cell stands within
-10.08 um of the notch's two edges (11.34 um from the floor), and the core
-starts 10.08 um inside the west and east edges and 11.34 um inside the south
-and north edges. Nothing of the block lies in the notch on any layer, which the
+10.08 um west of the notch's west wall or 11.34 um below its floor, and the
+core starts 10.08 um inside the west and east edges and 11.34 um inside the
+south and north edges. Nothing of the block lies in the notch on any layer, which the
 own GDS check reads from the final GDS (``make gds-check``).
 
 The abstract (``traunsee_cor.lef``) is a rectangular macro of the bounding box
@@ -29,8 +29,9 @@ whose obstructions cover only the L. It also carries the L as a polygon on the
 stand in the notch. A placer that reads only the macro's size sees the whole
 box as taken, and then needs a placement blockage cut out of the notch by hand.
 
-TopMetal2 belongs to the chip grid. The block draws nothing on it, so the chip
-grid may run TopMetal2 straps anywhere over the block. Note that the kit's
+TopMetal2 belongs to the chip grid. The block draws nothing on it (the GDS
+check counts no shape there), so the chip grid may run TopMetal2 straps
+anywhere over the block. Note that the kit's
 rule TM2.bR (5 um between TopMetal2 lines where one is wider than 5 um and they
 run side by side for over 50 um) is then the chip grid's to keep.
 

@@ -37,7 +37,8 @@ The own checks on the same build all passed::
 
 The layout is the one of the closure runs: the 4-thread and 8-thread builds
 of commit ``c4e7561`` gave the same DEF and netlist, and the later commits
-changed no input of the flow.
+changed no input of the flow. The commits after ``42e323b`` change only
+documents, records, the arbiter unit test and ``.ci/run``.
 
 Before and after
 ----------------
