@@ -38,7 +38,10 @@ The own checks on the same build all passed::
 The layout is the one of the closure runs: the 4-thread and 8-thread builds
 of commit ``c4e7561`` gave the same DEF and netlist, and the later commits
 changed no input of the flow. The commits after ``42e323b`` change only
-documents, records, the arbiter unit test and ``.ci/run``.
+documents, records, the arbiter unit test and ``.ci/run``. The same two runs
+from a clean checkout of commit ``e043774`` gave the same DEF, the same
+figures and ``SIGNOFF PASS`` in both (15 minutes 6 seconds and 11 minutes
+37 seconds).
 
 Before and after
 ----------------
