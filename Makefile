@@ -49,9 +49,11 @@ early: flow-place
 # layout through clock trees, routing and the final database
 .PHONY: cts global-route route final views picture signoff backend-checks equivalence-final
 
-VIEWS_DIR ?= build/views
 PICTURES_DIR ?= build/pictures
 PICTURE_STAGE ?= 6_final
+
+# views of a variant other than base in a folder of their own
+VIEWS_DIR ?= build/views$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 
 cts: flow-cts
 	$(MAKE) --no-print-directory flow-run-stage_report STAGE=4_cts LOG_STEM=report_4_cts
@@ -64,10 +66,23 @@ route: flow-route
 final: flow-finish
 	$(MAKE) --no-print-directory flow-run-stage_report STAGE=6_final LOG_STEM=report_6_final
 
+# Check an existing results folder, such as FLOW_VARIANT=eco, with RESULTS_ONLY=1. Only its
+# 6_final files are then needed, because the flow is not run and the flow scripts' own
+# prerequisite, which would start synthesis, is passed over.
+RESULTS_ONLY ?= 0
+FINAL_FILES = $(addprefix $(FLOW_RESULTS)/6_final.,odb def v spef gds)
+ifeq ($(RESULTS_ONLY),1)
+FINAL_SOURCE = final-files
+FINAL_RUN = $(MAKE) --no-print-directory -o $(FLOW_RESULTS)/1_synth.odb
+else
+FINAL_SOURCE = flow-finish
+FINAL_RUN = $(MAKE) --no-print-directory
+endif
+
 # scan chains and clock trees of the final database
-backend-checks: flow-finish
-	$(MAKE) --no-print-directory flow-run-check_scan
-	$(MAKE) --no-print-directory flow-run-check_clocks
+backend-checks: $(FINAL_SOURCE)
+	$(FINAL_RUN) flow-run-check_scan
+	$(FINAL_RUN) flow-run-check_clocks
 
 # clock trees at each corner and mode, the GDS against the notch and TopMetal2, and the above
 .PHONY: clock-corners gds-check layout-checks
@@ -77,17 +92,17 @@ GDS_CHECK_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 # Run every corner and mode before failing, so that each table is printed.
-clock-corners: flow-finish
+clock-corners: $(FINAL_SOURCE)
 	status=0; \
 	for mode in func shift; do \
 		for corner in slow typ fast; do \
-			$(MAKE) --no-print-directory flow-run-check_clock_corners CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+			$(FINAL_RUN) flow-run-check_clock_corners CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 				LOG_STEM=check_clock_corners_$${mode}_$$corner || status=1; \
 		done; \
 	done; \
 	exit $$status
 
-gds-check: flow-finish
+gds-check: $(FINAL_SOURCE)
 	$(PYTHON_EXE) flow/check_gds.py --gds $(FLOW_RESULTS)/6_final.gds --def $(FLOW_RESULTS)/6_final.def \
 		--outline flow/outline.tcl --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 		$(foreach lef,$(GDS_CHECK_LEFS),--lef $(lef))
@@ -95,19 +110,30 @@ gds-check: flow-finish
 layout-checks: backend-checks clock-corners gds-check
 
 # the final netlist against the RTL
-equivalence-final: flow-finish
+equivalence-final: $(FINAL_SOURCE)
 	$(MAKE) --no-print-directory tool-equivalence EQUIVALENCE_NETLIST=$(FLOW_RESULTS)/6_final.v
 
-# layout, abstract, timing views a corner a session, netlist, parasitics and constraints a mode
-views: flow-finish
+.PHONY: final-files
+
+final-files:
+	@for file in $(FINAL_FILES); do \
+		test -s $$file || { echo "final: $$file is missing or empty"; exit 1; }; \
+	done
+	@echo "final: database of $(FLOW_RESULTS), the flow is not run"
+
+# layout, abstract, timing views a mode and a corner a session, netlist, parasitics and
+# constraints a mode
+views: $(FINAL_SOURCE)
 	mkdir -p $(VIEWS_DIR)
-	$(MAKE) --no-print-directory flow-run-final_views VIEW=lef VIEWS_DIR=$(abspath $(VIEWS_DIR)) LOG_STEM=views_lef
+	$(FINAL_RUN) flow-run-final_views VIEW=lef VIEWS_DIR=$(abspath $(VIEWS_DIR)) LOG_STEM=views_lef
 	for corner in slow typ fast; do \
-		$(MAKE) --no-print-directory flow-run-final_views VIEW=liberty VIEW_CORNER=$$corner \
+		$(FINAL_RUN) flow-run-final_views VIEW=liberty VIEW_MODE=func VIEW_CORNER=$$corner \
 			VIEWS_DIR=$(abspath $(VIEWS_DIR)) LOG_STEM=views_liberty_$$corner || exit 1; \
+		$(FINAL_RUN) flow-run-final_views VIEW=liberty VIEW_MODE=shift VIEW_CORNER=$$corner \
+			VIEWS_DIR=$(abspath $(VIEWS_DIR)) LOG_STEM=views_liberty_shift_$$corner || exit 1; \
 	done
 	for mode in func shift; do \
-		$(MAKE) --no-print-directory flow-run-final_views VIEW=sdc VIEW_MODE=$$mode \
+		$(FINAL_RUN) flow-run-final_views VIEW=sdc VIEW_MODE=$$mode \
 			VIEWS_DIR=$(abspath $(VIEWS_DIR)) LOG_STEM=views_sdc_$$mode || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/traunsee_cor.gds
@@ -115,15 +141,17 @@ views: flow-finish
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/traunsee_cor.spef
 	ls -l $(VIEWS_DIR)
 
-# hand-off views loaded as a chip team reads them, against the flat block at each corner
+# hand-off views loaded as a chip team reads them, against the flat block at each mode and corner
 .PHONY: views-check
 
 views-check: views
 	status=0; \
 	python3 flow/check_lef_pins.py $(VIEWS_DIR)/traunsee_cor.lef --notch-pins 36 | grep -v ', clear$$' || status=1; \
 	for corner in slow typ fast; do \
-		$(MAKE) --no-print-directory flow-run-check_views VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+		$(FINAL_RUN) flow-run-check_views VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_MODE=func \
 			VIEW_CORNER=$$corner LOG_STEM=check_views_$$corner || status=1; \
+		$(FINAL_RUN) flow-run-check_views VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_MODE=shift \
+			VIEW_CORNER=$$corner LOG_STEM=check_views_shift_$$corner || status=1; \
 	done; \
 	exit $$status
 

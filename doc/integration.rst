@@ -204,6 +204,9 @@ View                                  Represents
 ``traunsee_cor_slow.lib``             timing model at slow (1.08 V, 125 C), func mode
 ``traunsee_cor_typ.lib``              timing model at typical (1.2 V, 25 C), func mode
 ``traunsee_cor_fast.lib``             timing model at fast (1.32 V, -40 C), func mode
+``traunsee_cor_shift_slow.lib``       timing model at slow, scan shift mode
+``traunsee_cor_shift_typ.lib``        timing model at typical, scan shift mode
+``traunsee_cor_shift_fast.lib``       timing model at fast, scan shift mode
 ``traunsee_cor.v``                    final netlist, without fill and tap cells
 ``traunsee_cor.spef``                 parasitics of the final layout, nominal rules
 ``traunsee_cor_func.sdc``,            constraints of each mode as the block was
@@ -211,11 +214,24 @@ View                                  Represents
 ===================================== ================================================
 
 Each timing model was written in a session of its own, with one corner loaded,
-from the func-mode constraints without the board driver. Clock-to-output and
+from the constraints of its mode without the board driver. Time functional
+operation with the func models and the scan shift with the shift models, and
+load one corner at a time: with several corners in one session the fast model
+takes the slow delays, which can hide a hold miss. Clock-to-output and
 combinational arcs carry no OCV derate, so apply the chip's own; setup and hold
-arcs already contain the block's. ``make views-check`` loads the views as you
-would and compares each model with the flat block at its corner (see the
-record *Hand-off views*).
+arcs already contain the block's.
+
+The shift models were written with ``test_mode`` and ``scan_en`` held at 1, so
+they have no arcs on these two pins, and your shift constraints must hold them
+at 1 too. Each ``scan_in[k]`` has setup and hold, and each ``scan_out[k]`` its
+clock-to-output, on chain ``k``'s clock (see Scan). The other ports keep the
+arcs that shift mode times. The scan inputs need a long hold after the clock
+edge at the pin, because the block's trees delay the clock to the first flop
+of each chain. The record *Hand-off views in shift mode* gives the figures.
+
+``make views-check`` loads the views as you would and compares each model
+with the flat block in its mode at its corner (records *Hand-off views* and
+*Hand-off views in shift mode*).
 
 The kit's extra DRC rules stand outside the sign-off configuration, as it
 allows above 10,000 cells. All six of their parts were run apart on the
@@ -224,8 +240,8 @@ release layout and found no marker (record *The kit's extra DRC rules*).
 Not checked in the views or the sign-off: the insides of the SRAMs (black
 boxes in DRC and LVS), metal fill and density (the layout has fill cells but
 no metal fill), the chip grid's feed points (the IR figure assumes ideal
-supplies at the block's pins), and the block in shift mode through its timing
-models (only the flat block was timed in shift mode).
+supplies at the block's pins), and scan capture mode (``test_mode`` at 1,
+``scan_en`` at 0), which has neither constraints nor a timing model.
 
 Restart simulation
 ------------------

@@ -3,7 +3,7 @@
 set script [file normalize [info script]]
 
 # Stop on a missing setting as on a failed check, so that no run ends without a verdict.
-foreach name {DESIGN_NAME PROJECT_DIR RESULTS_DIR OBJECTS_DIR VIEWS_DIR VIEW_CORNER TECH_LEF SC_LEF
+foreach name {DESIGN_NAME PROJECT_DIR RESULTS_DIR OBJECTS_DIR VIEWS_DIR VIEW_CORNER VIEW_MODE TECH_LEF SC_LEF
         ADDITIONAL_LEFS ADDITIONAL_LIBS SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER
         MAX_ROUTING_LAYER} {
     if {![info exists ::env($name)]} {
@@ -14,7 +14,13 @@ foreach name {DESIGN_NAME PROJECT_DIR RESULTS_DIR OBJECTS_DIR VIEWS_DIR VIEW_COR
 set design $::env(DESIGN_NAME)
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
-set work [file join $::env(OBJECTS_DIR) check_views_$corner]
+set mode $::env(VIEW_MODE)
+set work [file join $::env(OBJECTS_DIR) check_views_${mode}_$corner]
+
+# Liberty library of one mode and corner, as the views name it
+proc view_library {mode corner} {
+    expr {$mode eq "func" ? "$::env(DESIGN_NAME)_$corner" : "$::env(DESIGN_NAME)_${mode}_$corner"}
+}
 
 # libraries of the kit at one corner
 proc corner_libraries {corner} {
@@ -238,7 +244,7 @@ if {[info exists ::env(CHECK_VIEWS_STEP)]} {
             }
             liberty {
                 # the view and its abstract
-                set path $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
+                set path $::env(VIEWS_DIR)/[view_library $::env(VIEW_MODE) $::env(VIEW_CORNER)].lib
                 read_lef $::env(TECH_LEF)
                 read_lef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
                 read_liberty $path
@@ -387,7 +393,7 @@ proc finish {} {
     puts ""
     if {[llength $::failures]} {
         set count [llength $::failures]
-        puts "views check: FAILED at the $::corner corner with $count [expr {$count == 1 ? "fault" : "faults"}],\
+        puts "views check: FAILED at the $::corner corner in $::mode mode with $count [expr {$count == 1 ? "fault" : "faults"}],\
             first: [lindex $::failures 0]"
         exit 1
     }
@@ -395,14 +401,19 @@ proc finish {} {
     exit 0
 }
 
-puts "views check: $design views in $views at the $corner corner"
+puts "views check: $design views in $views at the $corner corner in $mode mode"
 if {$corner ni {slow typ fast}} {
     fail "unknown corner $corner"
+}
+if {$mode ni {func shift}} {
+    fail "unknown mode $mode"
+}
+if {[llength $failures]} {
     finish
 }
 
 # input files
-set view_files [list $views/$design.lef $views/${design}_$corner.lib $views/$design.v $views/$design.spef \
+set view_files [list $views/$design.lef $views/[view_library $mode $corner].lib $views/$design.v $views/$design.spef \
     $views/${design}_func.sdc $views/${design}_shift.sdc]
 set layout_files [list $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.v \
     $::env(RESULTS_DIR)/6_final.spef]
@@ -444,9 +455,9 @@ foreach {view layout} [list $views/$design.v $::env(RESULTS_DIR)/6_final.v \
     }
 }
 
-# port clocks of the functional mode
+# port clocks of the mode
 set port_clock {}
-foreach line [split [read_text $views/${design}_func.sdc] "\n"] {
+foreach line [split [read_text $views/${design}_$mode.sdc] "\n"] {
     if {[regexp {^set_(input|output)_delay\s.*-clock \[get_clocks \{([^\}]+)\}\].*\[get_ports \{([^\}]+)\}\]\s*$} \
             $line -> direction clock port]} {
         if {[dict exists $port_clock $port] && [lindex [dict get $port_clock $port] 1] ne $clock} {
@@ -456,7 +467,7 @@ foreach line [split [read_text $views/${design}_func.sdc] "\n"] {
     }
 }
 
-# compared port groups
+# compared port groups, by bus or by single bit
 set groups {
     ahb_in    {AHB inputs}   input  {hclk {hsel haddr htrans hwrite hsize hburst hprot hwdata hready}}
     ahb_out   {AHB outputs}  output {hclk {hreadyout hresp hrdata}}
@@ -464,21 +475,31 @@ set groups {
     samples_b {samples B}    input  {clk_smp_b {smp_b_data smp_b_valid}}
     side_in   {sideband in}  input  {clk_core {core_epoch core_stop_req}}
     side_out  {sideband out} output {clk_core {core_stop_ack} hclk {irq}}
+    scan_in   {scan inputs}  input  {clk_core {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}
+                                     hclk {scan_in[5]} clk_smp_a {scan_in[6]} clk_smp_b {scan_in[7]}}
+    scan_out  {scan outputs} output {clk_core {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}
+                                     hclk {scan_out[5]} clk_smp_a {scan_out[6]} clk_smp_b {scan_out[7]}}
 }
 set port_group {}
 set plan {inputs {} outputs {}}
+set covered {}
 dict for {port entry} $port_clock {
     lassign $entry direction clock
     regsub {\[\d+\]$} $port {} base
     foreach {group label group_direction clocks} $groups {
-        dict for {group_clock bases} $clocks {
-            if {$base ni $bases} {
+        dict for {group_clock names} $clocks {
+            if {$port in $names} {
+                set name $port
+            } elseif {$base in $names} {
+                set name $base
+            } else {
                 continue
             }
+            dict set covered "$group $name" 1
             if {$direction ne $group_direction} {
                 fail "$port has an $direction delay, but is an $group_direction of the $label"
             } elseif {$clock ne $group_clock} {
-                fail "$port is timed on $clock, but the $label are on $group_clock"
+                fail "$port is timed on $clock, but the $label list it on $group_clock"
             } else {
                 dict set port_group $port $group
                 dict set plan ${direction}s $port $clock
@@ -487,11 +508,9 @@ dict for {port entry} $port_clock {
     }
 }
 foreach {group label direction clocks} $groups {
-    dict for {clock bases} $clocks {
-        foreach base $bases {
-            if {![llength [dict keys $port_group $base]] && ![llength [dict keys $port_group "$base\\\[*"]]} {
-                fail "the functional constraints time no port $base of the $label"
-            }
+    foreach name [concat {*}[dict values $clocks]] {
+        if {![dict exists $covered "$group $name"]} {
+            fail "the $mode constraints time no port $name of the $label"
         }
     }
 }
@@ -502,7 +521,7 @@ write_text [file join $work plan] $plan
 # out the design name too, because the wrapper of the Liberty view has a top of its own.
 set kept {}
 set command ""
-foreach line [split [read_text $views/${design}_func.sdc] "\n"] {
+foreach line [split [read_text $views/${design}_$mode.sdc] "\n"] {
     append command $line "\n"
     if {[string index $line end] eq "\\" || ![info complete $command]} {
         continue
@@ -569,7 +588,7 @@ set ::env(CHECK_VIEWS_NOTCH) [dict get $layout notch]
 set lef [run_step lef]
 set liberty [run_step liberty]
 set flat [run_step flat]
-set modes [dict create func [run_step func] shift [run_step shift]]
+set modes [dict create $mode [run_step $mode]]
 if {![dict size $lef] || ![dict size $liberty] || ![dict size $flat]} {
     finish
 }
@@ -666,7 +685,7 @@ if {![llength $overlap]} {
 }
 
 # Liberty library, cell and corner
-set library_name ${design}_$corner
+set library_name [view_library $mode $corner]
 if {[dict get $liberty libraries] ne [list $library_name]} {
     fail "the Liberty view holds the libraries [dict get $liberty libraries], not $library_name"
 }
@@ -706,9 +725,18 @@ dict for {name views_of} $directions {
 puts "views check: [dict size $directions] pins in the abstract, the Liberty view and the netlist, $pin_faults differ"
 
 # arcs of the compared ports
+# Fail on an arc that the check cannot compare, so that a view never passes with arcs left
+# unchecked. Only the clock pins' own arcs and the arcs of an input bounded by a path delay
+# (por_n) are left out, because no port delay times them.
+set bounded [expr {[dict exists $modes $mode bounded] ? [dict get $modes $mode bounded] : {}}]
 set arc_count {}
+set left_out {}
 foreach arc [dict get $liberty arcs] {
     lassign $arc from to role
+    if {$role in {width period {min clock tree path} {max clock tree path}}} {
+        dict incr left_out "clock pins"
+        continue
+    }
     if {$role in {setup hold}} {
         set port $to
         set related $from
@@ -717,10 +745,21 @@ foreach arc [dict get $liberty arcs] {
         set port $to
         set related $from
         set direction outputs
+    } elseif {$role eq "combinational"} {
+        if {![dict exists $plan inputs $from] || ![dict exists $plan outputs $to]} {
+            fail "the Liberty view has a combinational arc from $from to $to, which the $mode constraints do not time"
+        }
+        continue
     } else {
+        fail "the Liberty view has a $role arc from $from to $to, which the check cannot compare"
         continue
     }
     if {![dict exists $plan $direction $port]} {
+        if {$direction eq "inputs" && $port in $bounded} {
+            dict incr left_out $port
+        } else {
+            fail "the Liberty view has a $role arc from $related to $port, which the $mode constraints do not time"
+        }
         continue
     }
     if {$related ne [dict get $plan $direction $port]} {
@@ -748,6 +787,10 @@ foreach {group label direction clocks} $groups {
         fail "the Liberty view has no arc for any of the $label"
     }
 }
+dict for {owner count} $left_out {
+    set reason [expr {$owner eq "clock pins" ? "pulse width, period and tree" : "bounded by a path delay"}]
+    puts "views check: Liberty arcs not compared: $count on $owner ($reason)"
+}
 
 # Allow 20 ps or 3% of the flat figure, whichever is larger, for the interpolation in the view's
 # tables.
@@ -760,7 +803,8 @@ set flat_timing [dict get $flat timing]
 set rows {}
 foreach {group label direction clocks} $groups {
     set kinds [expr {$direction eq "input" ? {setup hold} : {late early}}]
-    dict set rows $group [list $label [join [dict keys $clocks] /] $kinds]
+    set clock_names [expr {[dict size $clocks] > 2 ? "[dict size $clocks] clocks" : [join [dict keys $clocks] /]}]
+    dict set rows $group [list $label $clock_names $kinds]
 }
 dict set rows through [list {input to output} - {through_late through_early}]
 
@@ -806,7 +850,7 @@ foreach kind {setup hold late early through_late through_early} {
 
 # table of the corner
 puts ""
-puts "views check: $corner corner, Liberty view against the flat netlist with parasitics,\
+puts "views check: $corner corner, $mode mode, Liberty view against the flat netlist with parasitics,\
     view less flat in ps, tolerance $tolerance_ps ps or [expr {round($tolerance_share * 100)}]%"
 puts [format "%-16s %-16s %6s %8s %8s %8s %8s %8s  %s" Group Clock Figures Setup Hold Late Early Missing Result]
 dict for {row entry} $rows {
@@ -892,7 +936,7 @@ dict for {name direction} [dict get $flat ports] {
 }
 puts "views check: ports not compared: [join [lmap {base bits} $others {expr {$bits > 1 ? "$base ($bits bits)" : $base}}] {, }]"
 
-# constraints of both modes
+# constraints of the mode
 puts ""
 dict for {mode result} $modes {
     if {![dict size $result]} {

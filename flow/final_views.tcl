@@ -67,13 +67,18 @@ switch $view {
         # clock-to-output times. The board driver is left out, because the model would count
         # it into every arc.
         set corner $::env(VIEW_CORNER)
+        set mode $::env(VIEW_MODE)
         rename ::set_driving_cell ::board_driving_cell
         proc ::set_driving_cell {args} {}
-        load_final $corner func
+        load_final $corner $mode
         rename ::set_driving_cell {}
         rename ::board_driving_cell ::set_driving_cell
-        write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
-        puts "views: $views/${design}_$corner.lib"
+
+        # Keep the func views under their first names, which the chip already reads, and put
+        # the mode into the names of the others.
+        set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+        write_timing_model -corner $corner -library_name $library $views/$library.lib
+        puts "views: $views/$library.lib, $mode mode"
     }
     sdc {
         set mode $::env(VIEW_MODE)
