@@ -18,6 +18,8 @@ module restart_tb;
     localparam int GAP_PERCENT = 2;
     localparam int MAX_MODELS = 1024;
     localparam int READ_DEPTH = 8;
+    localparam int RELEASE_LIMIT = 32;
+    localparam realtime HANDOFF_LIMIT = 20_000.0;
 
     // register map
     localparam logic [12:0] REG_ID = 13'h000;
@@ -587,6 +589,17 @@ module restart_tb;
     realtime     dump_write_time [2][256];
     bit          host_owns [2];
 
+    // hand-off watch, from the core's toggle to the host's read and from the release back to the core
+    logic [1:0]  handoff_seen = 2'b00;
+    bit          handoff_pending [2];
+    bit          handoff_reported [2];
+    realtime     handoff_time [2];
+    bit          release_pending [2];
+    int          release_cycles [2];
+    int          handoffs = 0;
+    int          releases = 0;
+    int          stops_in_dump = 0;
+
     always @(posedge clk_core) begin
         core_cycle++;
         for (int lane = 0; lane < NUM_LANES; lane++) begin
@@ -605,6 +618,39 @@ module restart_tb;
                 dump_writes[buffer][u_dut.dump_wr_addr]++;
                 dump_write_time[buffer][u_dut.dump_wr_addr] = $realtime;
             end
+
+            // hand-off to the host
+            if (u_dut.handoff_toggle[buffer] != handoff_seen[buffer]) begin
+                if (handoff_pending[buffer]) begin
+                    failure("dump hand-off", $sformatf("buffer %0d read before its next hand-off", buffer),
+                            "a second hand-off");
+                end
+                handoff_pending[buffer] = 1'b1;
+                handoff_reported[buffer] = 1'b0;
+                handoff_time[buffer] = $realtime;
+                handoffs++;
+            end
+
+            // release back to the core
+            if (release_pending[buffer]) begin
+                if (u_dut.u_dump.core_owns[buffer]) begin
+                    release_pending[buffer] = 1'b0;
+                end else begin
+                    release_cycles[buffer]++;
+                    if (release_cycles[buffer] == RELEASE_LIMIT) begin
+                        failure("dump release", $sformatf("buffer %0d back with the core within %0d cycles", buffer,
+                                                          RELEASE_LIMIT), "still with the host");
+                    end
+                end
+            end
+        end
+        handoff_seen = u_dut.handoff_toggle;
+
+        // The dump writer must be idle while the stop is acknowledged.
+        if (core_stop_ack && (u_dut.u_dump.request || u_dut.u_dump.capture || u_dut.dump_wr_en != 2'b00)) begin
+            failure("dump at acknowledge", "no dump word in flight",
+                    $sformatf("request %0d, capture %0d, write %02b", u_dut.u_dump.request, u_dut.u_dump.capture,
+                              u_dut.dump_wr_en));
         end
     end
 
@@ -774,6 +820,10 @@ module restart_tb;
         int          jump;
 
         host_owns[buffer] = 1'b1;
+        if (!handoff_pending[buffer]) begin
+            failure("dump hand-off", $sformatf("a hand-off of buffer %0d before READY", buffer), "READY without one");
+        end
+        handoff_pending[buffer] = 1'b0;
         ahb_write(REG_IRQ_STATUS, 32'(1) << (2 + buffer), "ready clear");
 
         // words against what the core wrote since the last release
@@ -805,6 +855,9 @@ module restart_tb;
         end
         host_owns[buffer] = 1'b0;
         ahb_write(REG_RELEASE, 32'(1) << buffer, "release");
+        release_pending[buffer] = 1'b1;
+        release_cycles[buffer] = 0;
+        releases++;
 
         // sequence number of the integration
         sequence_number = words[0][15:0];
@@ -915,6 +968,22 @@ module restart_tb;
         end
     end
 
+    // hand-offs that the host has not read in time
+    initial begin
+        forever begin
+            @(negedge hclk);
+            for (int buffer = 0; buffer < 2; buffer++) begin
+                if (host_on && handoff_pending[buffer] && !handoff_reported[buffer]
+                    && $realtime - handoff_time[buffer] > HANDOFF_LIMIT) begin
+                    failure("dump hand-off", $sformatf("READY and a read of buffer %0d within %0.0f us", buffer,
+                                                       HANDOFF_LIMIT / 1000.0),
+                            $sformatf("none since the hand-off at %0.3f us", handoff_time[buffer] / 1000.0));
+                    handoff_reported[buffer] = 1'b1;
+                end
+            end
+        end
+    end
+
     // event list: the generation armed after event k is k + 1
     int      event_clock [$];
     realtime event_stop [$];
@@ -966,17 +1035,10 @@ module restart_tb;
         #(2000.0);
     endtask
 
-    task automatic stop_core_clock();
-        int          cycles = 0;
-        int          stopped_ps = random_range(200_000, 5_000_000);
-        logic [15:0] view_a;
-        logic [15:0] view_b;
-        bit          ack_fell = 1'b0;
-        bit          moved_a = 1'b0;
-        bit          moved_b = 1'b0;
+    // Request a clock stop and check the acknowledge.
+    task automatic request_stop();
+        int cycles = 0;
 
-        // request and acknowledge
-        @(negedge clk_core);
         core_stop_req = 1'b1;
         while (!core_stop_ack && cycles < 200) begin
             @(negedge clk_core);
@@ -990,24 +1052,29 @@ module restart_tb;
         if (reads_in_flight() != 0) begin
             failure("reads at acknowledge", "every read landed", $sformatf("%0d in flight", reads_in_flight()));
         end
+    endtask
 
-        // stop at a random phase, restart, then drop the request
+    // Stop the clock at a random phase, restart it, then drop the request.
+    task automatic pause_core_clock(int stopped_ps, output realtime stop_time);
         repeat (random_range(0, 6)) @(negedge clk_core);
         delay_ps(random_range(0, 7499));
-        restarting[CORE] = 1'b1;
         clock_run[CORE] = 1'b0;
-        event_stop.push_back($realtime);
+        stop_time = $realtime;
         delay_ps(stopped_ps);
         clock_run[CORE] = 1'b1;
         repeat (random_range(4, 20)) @(negedge clk_core);
         core_stop_req = 1'b0;
-        event_clock.push_back(CORE);
-        event_time.push_back($realtime);
+    endtask
 
-        // The core counts as running once the acknowledge has fallen and its views of both
-        // word counts move again.
-        view_a = u_dut.words_a;
-        view_b = u_dut.words_b;
+    // The core counts as running once the acknowledge has fallen and its views of both word
+    // counts move again.
+    task automatic wait_core_running(output int cycles);
+        logic [15:0] view_a = u_dut.words_a;
+        logic [15:0] view_b = u_dut.words_b;
+        bit          ack_fell = 1'b0;
+        bit          moved_a = 1'b0;
+        bit          moved_b = 1'b0;
+
         cycles = 0;
         while (!(ack_fell && moved_a && moved_b) && cycles < 500) begin
             @(negedge clk_core);
@@ -1025,10 +1092,49 @@ module restart_tb;
         if (cycles > longest_resume[CORE]) begin
             longest_resume[CORE] = cycles;
         end
+    endtask
+
+    task automatic stop_core_clock(bit stop_again);
+        int      cycles;
+        int      stopped_ps = random_range(200_000, 5_000_000);
+        realtime stop_time;
+        string   again = "";
+
+        // stop, restart and resume
+        @(negedge clk_core);
+        restarting[CORE] = 1'b1;
+        request_stop();
+        pause_core_clock(stopped_ps, stop_time);
+        event_stop.push_back(stop_time);
+        event_clock.push_back(CORE);
+        event_time.push_back($realtime);
+        wait_core_running(cycles);
+
+        // Stop again while the dump writes the lanes' STOP records. The lanes are idle then, so the
+        // dump writer alone holds off the acknowledge. While the lanes step, their reads hold it off
+        // for longer and would hide a dump word in flight.
+        if (stop_again) begin
+            int wait_cycles = 0;
+            int resume_cycles;
+            while (!(u_dut.u_dump.request && &u_dut.lane_quiet) && wait_cycles < 2000) begin
+                @(negedge clk_core);
+                wait_cycles++;
+            end
+            repeat (random_range(0, 80)) @(negedge clk_core);
+            if (u_dut.u_dump.request && &u_dut.lane_quiet) begin
+                stops_in_dump++;
+                again = ", stopped again in a record";
+            end else begin
+                again = ", stopped again between records";
+            end
+            request_stop();
+            pause_core_clock(random_range(200_000, 1_000_000), stop_time);
+            wait_core_running(resume_cycles);
+        end
         restarting[CORE] = 1'b0;
         restarts_done[CORE]++;
-        $display("restart %3d  %0.3f us  clk_core stopped %0.3f us, resumed in %0d cycles",
-                 event_clock.size(), $realtime / 1000.0, stopped_ps / 1.0e6, cycles);
+        $display("restart %3d  %0.3f us  clk_core stopped %0.3f us, resumed in %0d cycles%s",
+                 event_clock.size(), $realtime / 1000.0, stopped_ps / 1.0e6, cycles, again);
         #(1000.0);
     endtask
 
@@ -1136,6 +1242,11 @@ module restart_tb;
         $display("");
         $display("dump: %0d integrations read, %0d data and %0d status-only records, %0d dropped, %0d short",
                  integrations_read, records_with_data, records_status_only, drop_count, short_count);
+        $display("dump hand-offs %0d, releases %0d, clock stops in a record with every lane quiet %0d",
+                 handoffs, releases, stops_in_dump);
+        if (stops_in_dump == 0) begin
+            failure("stop in dump", "a clock stop in a record with every lane quiet", "none");
+        end
         $display("capture starts checked: A %0d, B %0d", capture_starts[0], capture_starts[1]);
         $display("lane requests checked in order: %0d", requests_ordered);
         if (drop_count != 0) begin
@@ -1231,7 +1342,7 @@ module restart_tb;
         foreach (order[index]) begin
             delay_ps(random_range(45_000_000, 110_000_000));
             if (order[index] == CORE) begin
-                stop_core_clock();
+                stop_core_clock(restarts_done[CORE] % 2 == 0);
             end else begin
                 stop_sample_clock(order[index]);
             end
@@ -1245,6 +1356,20 @@ module restart_tb;
         #(80_000.0);
         host_on = 1'b0;
         wait (host_idle);
+
+        // Read the counts again, because an integration dropped after the last read shows only here.
+        ahb_read(REG_DROP_COUNT, data, "drop count");
+        drop_count = int'(data[15:0]);
+        ahb_read(REG_SHORT_COUNT, data, "short count");
+        short_count = int'(data[15:0]);
+        for (int buffer = 0; buffer < 2; buffer++) begin
+            if (handoff_pending[buffer] && !handoff_reported[buffer]
+                && $realtime - handoff_time[buffer] > HANDOFF_LIMIT) begin
+                failure("dump hand-off", $sformatf("READY and a read of buffer %0d within %0.0f us", buffer,
+                                                   HANDOFF_LIMIT / 1000.0),
+                        $sformatf("none since the hand-off at %0.3f us", handoff_time[buffer] / 1000.0));
+            end
+        end
         for (int lane = 0; lane < NUM_LANES; lane++) begin
             check_lane_records(lane);
         end

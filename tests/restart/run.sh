@@ -7,6 +7,7 @@ build=$root/build/restart
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 seeds=(${RESTART_SEEDS:-1 2})
 restarts=${RESTART_COUNT:-50}
+build_jobs=${RESTART_BUILD_JOBS:-4}
 
 fail() {
     echo "restart: $*"
@@ -14,7 +15,8 @@ fail() {
     exit 1
 }
 
-# check the simulator and the sources
+# check the settings, the simulator and the sources
+[[ $build_jobs =~ ^[1-4]$ ]] || fail "RESTART_BUILD_JOBS must be 1 to 4, found: $build_jobs"
 version=$(verilator --version 2> /dev/null) || fail "verilator is not on PATH"
 [[ $version =~ ^Verilator\ 5\. ]] || fail "Verilator 5 needed, found: $version"
 
@@ -31,7 +33,7 @@ done
 # Build the bench. Loops stay rolled, which takes the C++ build from minutes to seconds.
 mkdir -p "$build"
 echo "restart: building in $build/obj"
-verilator --binary --timing --assert -j 4 --unroll-count 1 \
+verilator --binary --timing --assert -j "$build_jobs" --unroll-count 1 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SYNCASYNCNET -Wno-SPECIFYIGN \
     +define+FUNCTIONAL --timescale 1ns/1ps \
     --top-module restart_tb --Mdir "$build/obj" -o restart_tb \
