@@ -218,3 +218,98 @@ Minor
      - The stitching puts the read-data registers at the head of their
        chains, as it does with the synchronizers' first stages.
      - Four-state reset simulation of the final netlist (``make xprop-sim``).
+
+AHB slave at a reset (release 1.1)
+----------------------------------
+
+The change of release 1.1 to the AHB slave's reset behaviour was reviewed in
+the same way, against the AMBA reset rule and the rule that no port accepts a
+transfer while the logic behind it is in reset, before the RTL patch. A second
+review read the revised specification and the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - Release 1.0 holds ``hreadyout`` low while the slave is in reset and
+       for two ``hclk`` edges after ``por_n`` rises. A fabric that selects
+       the block by default, or decodes to it while it leaves reset itself,
+       stalls the whole bus in that window.
+     - ``hreadyout`` is high through every reset, outside the first cycle of
+       an ERROR response.
+     - Run ``resets``: ``hreadyout`` checked on every edge while ``por_n`` is
+       low and after it rises, and through each soft reset.
+   * - E2
+     - serious
+     - The first form of the fix answered a transfer sampled on the first or
+       second edge after ``por_n`` rises with OKAY and no effect. A master
+       that leaves reset first loses its first writes without a sign.
+     - An access sampled while the slave is in reset gets ERROR and has no
+       effect. Two response flops have no reset for this.
+     - Run ``resets``: a write and a read on each of the first two edges and
+       on the third edge; assertion ``a_error_in_reset``.
+   * - E3
+     - serious
+     - With ``por_n`` falling in the second cycle of an ERROR response, the
+       master saw ``hresp`` low at the end, a malformed response.
+     - The flops that hold the response have no reset, so a response under
+       way ends as it began.
+     - Run ``resets``: ``por_n`` falls in each cycle of a transfer.
+   * - E4
+     - minor
+     - The edge on which a soft reset starts was not given. On it, a model
+       or ``ARM`` write already gets ERROR while a buffer read and ``STATUS``
+       still see the state from before.
+     - The specification gives the start edge and what each access sees on
+       it. The RTL is unchanged there.
+     - Run ``resets``: a transfer right after the write that sets each soft
+       reset bit.
+   * - E5
+     - minor
+     - The edge count after ``por_n`` rose rested on the plan's 2.7 ns tree
+       budget and left out the delay of ``por_n`` inside the block, which its
+       constraint bounds at 7.5 ns.
+     - The count is given for a ``por_n`` rising 2 ns to 12 ns after an edge,
+       from the maximum delay and the layout's ``hclk`` insertion. Outside
+       that window a transfer on the edge in question gets ERROR or is
+       served, never lost.
+     - Run ``resets`` releases ``por_n`` 10 ns after an edge.
+   * - E6
+     - minor
+     - The read data of a read whose data phase meets the fall of ``por_n``
+       changes inside the fabric's setup window.
+     - The specification states that such read data is not defined.
+     - Nothing to test.
+   * - E7
+     - serious
+     - Without a reset, the response flops keep an ERROR under way for its
+       second cycle after ``por_n`` falls, and start unknown at power-up, so
+       ``hreadyout`` can be low for a cycle in reset.
+     - A master held in reset drives IDLE and ignores that cycle, and
+       ``hclk`` must run for two cycles while ``por_n`` is low. Both are
+       stated in the specification. Forcing ``hreadyout`` from ``por_n``
+       itself was tried and dropped, because a path from ``por_n`` to
+       ``hreadyout`` cannot meet the 7.5 ns bound on ``por_n`` and the 8 ns
+       output budget together.
+     - Four-state reset simulation of the final netlist (``make xprop-sim``);
+       run ``resets``.
+   * - E8
+     - minor
+     - A transfer sampled on an edge shortly after ``por_n`` falls, before
+       the reset reaches the register file, gets OKAY, not the ERROR that the
+       specification first promised.
+     - The specification states it. The transfer still has no effect.
+     - Not placed by the bench.
+   * - E9
+     - minor
+     - In scan test the register file is not in reset while ``por_n`` is
+       low, so a transfer is served there.
+     - The specification's reset rules are given for ``test_mode`` low.
+     - Nothing to test in functional mode.

@@ -153,17 +153,31 @@ soft resets (``CTRL.SOFT_RESET_CORE``, ``_A`` and ``_B``) last while their bit
 is 1, for at least 4 ``hclk`` cycles. The section *Resets* of *Traunsee-COR
 interface* gives what each one clears and what the other domains see.
 
-The AHB slave holds ``hreadyout`` low while it is in reset and for two ``hclk``
-rising edges after ``por_n`` rises, while its own reset synchronizer releases.
-AMBA expects a slave's ``hreadyout`` high in reset, so the chip fabric must not
-select the block by default while ``por_n`` is low or just after, and must
-not take a transfer to it before ``hreadyout`` has risen.
+The AHB slave keeps ``hreadyout`` high through every reset, outside the two
+cycles of an ERROR response, so the chip fabric may select the block by
+default and may decode to it while the fabric itself leaves reset. A transfer
+presented while the slave is in reset gets ERROR and has no effect. A master
+held in reset drives IDLE and sees ``hreadyout`` high from the second
+``hclk`` edge after power-up, so run ``hclk`` for at least two cycles while
+``por_n`` is low. The slave's register file leaves reset on the second
+``hclk`` rising edge after ``por_n`` rises (one edge earlier or later if
+``por_n`` rises less than 2 ns after an edge or less than 8 ns before one). A
+transfer sampled on the first or second edge gets ERROR, and from the third
+edge on transfers are served. A master that starts right after the bus reset
+should therefore retry a transfer that got ERROR, or wait three ``hclk``
+cycles after ``por_n`` rises. An ERROR under way when ``por_n`` falls still
+takes its second cycle, so ``hreadyout`` can be low for one cycle after the
+fall. The section *The AHB slave at a reset* of *Traunsee-COR interface* gives
+every case. Release 1.0 held ``hreadyout`` low in reset and for two edges
+after it.
 
 Scan
 ----
 
 There are eight chains, each on one clock. In shift mode every clock pin runs
-at 25 MHz.
+at 25 MHz. Change ``test_mode`` only while ``por_n`` is low. It forces every
+reset inactive, so a change with ``por_n`` high can give a reset pin a pulse
+shorter than the cells allow (record *Pulse warnings of synthesis on resets*).
 
 ====== =============== ========= ==================================
 Chain  Clock           Flops     Ports

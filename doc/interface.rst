@@ -360,6 +360,76 @@ Each soft reset lasts while its bit is 1. Every reset asserts asynchronously
 and is released through a synchronizer of its own domain. A domain whose clock
 is stopped stays in reset until that clock runs.
 
+The AHB slave at a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave's register file is reset by ``por_n`` alone. It is held in reset
+while ``por_n`` is low and until its synchronizer releases on the second
+``hclk`` rising edge after ``por_n`` rises. In this section an edge is an
+``hclk`` rising edge at the pin, and ``test_mode`` is low. The slave's ends of
+the core handshake (buffer ownership, hand-off, release and arm state) are
+also reset by ``CTRL.SOFT_RESET_CORE``.
+
+The slave never accepts a transfer while the logic behind it is in reset. It
+answers such a transfer with ERROR, so that the master sees that it had no
+effect. Outside the two cycles of an ERROR response ``hreadyout`` is high and
+``hresp`` is OKAY, also throughout every reset. In reset an ERROR can only come
+from a master that presents a transfer, or from a response already under way
+when ``por_n`` falls. A master held in reset drives IDLE, as AMBA requires
+(*AMBA 3 AHB-Lite Protocol Specification*, chapter *Clocks and reset*), and so
+sees ``hreadyout`` high and OKAY on every edge from the second edge after
+power-up on. ``hclk`` must therefore run for at least two cycles while
+``por_n`` is low, which the minimum length of 100 ns allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - A transfer presented during the reset
+     - The first transfer after the reset ends
+   * - ``por_n`` low, and the slave's reset until the second edge after
+       ``por_n`` rises
+     - ERROR, with no effect and read data 0. This holds for every transfer
+       whose address phase is sampled while ``por_n`` is low, or on the first
+       or second edge after it rises.
+     - An address phase sampled on the third edge after ``por_n`` rises, or
+       later, is served as usual. ``STATUS.CORE_READY`` is still 0, so model,
+       ``ARM`` and ``RELEASE`` writes get ERROR until it reads 1, and buffer
+       reads until the first hand-off.
+   * - ``CTRL.SOFT_RESET_CORE``
+     - Registers on ``hclk`` are served as usual. Model, ``ARM`` and
+       ``RELEASE`` writes and buffer reads get ERROR, register unchanged.
+     - The transfer right after the write that clears the bit is served as
+       usual. Model, ``ARM`` and ``RELEASE`` writes get ERROR until
+       ``STATUS.CORE_READY`` reads 1, and buffer reads until the next
+       hand-off.
+   * - ``CTRL.SOFT_RESET_A``, ``_B``, sample clock loss
+     - Served as usual, because nothing of the slave is reset.
+     - Served as usual.
+
+A soft reset starts on the edge that ends the data phase of the write that
+sets its bit. A transfer whose address phase is sampled on that edge already
+gets ERROR for a model, ``ARM`` or ``RELEASE`` write, but a buffer read and
+``STATUS`` still see the state from before the reset.
+
+The edge on which the slave leaves reset depends on when ``por_n`` rises.
+Inside the block ``por_n`` reaches the synchronizer within 7.5 ns (the maximum
+delay set on it), and ``hclk`` reaches it 0.65 ns to 1.94 ns after the pin
+(see *Traunsee-COR integration notes*, section *Clocks*). A ``por_n`` that
+rises between 2 ns and 12 ns after an edge is therefore first sampled on the
+next edge, and the count above holds exactly. Otherwise the slave may leave
+reset one edge earlier or later, and a transfer on that edge gets ERROR or is
+served, never dropped.
+
+A response under way when ``por_n`` falls ends as it began, because the flops
+that hold it have no reset. An OKAY stays OKAY, an ERROR keeps both cycles
+(so ``hreadyout`` can be low for one cycle after ``por_n`` falls), and the
+transfer has no effect. Read data falls to 0 as soon as the register file is
+reset, so the data of a read whose data phase meets the fall of ``por_n`` is
+not defined. A transfer sampled on an edge shortly after ``por_n`` falls,
+before the reset has reached the slave's registers, gets OKAY instead of
+ERROR and has no effect either.
+
 AHB-Lite
 --------
 
@@ -452,12 +522,10 @@ Requests that meet
    * - Core soft reset during a hand-off
      - Both buffers return to the core, ``HOST_OWNS`` and ``ARMED`` clear;
        ``READY`` stays as it was.
-   * - Access in the first cycle after ``por_n`` rises
-     - ``hreadyout`` stays low until the slave's own reset has been released
-       (2 ``hclk`` edges), and the access is then served normally.
-       ``CORE_READY`` is 0 until the core has left reset, so model, arm and
-       release writes get ERROR.
+   * - Access on the first or second ``hclk`` edge after ``por_n`` rises
+     - ERROR with no effect, as in *The AHB slave at a reset*. An access on
+       the third edge or later is served.
    * - Access in the first cycle after a soft reset bit clears
-     - Served normally; for the core reset as in the table above.
+     - Served normally, for the core reset as in *The AHB slave at a reset*.
    * - Two writes of ``IRQ_STATUS`` and a new event in one cycle
      - The event wins: the bit is set.
