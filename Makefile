@@ -166,9 +166,56 @@ picture:
 	convert $(PICTURES_DIR)/traunsee_cor.png -resize 640x -colors 256 $(PICTURES_DIR)/layout.png
 	@echo "picture: $(PICTURES_DIR)/layout.png, the README's copy is doc/images/layout.png"
 
-# the whole flow, then every sign-off check
-signoff: final backend-checks layout-checks scan-sim xprop-sim restart-sim views-check
+# the whole flow and the ECO, then every sign-off check of both
+signoff: final backend-checks layout-checks scan-sim xprop-sim restart-sim views-check eco eco-checks
 	signoff run signoff/traunsee_cor.toml --out build/signoff/full
+	signoff run signoff/traunsee_cor_eco.toml --out build/signoff/eco
+
+# Release 1.1: the functional ECO of the AHB slave's reset behaviour, on the released database.
+# The RTL and bench changes stand as patches, applied to a copy.
+.PHONY: eco eco-source eco-edits eco-checks
+
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
+ECO_SCOPE = u_ahb.
+
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/* model/* tests/restart/*)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r design.json model rtl tb $(ECO_SOURCE)/
+	cp -r tests/restart $(ECO_SOURCE)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+
+# Compare the patched netlist with the released layout and write the netlist edits. The patch
+# changes the AHB slave alone, so its registers are proved one by one.
+$(ECO_DIR)/edits.tcl: $(ECO_SOURCE)/design.json flow/eco_cones.py flow/eco_dump.tcl
+	$(MAKE) --no-print-directory eco-dumps
+	python3 flow/eco_cones.py --new $(ECO_DIR)/synth.tsv --layout $(ECO_DIR)/start.tsv --liberty $(SLOW_CELLS) \
+		--scope $(ECO_SCOPE) --skip-port 'scan_out*' --tcl $@ --report $(ECO_DIR)/edits.txt
+
+eco-edits: $(ECO_DIR)/edits.tcl
+
+# the released database, then the ECO on it
+eco: final
+	$(MAKE) --no-print-directory eco-layout
+	cat $(ECO_DIR)/edits.txt $(ECO_DIR)/layout.txt
+
+# own checks of the ECO layout, as for the release
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=eco RESULTS_ONLY=1
+
+eco-checks:
+	status=0; \
+	$(ECO_MAKE) backend-checks clock-corners gds-check || status=1; \
+	$(ECO_MAKE) views-check VIEWS_DIR=build/views_eco || status=1; \
+	$(ECO_MAKE) equivalence-final DESIGN_JSON=$(ECO_SOURCE)/design.json SYNTH_DIR=$(ECO_SYNTH_DIR) \
+		EQCHECK_DIR=$(realpath build)/eqcheck_eco || status=1; \
+	SCAN_BUILD=$(CURDIR)/build/scan_eco SCAN_NETLIST=$(CURDIR)/$(ECO_RESULTS)/6_final.v tests/scan/run.sh || status=1; \
+	XPROP_BUILD=$(CURDIR)/build/xprop_eco XPROP_DESIGN=$(CURDIR)/$(ECO_SOURCE)/design.json \
+		XPROP_NETLIST=$(CURDIR)/$(ECO_RESULTS)/6_final.v tests/xprop/run.sh || status=1; \
+	bash $(ECO_SOURCE)/tests/restart/run.sh || status=1; \
+	RESETS_RTL=$(CURDIR)/$(ECO_SOURCE)/rtl RESETS_BUILD_DIR=$(CURDIR)/build/resets_eco tests/resets/run.sh || status=1; \
+	exit $$status
 
 # scan shift of the final netlist, unknown outputs after reset in the RTL and the netlist, and
 # the clock restarts with and without planted faults
@@ -179,6 +226,15 @@ restart-sim:
 
 restart-plants:
 	tests/restart/plant.sh
+
+# proof and unit bench of the reset nets, and their planted faults
+.PHONY: resets-test resets-plants
+
+resets-test:
+	tests/resets/run.sh
+
+resets-plants:
+	tests/resets/plant.sh
 
 scan-sim:
 	SCAN_NETLIST=$(CURDIR)/$(FLOW_RESULTS)/6_final.v tests/scan/run.sh

@@ -3,7 +3,8 @@
 source $::env(PROJECT_DIR)/flow/corner_rc.tcl
 set ::eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 set ::eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.02}]
-set ::eco_report $::env(REPORTS_DIR)/6_eco.rpt
+set ::eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "6_eco"}]
+set ::eco_report $::env(REPORTS_DIR)/$::eco_name.rpt
 set ::eco_block [ord::get_db_block]
 
 proc eco_note {text} {
@@ -15,12 +16,12 @@ proc eco_note {text} {
 
 # Extract the routed database and annotate each corner with its spread of the nominal wires.
 proc eco_parasitics {label} {
-    set nominal $::env(RESULTS_DIR)/6_eco_${label}_nominal.spef
+    set nominal $::env(RESULTS_DIR)/${::eco_name}_${label}_nominal.spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $nominal
     foreach corner {slow fast} {
-        set spef $::env(RESULTS_DIR)/6_eco_${label}_$corner.spef
+        set spef $::env(RESULTS_DIR)/${::eco_name}_${label}_$corner.spef
         corner_spef $nominal $corner $spef
         read_spef -corner $corner $spef
     }
@@ -102,7 +103,7 @@ if {$setup_before >= $::eco_setup_margin && $hold_before >= $::eco_hold_margin} 
 
     # route the touched nets
     global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+    detailed_route -output_drc $::env(REPORTS_DIR)/${::eco_name}_drc.rpt \
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -droute_end_iter 64 -verbose 1
     if {![design_is_routed]} {
