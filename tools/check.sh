@@ -5,7 +5,7 @@ set -u
 missing=0
 
 # Report each command with its version, or its absence
-for tool in gatesyn laypnr poppy eqcheck signoff verilator openroad python3 make; do
+for tool in gatesyn laypnr poppy eqcheck signoff verilator openroad python3 make yosys sby z3; do
     if command -v "$tool" >/dev/null 2>&1; then
         echo "tools: $tool at $(command -v "$tool")"
     else

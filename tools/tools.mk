@@ -95,3 +95,40 @@ tool-equivalence:
 	echo "threads: $(NUM_CORES)" >> $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml; status=$$?; \
 		python3 $(CURDIR)/tools/equivalence_report.py report.json && exit $$status
+
+# functional ECO of release 1.1, in the flow variant eco beside the released base
+ECO_DIR = build/eco
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/traunsee_cor/base
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/traunsee_cor/eco
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
+
+# synthesis of the patched copy
+$(ECO_SYNTH_DIR)/traunsee_cor.v: $(ECO_SOURCE)/design.json tools/synth.tcl constraints/func.sdc constraints/common.sdc
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl design=$(ECO_SOURCE)/design.json lanes=$(NUM_LANES) out=$(ECO_SYNTH_DIR) \
+		threads=$(NUM_CORES) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+
+# cells, pins and ports of the patched netlist and of the released database
+eco-dumps: $(ECO_SYNTH_DIR)/traunsee_cor.v
+	mkdir -p $(ECO_DIR)
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_dump.tcl RUN_LOG_NAME_STEM=6_eco_dump_synth \
+		ECO_DUMP_NETLIST=$(CURDIR)/$(ECO_SYNTH_DIR)/traunsee_cor.v ECO_DUMP_OUT=$(CURDIR)/$(ECO_DIR)/synth.tsv
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_dump.tcl RUN_LOG_NAME_STEM=6_eco_dump_start \
+		ECO_DUMP_DB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_DUMP_OUT=$(CURDIR)/$(ECO_DIR)/start.tsv
+
+# The edits, then the shift-mode stage, then the flow's own final report with its func-mode
+# stage and the GDS. The final report reads the constraints of the released fill stage.
+eco-layout: $(ECO_DIR)/edits.tcl
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_eco_functional \
+		ECO_START_DB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_START_SDC=$(CURDIR)/$(BASE_RESULTS)/6_final.sdc \
+		ECO_EDITS=$(CURDIR)/$(ECO_DIR)/edits.tcl ECO_REPORT=$(CURDIR)/$(ECO_DIR)/layout.txt \
+		ECO_OUT_DB=$(CURDIR)/$(ECO_RESULTS)/6_eco_functional.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift \
+		ECO_IN_DB=$(CURDIR)/$(ECO_RESULTS)/6_eco_functional.odb ECO_OUT_DB=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb
+	cp $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ORFS_ECO) do-6_final.sdc do-6_report
+	$(ORFS_ECO) do-gds
