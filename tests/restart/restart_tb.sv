@@ -1303,6 +1303,9 @@ module restart_tb;
         por_done = 1'b1;
         ticks_on = 1'b1;
 
+        // wait until the AHB slave has left its reset
+        repeat (3) @(posedge hclk);
+
         // configure and start the lanes
         deadline = $realtime + 10000.0;
         do begin
