@@ -242,7 +242,7 @@ review read the revised specification and the patch.
        for two ``hclk`` edges after ``por_n`` rises. A fabric that selects
        the block by default, or decodes to it while it leaves reset itself,
        stalls the whole bus in that window.
-     - ``hreadyout`` is high through every reset, outside the first cycle of
+     - ``hreadyout`` is high through every reset, outside the two cycles of
        an ERROR response.
      - Run ``resets``: ``hreadyout`` checked on every edge while ``por_n`` is
        low and after it rises, and through each soft reset.

@@ -343,9 +343,9 @@ Resets
      - lanes, arbiters, crossbars, time base, dump writer; on ``hclk`` the
        buffer ownership, hand-off, release and arm state
      - 4 ``hclk`` cycles
-     - ``STATUS.CORE_READY`` is 0 until the core has left reset; ``ARM`` and
-       ``RELEASE`` writes get ERROR meanwhile; buffer reads get ERROR until
-       the next hand-off
+     - ``STATUS.CORE_READY`` is 0 until the core has left reset, and model,
+       ``ARM`` and ``RELEASE`` writes get ERROR meanwhile. Buffer reads get
+       ERROR until the next hand-off.
    * - ``CTRL.SOFT_RESET_A``, ``_B``
      - capture logic of that antenna (not its word count)
      - 4 ``hclk`` cycles
