@@ -293,7 +293,7 @@ review read the revised specification and the patch.
        second cycle after ``por_n`` falls, and start unknown at power-up, so
        ``hreadyout`` can be low for a cycle in reset.
      - A master held in reset drives IDLE and ignores that cycle, and
-       ``hclk`` must run for two cycles while ``por_n`` is low. Both are
+       ``hclk`` must run for three cycles while ``por_n`` is low. Both are
        stated in the specification. Forcing ``hreadyout`` from ``por_n``
        itself was tried and dropped, because a path from ``por_n`` to
        ``hreadyout`` cannot meet the 7.5 ns bound on ``por_n`` and the 8 ns

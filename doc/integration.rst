@@ -158,8 +158,8 @@ cycles of an ERROR response, so the chip fabric may select the block by
 default and may decode to it while the fabric itself leaves reset. A transfer
 presented while the slave is in reset gets ERROR and has no effect. A master
 held in reset drives IDLE and sees ``hreadyout`` high from the second
-``hclk`` edge after power-up, so run ``hclk`` for at least two cycles while
-``por_n`` is low. The slave's register file leaves reset on the second
+``hclk`` edge after power-up and OKAY from the third, so run ``hclk`` for at
+least three cycles while ``por_n`` is low. The slave's register file leaves reset on the second
 ``hclk`` rising edge after ``por_n`` rises (one edge earlier or later if
 ``por_n`` rises less than 2 ns after an edge or less than 8 ns before one). A
 transfer sampled on the first or second edge gets ERROR, and from the third

@@ -372,14 +372,14 @@ also reset by ``CTRL.SOFT_RESET_CORE``.
 
 The slave never accepts a transfer while the logic behind it is in reset. It
 answers such a transfer with ERROR, so that the master sees that it had no
-effect. Outside the two cycles of an ERROR response ``hreadyout`` is high and
-``hresp`` is OKAY, also throughout every reset. In reset an ERROR can only come
+effect. On every edge outside the two cycles of an ERROR response
+``hreadyout`` is high and ``hresp`` is OKAY, also throughout every reset. In reset an ERROR can only come
 from a master that presents a transfer, or from a response already under way
 when ``por_n`` falls. A master held in reset drives IDLE, as AMBA requires
 (*AMBA 3 AHB-Lite Protocol Specification*, chapter *Clocks and reset*), and so
-sees ``hreadyout`` high and OKAY on every edge from the second edge after
-power-up on. ``hclk`` must therefore run for at least two cycles while
-``por_n`` is low, which the minimum length of 100 ns allows.
+sees ``hreadyout`` high on every edge from the second edge after power-up on,
+and OKAY from the third. ``hclk`` must therefore run for at least three cycles
+while ``por_n`` is low, which the minimum length of 100 ns allows.
 
 .. list-table::
    :header-rows: 1
