@@ -16,3 +16,20 @@ traunsee_cor,setup_slack_ns,0.937132
 traunsee_cor,synth_cells,34336
 traunsee_cor,timed_endpoints,30038
 traunsee_cor,wire_length_um,2.3007e+06
+traunsee_cor_eco,bench_ahb_stopped_cycles,2
+traunsee_cor_eco,bench_lane_msps,132.33
+traunsee_cor_eco,bench_loss_flag_cycles,18
+traunsee_cor_eco,bench_stop_ack_cycles,3
+traunsee_cor_eco,cell_area_um2,728619
+traunsee_cor_eco,core_area_um2,3.79487e+06
+traunsee_cor_eco,die_area_um2,3.88149e+06
+traunsee_cor_eco,excepted_endpoints,5188
+traunsee_cor_eco,exceptions,6
+traunsee_cor_eco,hold_slack_ns,0.038694
+traunsee_cor_eco,max_delays_ns,7.5
+traunsee_cor_eco,period_ns,7.5
+traunsee_cor_eco,power_mw,62.9074
+traunsee_cor_eco,setup_slack_ns,0.861212
+traunsee_cor_eco,synth_cells,34270
+traunsee_cor_eco,timed_endpoints,30035
+traunsee_cor_eco,wire_length_um,2.30299e+06
