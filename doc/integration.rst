@@ -261,10 +261,12 @@ Restart simulation
 ------------------
 
 The restart simulation (``tests/restart/run.sh``, also run by
-``make signoff``) stops and restarts each sample clock and ``clk_core`` 50
-times at random phase under sustained load on seeds 1 and 2. It found no lost,
-duplicated or corrupted word in a running domain, and the restarted domains
-resumed within 12 cycles (sample clocks) and 5 cycles (``clk_core``) against
-64. The record *Restart simulation* gives the figures, and the record *Restart
-simulation with planted faults* shows each of its checks failing on a planted
-fault.
+``make signoff`` on the RTL of each release) stops and restarts each sample
+clock and ``clk_core`` 50 times at random phase under sustained load on seeds
+1 and 2, and stops the core a second time inside a dump record after every
+other core stop. On release 1.1 it found no lost, duplicated or corrupted word
+in a running domain, and the restarted domains resumed within 12 cycles
+(sample clocks) and 5 cycles (``clk_core``) against 64. The record *Release
+1.1* gives the figures, and the records *Restart simulation with planted
+faults* and *Restart simulation with planted faults in the dump and the clock
+stop* show each of its checks failing on a planted fault.

@@ -140,8 +140,8 @@ Restart simulation (seed 1; seed 2 gave the same verdict with 591,910 and
    hclk (dump)           -               -          39600         0           0          0
    lane requests checked in order: 3000798
 
-The layout picture in the README (``doc/images/layout.png``, made by
-``make picture``) is of this layout.
+The picture ``doc/images/layout_1_0.png`` (made by ``make picture``) is of
+this layout.
 
 Not checked
 -----------

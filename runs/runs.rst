@@ -128,3 +128,53 @@ figure that the stage does not give yet.
      - 0
      - 0.729 mm2
      - 43,479
+   * - ``2026-12-25-views-shift``
+     - ``407991c`` layout
+     - hand-off views in shift mode, compared with flat timing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``2026-12-25-restart-plants-dump``
+     - ``c2f1f2b``
+     - restart simulation, 16 planted faults
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``2026-12-25-reset-warnings``
+     - ``7739313``
+     - synthesis warnings, reset-net proof and unit bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``2026-12-25-eco-bench``
+     - ``d7dd770``
+     - bench patch: 0 of 12 runs pass on 1.0, 12 of 12 on the patch
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``2026-12-25-release-1-1`` (1.0 in the same build)
+     - ``68c7d89``
+     - GDS of both releases, both sign-offs; 1.1 open on ``record`` only
+     - +0.936 (+0.861 output)
+     - 0
+     - +0.039
+     - -
+     - 0
+     - 0.729 mm2
+     - 43,488
