@@ -274,4 +274,23 @@ and the chip grid's feed points stay unchecked, as in 1.0.
 Final runs
 ----------
 
-See the last section, added after the runs on the final commit.
+After the row was committed, ``make signoff`` ran again from a clean checkout
+of commit ``fcf2595`` (35 minutes with 8 threads). It rebuilt the same two
+DEFs (MD5 ``eef98b7f...`` for 1.0 and ``189f4ee8...`` for 1.1), every own
+check passed on both layouts, and both sign-off runs passed with the figures
+above::
+
+   SIGNOFF PASS traunsee_cor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS traunsee_cor_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``signoff run signoff/traunsee_cor_eco.toml --release`` on the same build then
+passed with nothing open (19 minutes 44 seconds)::
+
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS traunsee_cor_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The kit's extra DRC rules were started on the ECO layout in a copy of the
+configuration with ``extra_rules = true`` (``--only drc``), as for 1.0. They
+had not finished when this record was written, so they are not checked on
+release 1.1.
