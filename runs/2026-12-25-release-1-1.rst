@@ -219,7 +219,7 @@ slow        recovery     ``u_clock_reset.region_ready[0]`` to a lane 0 fetch buf
 slow        output hold  ``hwdata[20]`` to ``hreadyout``                                    +0.670
 fast        hold         ``u_dump.wr_data[5]`` to dump buffer 1's ``A_DIN[5]``              +0.039
 fast        removal      ``u_clock_reset.u_core_reset.stage2`` to ``region_ready[1]``       +0.136
-fast        hold, shift  ``u_capture_b.wr_data[17]`` to ``u_capture_b.data_pin[1]/SCD``    +0.103
+fast        shift hold   ``u_capture_b.wr_data[17]`` to ``u_capture_b.data_pin[1]`` (scan)  +0.103
 =========== ============ ================================================================== ========
 
 The worst func setup path is the same range check as in 1.0. It lost 55 ps,
