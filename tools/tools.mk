@@ -132,3 +132,8 @@ eco-layout: $(ECO_DIR)/edits.tcl
 	cp $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	$(ORFS_ECO) do-6_final.sdc do-6_report
 	$(ORFS_ECO) do-gds
+
+# the ECO netlist against the patched RTL
+eco-equivalence:
+	$(MAKE) --no-print-directory tool-equivalence DESIGN_JSON=$(ECO_SOURCE)/design.json SYNTH_DIR=$(ECO_SYNTH_DIR) \
+		EQUIVALENCE_NETLIST=$(ECO_RESULTS)/6_final.v EQCHECK_DIR=$(realpath build)/eqcheck_eco
