@@ -208,8 +208,7 @@ eco-checks:
 	status=0; \
 	$(ECO_MAKE) backend-checks clock-corners gds-check || status=1; \
 	$(ECO_MAKE) views-check VIEWS_DIR=build/views_eco || status=1; \
-	$(ECO_MAKE) equivalence-final DESIGN_JSON=$(ECO_SOURCE)/design.json SYNTH_DIR=$(ECO_SYNTH_DIR) \
-		EQCHECK_DIR=$(realpath build)/eqcheck_eco || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	SCAN_BUILD=$(CURDIR)/build/scan_eco SCAN_NETLIST=$(CURDIR)/$(ECO_RESULTS)/6_final.v tests/scan/run.sh || status=1; \
 	XPROP_BUILD=$(CURDIR)/build/xprop_eco XPROP_DESIGN=$(CURDIR)/$(ECO_SOURCE)/design.json \
 		XPROP_NETLIST=$(CURDIR)/$(ECO_RESULTS)/6_final.v tests/xprop/run.sh || status=1; \

@@ -122,7 +122,7 @@ Three logic checks fail for reasons outside the layout. The rtl check finds 2,58
 registers whose next state differs from the RTL, 1,154 registers of the RTL without a partner
 (``g_lane[*].u_lane.sum_im``) and 18 of the netlist without one
 (``g_lane[*].u_lane.u_fetch_*.outstanding``), while equiv proves the final netlist equal to the
-synthesized one and eqcheck proves it equal to the RTL. The crossings check fails because the
+synthesized one and the equivalence checker proves it equal to the RTL. The crossings check fails because the
 configuration lists no ``[[crossing]]`` yet, and structure fails on ``htrans[0]``, which the AHB
 slave does not read.
 
