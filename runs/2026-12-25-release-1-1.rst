@@ -290,7 +290,20 @@ passed with nothing open (19 minutes 44 seconds)::
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS traunsee_cor_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-The kit's extra DRC rules were started on the ECO layout in a copy of the
-configuration with ``extra_rules = true`` (``--only drc``), as for 1.0. They
-had not finished when this record was written, so they are not checked on
-release 1.1.
+The kit's extra DRC rules were run on the ECO layout of the same clean build
+of ``68c7d89`` (the same DEF) in a copy of the configuration with
+``extra_rules = true`` and ``--only drc``, each part flat on one core, as for
+1.0. Five parts finished without a marker:
+
+============ =========== ==========
+Part         Runtime     Markers
+============ =========== ==========
+extra0       61 min      0
+extra1       11 min      0
+extra2       8 min       0
+extra3       8 min       0
+extra5       4 min       0
+============ =========== ==========
+
+Part extra4 (the latch-up rules, 116 minutes on 1.0's layout) had not finished
+when this record was written, so it is not checked on release 1.1.
