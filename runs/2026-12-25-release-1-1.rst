@@ -293,7 +293,13 @@ passed with nothing open (19 minutes 44 seconds)::
 The kit's extra DRC rules were run on the ECO layout of the same clean build
 of ``68c7d89`` (the same DEF) in a copy of the configuration with
 ``extra_rules = true`` and ``--only drc``, each part flat on one core, as for
-1.0. Five parts finished without a marker:
+1.0. All six parts finished without a marker, and the main deck passed with
+them (``PASS drc``)::
+
+   Rule LU.c: 0 error(s)
+   Rule LU.c1: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 5489.9 seconds
 
 ============ =========== ==========
 Part         Runtime     Markers
@@ -302,8 +308,6 @@ extra0       61 min      0
 extra1       11 min      0
 extra2       8 min       0
 extra3       8 min       0
+extra4       92 min      0
 extra5       4 min       0
 ============ =========== ==========
-
-Part extra4 (the latch-up rules, 116 minutes on 1.0's layout) had not finished
-when this record was written, so it is not checked on release 1.1.
