@@ -66,7 +66,7 @@ route: flow-route
 final: flow-finish
 	$(MAKE) --no-print-directory flow-run-stage_report STAGE=6_final LOG_STEM=report_6_final
 
-# Check an existing results folder, such as FLOW_VARIANT=eco, with RESULTS_ONLY=1. Only its
+# Check an existing results folder, such as a trial variant, with RESULTS_ONLY=1. Only its
 # 6_final files are then needed, because the flow is not run and the flow scripts' own
 # prerequisite, which would start synthesis, is passed over.
 RESULTS_ONLY ?= 0
@@ -166,55 +166,39 @@ picture:
 	convert $(PICTURES_DIR)/traunsee_cor.png -resize 640x -colors 256 $(PICTURES_DIR)/layout.png
 	@echo "picture: $(PICTURES_DIR)/layout.png, the README's copy is doc/images/layout.png"
 
-# the whole flow and the ECO, then every sign-off check of both
-signoff: final backend-checks layout-checks scan-sim xprop-sim restart-sim views-check eco eco-checks
+# the whole flow, then every sign-off check, after release 1.1 is rebuilt for the frozen check
+signoff: release-1.1 final backend-checks layout-checks scan-sim xprop-sim restart-sim views-check
 	signoff run signoff/traunsee_cor.toml --out build/signoff/full
-	signoff run signoff/traunsee_cor_eco.toml --out build/signoff/eco
 
-# Release 1.1: the functional ECO of the AHB slave's reset behaviour, on the released database.
-# The RTL and bench changes stand as patches, applied to a copy.
-.PHONY: eco eco-source eco-edits eco-checks
+# Release 1.1 rebuilt from its release commit, in a folder of its own, exactly as that commit's
+# make builds it: release 1.0's flow, then the functional ECO of 1.1 on its database. Both final
+# DEFs must equal the released ones. The thread count is the release run's, because the router's
+# results depend on it.
+.PHONY: release-1.1
 
-ECO_PATCHES = eco/rtl.patch eco/tb.patch
-ECO_SCOPE = u_ahb.
+RELEASE_1_1_COMMIT = fcf2595
+RELEASE_1_1_DIR = build/release_1_1
+RELEASE_1_1_RESULTS = $(RELEASE_1_1_DIR)/build/flow/results/ihp-sg13g2/traunsee_cor
+RELEASE_1_1_THREADS = 8
+RELEASE_1_0_DEF_MD5 = eef98b7f74727cdbff41a7e0b4726b7f
+RELEASE_1_1_DEF_MD5 = 189f4ee80074d3b7815ccaeb9d832c0e
 
-eco-source: $(ECO_SOURCE)/design.json
+release-1.1: $(RELEASE_1_1_DIR)/def.md5
 
-$(ECO_SOURCE)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/* model/* tests/restart/*)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r design.json model rtl tb $(ECO_SOURCE)/
-	cp -r tests/restart $(ECO_SOURCE)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
-
-# Compare the patched netlist with the released layout and write the netlist edits. The patch
-# changes the AHB slave alone, so its registers are proved one by one.
-$(ECO_DIR)/edits.tcl: $(ECO_SOURCE)/design.json flow/eco_cones.py flow/eco_dump.tcl
-	$(MAKE) --no-print-directory eco-dumps
-	python3 flow/eco_cones.py --new $(ECO_DIR)/synth.tsv --layout $(ECO_DIR)/start.tsv --liberty $(SLOW_CELLS) \
-		--scope $(ECO_SCOPE) --skip-port 'scan_out*' --tcl $@ --report $(ECO_DIR)/edits.txt
-
-eco-edits: $(ECO_DIR)/edits.tcl
-
-# the released database, then the ECO on it
-eco: final
-	$(MAKE) --no-print-directory eco-layout
-	cat $(ECO_DIR)/edits.txt $(ECO_DIR)/layout.txt
-
-# own checks of the ECO layout, as for the release
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=eco RESULTS_ONLY=1
-
-eco-checks:
-	status=0; \
-	$(ECO_MAKE) backend-checks clock-corners gds-check || status=1; \
-	$(ECO_MAKE) views-check VIEWS_DIR=build/views_eco || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence || status=1; \
-	SCAN_BUILD=$(CURDIR)/build/scan_eco SCAN_NETLIST=$(CURDIR)/$(ECO_RESULTS)/6_final.v tests/scan/run.sh || status=1; \
-	XPROP_BUILD=$(CURDIR)/build/xprop_eco XPROP_DESIGN=$(CURDIR)/$(ECO_SOURCE)/design.json \
-		XPROP_NETLIST=$(CURDIR)/$(ECO_RESULTS)/6_final.v tests/xprop/run.sh || status=1; \
-	bash $(ECO_SOURCE)/tests/restart/run.sh || status=1; \
-	RESETS_RTL=$(CURDIR)/$(ECO_SOURCE)/rtl RESETS_BUILD_DIR=$(CURDIR)/build/resets_eco tests/resets/run.sh || status=1; \
-	exit $$status
+$(RELEASE_1_1_DIR)/def.md5:
+	rm -rf $(RELEASE_1_1_DIR)
+	mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1_DIR)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR) eco NUM_CORES=$(RELEASE_1_1_THREADS) \
+		> $(RELEASE_1_1_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_1_DIR)/make.log; exit 1; }
+	cd $(RELEASE_1_1_RESULTS) && md5sum base/6_final.def eco/6_final.def > $(CURDIR)/$@.new
+	cat $@.new
+	echo "$(RELEASE_1_0_DEF_MD5)  base/6_final.def" | cmp - <(sed -n 1p $@.new) \
+		|| { echo "release-1.1: the release 1.0 DEF differs from the released one"; exit 1; }
+	echo "$(RELEASE_1_1_DEF_MD5)  eco/6_final.def" | cmp - <(sed -n 2p $@.new) \
+		|| { echo "release-1.1: the release 1.1 DEF differs from the released one"; exit 1; }
+	mv $@.new $@
+	@echo "release-1.1: releases 1.0 and 1.1 rebuilt from $(RELEASE_1_1_COMMIT) with their released DEFs"
 
 # scan shift of the final netlist, unknown outputs after reset in the RTL and the netlist, and
 # the clock restarts with and without planted faults

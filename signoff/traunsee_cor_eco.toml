@@ -1,98 +1,0 @@
-include = "signoff/traunsee_cor.limits.toml"
-name = "traunsee_cor_eco"
-design = "signoff/traunsee_cor_eco.json"
-
-# The functional ECO of release 1.1 on the routed database of release 1.0: the AHB slave keeps
-# hreadyout high in reset and answers an access sampled in reset with ERROR. The patched RTL and
-# bench are built by make from eco/*.patch; the rest of this file is the release's own
-# configuration.
-
-[vars]
-results = "build/flow/results/ihp-sg13g2/traunsee_cor/eco"
-start = "build/flow/results/ihp-sg13g2/traunsee_cor/base"
-
-[files]
-synth = "build/eco/synth/traunsee_cor.v"
-def = "$results/6_final.def"
-gds = "$results/6_final.gds"
-
-[frozen]
-start = "$start/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_29216_", "_57323_", "_57483_", "rebuffer3379"]
-reason = "the gates of the old hreadyout, error_first and data_write_integ_len cones that nothing reads once the new cones drive those pins, swept by the ECO"
-
-# Bounds on the ECO's size, set from the patch before the run (record ECO of release 1.1):
-# three registers lose their reset (a tie cell each), two next-state cones gain a term and
-# hreadyout loses one
-[[goal]]
-figure = "cells_added"
-max = 20
-
-[[goal]]
-figure = "cells_removed"
-max = 8
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 60
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Scan ports stand in the RTL and are stitched in the layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after the first global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["hburst", "hprot", "htrans[0]"]
-reason = "the slave serves single transfers without wait states, so burst, protection and the SEQ/NONSEQ and BUSY/IDLE distinctions carry no meaning for it"
-
-[power]
-workload = "test=workload"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["g_lane[*].u_lane.applied_toggle", "u_ahb.arm_toggle_q", "u_ahb.lane_enable_q", "u_ahb.release_toggle_q", "u_capture_a.alive", "u_capture_a.gaps_gray", "u_capture_a.restarts_gray", "u_capture_a.stamp_toggle", "u_capture_a.words_gray", "u_capture_b.alive", "u_capture_b.gaps_gray", "u_capture_b.restarts_gray", "u_capture_b.stamp_toggle", "u_capture_b.words_gray", "u_clock_reset.g_antenna[*].capture_hold", "u_dump.drop_toggle", "u_dump.handoff_toggle", "u_dump.short_toggle", "u_timebase.epoch_marker_a", "u_timebase.epoch_marker_b"]
-reason = "event toggles, Gray-coded counts and static levels, each into a two-flop synchronizer of the receiving clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["por_n", "u_ahb.soft_reset_q[0]", "u_clock_reset.core_ready", "u_clock_reset.g_antenna[*].capture_hold"]
-reason = "the power-on reset, the core soft-reset bit, the core-ready handshake reset and the capture hold assert asynchronously and are released through a reset synchronizer of each receiving domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_capture_a.stamp", "u_capture_b.stamp"]
-reason = "an epoch stamp is held stable from before its stamp toggle flips until the next tick, and the time base takes it only when the synchronized toggle has changed"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.model"]
-reason = "the model registers are held by the ARM handshake: writes get ERROR until the applied toggle returns, and the lane copies them only after its synchronized arm toggle has changed"
-
-[[crossing]]
-scheme = "static"
-from = ["u_ahb.threshold_a_q", "u_ahb.threshold_b_q", "u_ahb.integ_len_q"]
-reason = "INTEG_LEN and THRESHOLD writes get ERROR while any lane is enabled, and a lane reads them only while it is enabled"
-
-# The extra rules run on one core over the whole die; the main deck runs on every layout
-[decks]
-extra_rules = false
