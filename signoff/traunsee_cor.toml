@@ -9,6 +9,19 @@ synth = "build/synth/traunsee_cor.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
+# Release 2.0 is laid out afresh and keeps the block's ports, pins, pin order and outline of
+# release 1.1, whose final DEF make release-1.1 rebuilds from its release commit
+[frozen]
+start = "build/release_1_1/build/flow/results/ihp-sg13g2/traunsee_cor/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a drop-in for release 1.1: the chip floorplan does not change"
+
+# Power on the workload, set from the breakdown of release 1.1 before the gated RTL (record
+# Power breakdown of release 1.1 under the workload, section Goal for the gated revision)
+[[goal]]
+figure = "power_mw"
+max = 55.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
