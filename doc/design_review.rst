@@ -313,3 +313,78 @@ review read the revised specification and the patch.
        low, so a transfer is served there.
      - The specification's reset rules are given for ``test_mode`` low.
      - Nothing to test in functional mode.
+
+Clock gating (release 2.0)
+--------------------------
+
+The clock-gating plan of release 2.0 (the plan, section *Clock gating*) was
+reviewed before its RTL was written, by a reviewer without part in it, who
+worked each gated bank, the gates' place in the trees, the enables' timing at
+both corners, scan, resets, clock stop and clock loss through the plan and the
+RTL of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - The 12 gates of the model registers hang on the ``hclk`` tree like
+       any flop, so the 384 registers behind them arrive 0.50 to 0.63 ns
+       after the other ``hclk`` sinks (gate, driver, leaves). That is up to
+       0.97 ns of skew against the 0.6 ns limit.
+     - The ``hclk`` pin feeds two trees, one for the registers and one for
+       the gates, each from a root buffer of its own, and the earlier tree
+       is padded until both agree, as for ``clk_core``.
+     - Clock check at every corner and mode (``make clock-corners``) and
+       sign-off's clock check, on the release 2.0 layout.
+   * - G2
+     - serious
+     - The rule that every enable holds the inverted regional reset also
+       reaches the three lane gates, whose clock pins arrive about 2.2 ns
+       before the regional reset stages. The reset net reaches lane 0 about
+       5.4 ns after its stage's clock, against about 4.85 ns allowed, a
+       slack of about -0.6 ns.
+     - The lane gates keep the enable of release 1.1, a register that
+       resets to 1, and take no reset term. For the bank gates the reset
+       term is a timed path like the model copy.
+     - Sign-off's gating setup slack at the slow corner in both modes.
+   * - G3
+     - minor
+     - The plan counted 0.35 ns between a gate's clock and its registers'
+       clocks, which leaves out the leaves (0.50 to 0.63 ns in all), and
+       the gate trees of the north arm need more than two levels. The
+       target window of 2.6 to 3.2 ns allowed the whole skew limit.
+     - The plan gives the corrected margins. The bank gates of a region are
+       fed from the input of the branch's last repeater, and the spread
+       target is that of release 1.1 plus 0.1 ns.
+     - Clock check at every corner and mode on the release 2.0 layout.
+   * - G4
+     - minor
+     - The model registers of the AHB slave cross to ``clk_core`` as levels,
+       yet are gated, against the plan's list of what never gates.
+     - The list names toggles alone. The model registers are held by the
+       ``ARM`` handshake (writes get ERROR while armed), so a gate on their
+       clock changes nothing for the crossing.
+     - Sign-off's crossing check (qualified crossing ``u_ahb.model``).
+   * - G5
+     - decision
+     - Whether a reset of the AHB response flops (``error_first``,
+       ``error_second``, ``data_write_integ_len``) keeps both the AMBA rule
+       (``hreadyout`` high in reset) and the ERROR rule for a transfer in
+       reset. A flop held at 0 by a reset cannot record a transfer sampled
+       inside that reset: reset by the synchronized ``hclk`` reset, a
+       transfer on the first edge after ``por_n`` rises gets OKAY with no
+       effect (E2); reset by ``por_n`` itself, a transfer while ``por_n`` is
+       low gets OKAY, and the release cannot meet recovery and removal; a
+       reset of ``error_second`` alone cuts the ERROR to one cycle; any
+       reset cuts an ERROR under way when ``por_n`` falls (E3).
+     - No reset form keeps both rules, so the flops stay without a reset, as
+       in release 1.1. A master that drives IDLE in reset sees
+       ``hreadyout`` high from the second edge and OKAY from the third.
+     - Four-state reset simulation (``make xprop-sim``); run ``resets``.

@@ -380,6 +380,210 @@ sample ports, which are timed at the pin against the forwarded clock (7.0 ns
 maximum and 1.5 ns minimum). With 3.5 ns of insertion delay the sample
 inputs' hold needs about 2 ns of delay ahead of their first register.
 
+Clock gating
+------------
+
+Most register banks of the block load far less often than their clock runs.
+A lane's word buffer loads one word in sixteen cycles, and its model copies,
+rates and header copies load a few times in an integration. In release 1.1
+every such bank was clocked on every edge and held its value through a
+feedback multiplexer, and the registers and clock trees drew 48 mW of the
+block's 62.9 mW on the workload (record *Power breakdown of release 1.1 under the workload*).
+Release 2.0 gates these banks, so that their registers and the tree below
+each gate see an edge only when the bank loads.
+
+Every gate is a ``cor_clock_gate`` (``sg13g2_slgcp_1``, a latch that opens
+while the clock is low and an AND), with ``test_mode`` on its scan enable. A
+gated bank drops its load condition from its ``always_ff``, so the enable is
+the only thing that decides when it loads. Each enable is computed from
+registers of the gate's own clock, never from a synchronizer's first stage or
+a foreign clock. Every enable also contains the inverted reset of its region,
+so that the gate is open during reset. The reset acts asynchronously in the
+cells, but a zero-delay simulation that starts in reset sees no falling edge
+of the reset and clears a flop only at a clock edge.
+
+Gated banks
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bank
+     - Bits
+     - Clock
+     - Enable (besides the reset)
+     - Gates
+   * - Lane (each)
+     - Pending model (``pending_delay``, ``pending_delay_rate``,
+       ``pending_phase``, ``pending_phase_rate``)
+     - 128
+     - ``clk_core``
+     - The model copy after an arm (``copy``)
+     - 4
+   * - Lane (each)
+     - Active rates (``delay_rate``, ``phase_rate``)
+     - 64
+     - ``clk_core``
+     - Lane clock enable and model load
+     - 2
+   * - Lane (each)
+     - Header copies (``header_delay``, ``header_phase``)
+     - 64
+     - ``clk_core``
+     - Lane clock enable and the first step of an integration
+     - 2
+   * - Lane (each)
+     - ``record_start``
+     - 18
+     - ``clk_core``
+     - Lane clock enable and the start of an integration
+     - 1
+   * - Lane (each)
+     - ``tick_index``
+     - 18
+     - ``clk_core``
+     - Lane clock enable and a tick marked, not cleared
+     - 1
+   * - Lane (each)
+     - Word buffers A and B, one gate a word
+     - 256
+     - ``clk_core``
+     - Lane clock enable, a word pushed, the write pointer at the word
+     - 8
+   * - Read crossbars A and B
+     - ``word_data``, a gate a lane
+     - 192
+     - ``clk_core``
+     - A bank delivers a word to the lane
+     - 6
+   * - Dump
+     - Captured word (``capture_data``, ``capture_addr`` and its flags)
+     - 46
+     - ``clk_core``
+     - A record word requested
+     - 1
+   * - Dump
+     - Buffer write (``wr_data``, ``wr_addr``)
+     - 40
+     - ``clk_core``
+     - A captured word to write
+     - 1
+   * - Dump
+     - Integration start and sequence (``current_start``, ``current_seq``,
+       ``next_seq``)
+     - 50
+     - ``clk_core``
+     - An integration opened
+     - 1
+   * - Dump
+     - ``short_last``
+     - 18
+     - ``clk_core``
+     - A new discarded integration
+     - 1
+   * - Time base
+     - ``stamp_taken_a``, ``stamp_taken_b``, ``epoch_stamp``, ``ref_base``
+     - 72
+     - ``clk_core``
+     - The stamp or reference taken
+     - 4
+   * - AHB slave
+     - Model registers, a gate a word
+     - 384
+     - ``hclk``
+     - A write of that word in its data phase
+     - 12
+
+With three lanes this gates 2,446 of the 5,896 registers with 80 gates, beside
+the three lane gates of release 1.1, which stay. A gated bank behind a lane
+gate is not gated twice: its gate takes ``clk_core`` and the lane's clock
+enable joins its own, which is exactly the nested function with one gate
+level less on the deepest trees. The crossbar's ``word_data`` held zero in
+the cycles without a word in release 1.1 and now holds the last word. The
+lane reads it only with ``word_valid``, so nothing at the ports changes. The
+AHB model registers cross to ``clk_core`` as levels and are gated on
+``hclk``, which changes nothing for the crossing, because the ``ARM``
+handshake holds them (writes get ERROR while a lane is armed).
+
+Banks that never gate
+~~~~~~~~~~~~~~~~~~~~~
+
+These stay on their ungated clock, whatever their activity:
+
+* synchronizers (``cor_sync``), reset synchronizers (``cor_reset_sync``) and
+  the regional reset stages, because a gate would add a clock-to-data path to
+  a metastable stage or delay a reset release;
+* the clock-loss monitors, the capture hold and the clock-stop handshake in
+  ``cor_clock_reset``, which must run while other logic is idle;
+* every toggle that crosses to another clock (``applied_toggle``,
+  ``arm_toggle_q``, ``handoff_toggle``, ``release_toggle_q``,
+  ``drop_toggle``, ``short_toggle``, stamp toggles and epoch markers), split
+  from their banks where they shared an ``always_ff``;
+* the capture units on the sample clocks, whose banks load every other cycle
+  and whose clocks stop and restart with the antennas;
+* the SRAM read-data registers, which share leaf buffers with the macro clock
+  pin for the 1.1 ns read margin;
+* banks that load in most cycles of the workload (accumulators, delay and
+  phase, positions, step counts, the correlator pipeline), where a gate saves
+  less than it costs;
+* the AHB response flops and the small configuration registers.
+
+The SRAM ports are enabled only in the cycles that move a word already (the
+ring banks' write enables in 12.5% of sample-clock cycles and read enables in
+16.9% of core cycles on the workload), so their enables are unchanged.
+
+Margins of the gated trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk_core`` tree of release 1.1 at the slow corner reached its sinks
+between 2.644 and 3.014 ns (skew 0.370 ns) against limits of 3.5 and 0.6 ns,
+with a worst clock-pin transition of 119 ps against 150 ps. A gated register
+sits behind the gate (about 0.18 ns at the slow corner into its driver), a
+buffer of drive 4 beside it, because the gate cell has drive 1, and the gated
+tree's root buffer and leaves, 0.50 to 0.63 ns in all. The bank gates of each
+region are fed by a tree of their own from the input of the region's last
+branch repeater, in place of hanging on the regional register tree, so that
+the gate takes the place of levels of that tree. ``hclk`` is split the same
+way at its pin into a register tree and a gate tree.
+
+A bank's registers sit beside their data, and the registers of one gate lie
+up to 500 um apart (1,150 um for the dump's integration start), so a gated
+tree built with the 60 um clusters of the register trees took up to 34
+buffers and 1.4 ns below its gate. The gated trees are therefore built first,
+with clusters of up to 200 um, and each gated tree is balanced on its own
+against the regional, lane and ``hclk`` trees: after the trees are built, every
+tree whose mean arrival is more than 0.12 ns before the latest of its clock
+is padded at its root. The targets are every ``clk_core`` sink within 3.35 ns
+(0.15 ns of insertion margin) with a spread of at most 0.55 ns, and every
+clock-pin transition within 150 ps at the slow corner.
+
+An enable is launched by flops of the register trees and captured at the
+gate, whose clock arrives 0.50 to 0.63 ns before its registers' clocks. At
+the slow corner the enable therefore has 7.5 ns less the setup uncertainty
+(0.225 ns), the earlier gate clock, the gate's setup (0.11 to 0.18 ns) and
+the 5% derate on the clock paths that launch and capture do not share. The
+deepest enables are the model copy and the tick mark, which read the lane's
+next state. As data inputs of their banks they had 1.29 and 1.53 ns of slack
+in the sign-off run of release 1.1, so 0.7 to 0.9 ns is left at the gates.
+The inverted regional reset in every bank gate's enable comes from the
+regional reset stage over the reset net, about 5.5 ns after the stage's
+clock at the far lanes, against about 6.1 ns, so it is the other deep
+enable. The three lane gates take no reset term, because their clock pins
+arrive about 2.2 ns before the reset stages' and their enable register
+already resets to 1. At the fast corner the early gate clock gives the gate's
+hold check the same margin, so gating hold cannot fail unless a gate lands on
+a later branch than the flops that drive its enable.
+
+In scan shift ``test_mode`` opens every gate, and a chain through gated and
+ungated flops sees the gates' skew, which hold repair in shift mode covers.
+When ``clk_core`` stops, the gates' latches keep their state and no enable
+input changes until the clock returns, except through a reset, which opens
+every bank gate. No gate sits on a sample clock, so the loss of a sample
+clock does not involve a gate. The lane accumulators stay on their lane gate,
+but the lane trees lose the gated banks and are padded again, so their reset
+removal at the fast corner is checked again on the new layout.
+
 Power grid and clock trees
 --------------------------
 
@@ -392,11 +596,13 @@ Signals use Metal2 to Metal5.
 The ``clk_core`` tree starts at the west pin, runs a trunk of repeaters to
 the elbow and branches to taps in the elbow, the east arm and the north arm.
 The three lane clock gates are fed from the end of the trunk, each by a buffer
-of its own, because the gated trees are the deepest. The gate cell has drive
-1, so a buffer of drive 4 stands beside each gate's output and the gated tree
-hangs below it. After the trees are
-built, each regional tree that arrives more than 0.12 ns before the latest is
-padded at its root until the taps agree. Each SRAM's clock pin and its 32
+of its own, because the lane trees are the deepest. The bank gates of each
+region hang on a gate tree from the region's branch, and ``hclk`` splits at
+its pin into a register tree and a gate tree (section *Clock gating*). The gate
+cell has drive 1, so a buffer of drive 4 stands beside each gate's output and
+the gated tree hangs below it. After the trees are built, each regional, lane
+or gated tree that arrives more than 0.12 ns before the latest of its clock
+is padded at its root until they agree. Each SRAM's clock pin and its 32
 read-data registers hang on shared leaf buffers under one local driver. Each
 other tree stays in its region. Every tree is built to the slow corner, with a
 fanout limit of 8, and the three regional reset stages are placed in their
