@@ -104,6 +104,7 @@ module cor_lane_unit_tb;
         .clk_core         (clk_core),
         .clk              (lane_clk),
         .rst_n            (rst_n),
+        .test_mode        (1'b0),
         .enable_h         (enable_h),
         .clock_en         (clock_en),
         .enabled          (enabled),

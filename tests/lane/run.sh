@@ -8,6 +8,8 @@ log=$build/run.log
 
 sources=(
     "$repo/rtl/cor_sync.sv"
+    "$repo/rtl/cor_clock_gate.sv"
+    "$repo/tb/traunsee_cor_tb_cells.sv"
     "$repo/rtl/cor_lane_fetch.sv"
     "$repo/rtl/cor_lane_correlator.sv"
     "$repo/rtl/cor_lane.sv"
@@ -24,7 +26,9 @@ done
 mkdir -p "$build"
 
 echo "building the lane testbench in $build"
-verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
+# Each word of a fetch buffer loads on a gated clock of its own, which the simulator reports
+# as several clocked drivers of one variable. It simulates them correctly.
+verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-MULTIDRIVEN \
     --top-module cor_lane_unit_tb --Mdir "$build/obj" -o lane_unit \
     "${sources[@]}" > "$build/build.log" 2>&1 || {
     cat "$build/build.log"

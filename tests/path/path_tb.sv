@@ -173,6 +173,7 @@ module path_tb;
   cor_timebase u_timebase (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
+    .test_mode       (1'b0),
     .core_epoch      (core_epoch),
     .core_stop       (core_stop),
     .lanes_running   (lanes_running),
@@ -376,6 +377,7 @@ module path_tb;
   cor_dump #(.NUM_LANES(NUM_LANES)) u_dump (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .test_mode      (1'b0),
     .core_stop      (dump_stop),
     .lane_quiet     (lane_quiet),
     .core_quiet     (core_quiet),

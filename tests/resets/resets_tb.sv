@@ -183,6 +183,7 @@ module resets_tb;
     cor_ahb_slave #(.NUM_LANES(LANES)) u_ahb (
         .hclk             (hclk),
         .rst_n            (rst_hclk_n),
+        .test_mode        (1'b0),
         .core_ready_h     (core_ready_h),
         .hsel             (hsel),
         .haddr            (haddr),

@@ -21,10 +21,12 @@ fail() {
 command -v sby > /dev/null || fail "sby is not on PATH"
 command -v yosys > /dev/null || fail "yosys is not on PATH"
 [[ -x $simulate ]] || fail "no simulation hook $simulate"
-units=(cor_sync.sv cor_reset_sync.sv cor_clock_reset.sv cor_ahb_slave.sv)
+units=(cor_sync.sv cor_reset_sync.sv cor_clock_gate.sv cor_clock_reset.sv cor_ahb_slave.sv)
 for unit in "${units[@]}"; do
     [[ -f $rtl/$unit ]] || fail "missing $rtl/$unit"
 done
+cells=$root/tb/traunsee_cor_tb_cells.sv
+[[ -f $cells ]] || fail "missing $cells"
 for file in resets_formal.sv resets_check.v resets_cover.v resets_tb.sv; do
     [[ -f $here/$file ]] || fail "missing $here/$file"
 done
@@ -43,11 +45,12 @@ write_job() {
         printf '[options]\nmode %s\ndepth %s\nmulticlock on\n\n' "$mode" "$depth"
         printf '[engines]\nsmtbmc %s yices\n\n' "$keep"
         printf '[script]\n'
-        printf 'read_slang --ignore-assertions %s resets_formal.sv --top resets_formal -G LANES=3\n' \
-            "${units[*]}"
+        printf 'read_slang --ignore-assertions %s %s resets_formal.sv --top resets_formal -G LANES=3\n' \
+            "$(basename "$cells")" "${units[*]}"
         printf 'read_verilog -formal %s\n' "$checker"
         printf 'hierarchy -top %s\nprep -flatten -top %s\nsetundef -undriven -anyseq\n\n' "$top" "$top"
         printf '[files]\n'
+        printf '%s\n' "$cells"
         for unit in "${units[@]}"; do
             printf '%s\n' "$rtl/$unit"
         done
@@ -86,7 +89,7 @@ fi
 
 # random run of the clock and reset unit with the AHB slave
 echo "resets: simulating with seed $seed ${plusargs[*]:-}"
-printf '%s\n' "${units[@]/#/$rtl/}" "$here/resets_tb.sv" > "$build/sim.f"
+printf '%s\n' "$cells" "${units[@]/#/$rtl/}" "$here/resets_tb.sv" > "$build/sim.f"
 SIM_SEED=$seed timeout 1200 "$simulate" resets_tb "$build/sim.f" "${plusargs[@]}" > "$build/sim.log" 2>&1
 code=$?
 grep '^resets: ' "$build/sim.log"
