@@ -227,20 +227,25 @@ foreach inst $macros {
 # clk_core sinks by region
 set port_net [[$block findBTerm clk_core] getNet]
 set sinks {elbow {} east {} north {}}
+set gate_sinks {elbow {} east {} north {}}
 set gate_pins {}
 foreach iterm [$port_net getITerms] {
     if {![$iterm isInputSignal]} {
         continue
     }
+    lassign [iterm_centre $iterm] x y
     if {[string match sg13g2_*gcp* [[[$iterm getInst] getMaster] getName]]} {
-        lappend gate_pins $iterm
+        if {[string match "g_lane*u_clock_gate*" [plain_name [$iterm getInst]]]} {
+            lappend gate_pins $iterm
+        } else {
+            dict lappend gate_sinks [region_of $x $y] $iterm
+        }
         continue
     }
-    lassign [iterm_centre $iterm] x y
     dict lappend sinks [region_of $x $y] $iterm
 }
 dict for {region members} $sinks {
-    puts "clock trees: [llength $members] clk_core sinks in the $region"
+    puts "clock trees: [llength $members] clk_core sinks and [llength [dict get $gate_sinks $region]] bank gates in the $region"
 }
 
 # tap nets, one a region
@@ -300,6 +305,9 @@ $root_net setSigType CLOCK
 clock_buffer $::trunk_master clk_core_root_buffer $pin_point $port_net $root_net
 set trunk_stages [expr {max(1, int(ceil([distance $pin_point $tap_point(elbow)] / $::trunk_step)))}]
 set split [repeater_chain clk_core_trunk $root_net $pin_point $tap_point(elbow) $trunk_stages]
+# The gate feed buffers take drive 8, because each loads a trunk net that already drives a
+# repeater of drive 16 and the smaller input keeps that net's edge within the limit.
+set feed_master [$db findMaster sg13g2_buf_8]
 set branch_stages 1
 foreach region {east north} {
     set branch_stages [expr {max($branch_stages, int(ceil([distance $tap_point(elbow) $tap_point($region)] / $::trunk_step)))}]
@@ -315,6 +323,23 @@ foreach region {elbow east north} {
     set tap($region) $end
     puts [format "clock trees: clk_core %s tap at (%.0f, %.0f) um, %d + %d repeaters" \
         $region {*}$tap_point($region) $trunk_stages $branch_stages]
+
+    # Feed the region's bank gates from the input of the branch's last repeater, by a tree of
+    # their own, so that the gate level takes the place of levels of the register tree.
+    set members [dict get $gate_sinks $region]
+    if {![llength $members]} {
+        continue
+    }
+    set last_repeater [$block findInst "clk_core_branch_${region}_buffer_$branch_stages"]
+    set feed_input [[$last_repeater findITerm A] getNet]
+    set feed [odb::dbNet_create $block "clk_core_${region}_gates"]
+    $feed setSigType CLOCK
+    foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    clock_buffer $feed_master "clk_core_${region}_gate_feed_buffer" $tap_point($region) $feed_input $feed
+    puts "clock trees: [llength $members] bank gates of the $region on clk_core_${region}_gates"
 }
 
 # Feed each lane's clock gate from the split by a buffer of its own, because the gated trees
@@ -328,7 +353,39 @@ foreach pin $gate_pins {
     clock_buffer $::trunk_master "clk_core_gate_feed_buffer_$feeds" [iterm_centre $pin] $split $feed
     incr feeds
 }
-puts "clock trees: $feeds clock gates fed from the split"
+puts "clock trees: $feeds lane clock gates fed from the split"
+
+# Split hclk at its pin into the register tree and a tree of the bank gates, for the same reason.
+set hclk_net [[$block findBTerm hclk] getNet]
+set hclk_trees hclk
+set hclk_gates {}
+set hclk_registers {}
+foreach iterm [$hclk_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    if {[string match sg13g2_*gcp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend hclk_gates $iterm
+    } else {
+        lappend hclk_registers $iterm
+    }
+}
+if {[llength $hclk_gates]} {
+    set pin_box [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
+    set hclk_point [list [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [expr {$core_y0 + 2.0}]]
+    set hclk_trees {}
+    foreach {name members} [list hclk_registers $hclk_registers hclk_gates $hclk_gates] {
+        set tree_net [odb::dbNet_create $block $name]
+        $tree_net setSigType CLOCK
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $tree_net
+        }
+        clock_buffer $::trunk_master "${name}_root_buffer" $hclk_point $hclk_net $tree_net
+        lappend hclk_trees $name
+    }
+    puts "clock trees: hclk split at its pin into [llength $hclk_registers] sinks and [llength $hclk_gates] bank gates"
+}
 
 # Keep the trunk and the SRAM leaves as built, once they are wired.
 foreach inst $::clock_buffers {
@@ -340,41 +397,64 @@ puts "clock trees: [llength $::clock_buffers] trunk and leaf buffers kept"
 # output. The gate cell has drive 1, and with the tree's root buffer at the middle of the lane
 # its edge was 155 ps at the slow corner.
 set tree_nets [list clk_core_elbow clk_core_east clk_core_north]
-set gate_driver_master [$db findMaster sg13g2_buf_4]
-set gates 0
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_*gcp* [[$inst getMaster] getName]]} {
-        set gate_net [[$inst findITerm GCLK] getNet]
-        $gate_net rename "clk_core_gate_out_$gates"
-        set tree_net [odb::dbNet_create $block "clk_core_gated_$gates"]
-        $tree_net setSigType CLOCK
-        foreach iterm [$gate_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $tree_net
-            }
-        }
-        set driver [clock_buffer $gate_driver_master "clk_core_gate_driver_$gates" [inst_centre $inst] $gate_net $tree_net]
-        $driver setDoNotTouch 1
-        lappend tree_nets "clk_core_gated_$gates"
-        incr gates
+foreach region {elbow east north} {
+    if {[$block findNet "clk_core_${region}_gates"] ne "NULL"} {
+        lappend tree_nets "clk_core_${region}_gates"
     }
 }
-puts "clock trees: $gates clock gates with a driver beside them"
+set gate_driver_master [$db findMaster sg13g2_buf_4]
+set lanes 0
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*gcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match "g_lane*u_clock_gate*" [plain_name $inst]]} {
+        set name "clk_core_lane_$lanes"
+        incr lanes
+    } else {
+        set clock [expr {[string match hclk* [[[$inst findITerm CLK] getNet] getName]] ? "hclk" : "clk_core"}]
+        set name "${clock}_gated_$gates"
+        incr gates
+    }
+    set gate_net [[$inst findITerm GCLK] getNet]
+    $gate_net rename "${name}_gate_out"
+    set tree_net [odb::dbNet_create $block $name]
+    $tree_net setSigType CLOCK
+    foreach iterm [$gate_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $tree_net
+        }
+    }
+    set driver [clock_buffer $gate_driver_master "${name}_driver" [inst_centre $inst] $gate_net $tree_net]
+    $driver setDoNotTouch 1
+    lappend tree_nets $name
+}
+puts "clock trees: $lanes lane gates and $gates bank gates with a driver beside each"
+
+# Build the bank gates' trees first, with clusters up to 200 um across. Their registers sit
+# beside their data, often hundreds of um apart, and the 60 um clusters of the register trees
+# gave such a tree up to 34 buffers and 1.4 ns.
+set bank_nets [lsearch -all -inline -regexp $tree_nets {_gated_\d+$}]
+set tree_nets [lsearch -all -inline -not -regexp $tree_nets {_gated_\d+$}]
+set cts_common [list \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -distance_between_buffers 150 \
+    -balance_levels \
+    -repair_clock_nets \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -root_buf sg13g2_buf_8 \
+    {*}[expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]]
+if {[llength $bank_nets]} {
+    clock_tree_synthesis -clk_nets $bank_nets -sink_clustering_max_diameter 200 {*}$cts_common
+    puts "clock trees: [llength $bank_nets] bank gate trees built"
+}
 
 # Trees on the regional taps, the gated clocks and the other three clocks, built to the slow
 # corner with the Liberty fanout limit of 8 at the leaves. The roots are of drive 8, because the
 # clock gate cell has drive 1 and a root of drive 16 slows its edge past 150 ps at typical.
-lappend tree_nets hclk clk_smp_a clk_smp_b
-set ::env(CTS_ARGS) [concat \
-    [list -clk_nets $tree_nets] \
-    -sink_clustering_enable \
-    -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 150 \
-    -balance_levels \
-    -repair_clock_nets \
-    [list -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}] \
-    -root_buf sg13g2_buf_8 \
-    [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]]
+lappend tree_nets {*}$hclk_trees clk_smp_a clk_smp_b
+set ::env(CTS_ARGS) [concat [list -clk_nets $tree_nets] -sink_clustering_max_diameter 60 $cts_common]
 puts "clock trees: building on [llength $tree_nets] nets"

@@ -3,7 +3,16 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set pad_master [$db findMaster sg13g2_buf_4]
-set ::tree_roots {clk_core_elbow clk_core_east clk_core_north clk_core_gated_0 clk_core_gated_1 clk_core_gated_2 hclk clk_smp_a clk_smp_b}
+
+# Tree roots: the regional and lane trees, each bank gate's tree, hclk's register tree and the
+# sample clocks. A bank gate's registers can lie hundreds of um apart, because they sit beside
+# their data, so each gated tree is balanced on its own.
+set ::tree_roots {}
+foreach net [$block getNets] {
+    if {[regexp {^(clk_core_(elbow|east|north)|clk_core_lane_\d+|(clk_core|hclk)_gated_\d+|hclk|hclk_registers|clk_smp_a|clk_smp_b)$} [$net getName]]} {
+        lappend ::tree_roots [$net getName]
+    }
+}
 
 # tree root net above a clock net, through buffers, or none
 proc tree_root {net} {
@@ -26,10 +35,16 @@ proc tree_root {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        if {$driver eq "NULL"} {
             break
         }
-        set net [[$driver findITerm A] getNet]
+        if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match sg13g2_*gcp* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            break
+        }
     }
     foreach name $path {
         set ::root_of($name) $root
@@ -75,46 +90,50 @@ proc report_arrivals {label} {
     }
 }
 
-# Pad the early regional and gated trees of clk_core with buffers at their roots until every
-# tree's mean arrival lies within one pad of the latest one, because the tree builder builds
-# each listed net on its own and does not balance them against each other.
+# Pad the early trees of clk_core (regional, lane and bank-gate trees) and of hclk with buffers
+# at their roots until every tree's mean arrival lies within one pad of the latest one of its
+# clock, because the tree builder builds each listed net on its own and does not balance them
+# against each other.
 estimate_parasitics -placement
 report_arrivals built
-set core_roots [lsearch -all -inline $::tree_roots clk_core_*]
+set groups [list [lsearch -all -inline $::tree_roots clk_core_*] [lsearch -all -inline $::tree_roots hclk_*]]
 set pads 0
 set pad_cells {}
-for {set round 0} {$round < 16} {incr round} {
+for {set round 0} {$round < 24} {incr round} {
     set arrivals [root_arrivals]
-    set latest 0.0
-    foreach root $core_roots {
-        set latest [expr {max($latest, [lindex [dict get $arrivals $root] 1])}]
-    }
     set padded 0
-    foreach root $core_roots {
-        set mean [lindex [dict get $arrivals $root] 1]
-        if {$latest - $mean < 0.12} {
-            continue
+    foreach group $groups {
+        set latest 0.0
+        set group [lmap root $group {expr {[dict exists $arrivals $root] ? $root : [continue]}}]
+        foreach root $group {
+            set latest [expr {max($latest, [lindex [dict get $arrivals $root] 1])}]
         }
-        set net [$block findNet $root]
-        set below [odb::dbNet_create $block "${root}_pad$pads"]
-        $below setSigType CLOCK
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } else {
-                $iterm disconnect
-                $iterm connect $below
+        foreach root $group {
+            set mean [lindex [dict get $arrivals $root] 1]
+            if {$latest - $mean < 0.12} {
+                continue
             }
+            set net [$block findNet $root]
+            set below [odb::dbNet_create $block "${root}_pad$pads"]
+            $below setSigType CLOCK
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    $iterm disconnect
+                    $iterm connect $below
+                }
+            }
+            set pad [odb::dbInst_create $block $pad_master "${root}_pad_buffer$pads"]
+            $pad setLocation {*}[$driver getLocation]
+            $pad setPlacementStatus PLACED
+            [$pad findITerm A] connect $net
+            [$pad findITerm X] connect $below
+            lappend pad_cells $pad
+            incr pads
+            incr padded
         }
-        set pad [odb::dbInst_create $block $pad_master "${root}_pad_buffer$pads"]
-        $pad setLocation {*}[$driver getLocation]
-        $pad setPlacementStatus PLACED
-        [$pad findITerm A] connect $net
-        [$pad findITerm X] connect $below
-        lappend pad_cells $pad
-        incr pads
-        incr padded
     }
     if {!$padded} {
         break
