@@ -24,29 +24,20 @@ foreach inst [$block getInsts] {
     }
 }
 
-# size the L for 52% and its bounding box at 1.5:1
-set utilization 0.52
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-set share [expr {1.0 - $::outline(notch_width) * $::outline(notch_height)}]
-set box_area [expr {$l_area / $share}]
+# the die of release 1.1 and the utilization that it gives on the L
+set core_width $::outline(core_width)
+set core_height $::outline(core_height)
 set margin_x $::outline(margin_x)
 set margin_y $::outline(margin_y)
-
-# Rescale the box by the area that the snapped notch and its keep-out take, so that the
-# placeable L and not the nominal one holds the target.
-for {set pass 0} {$pass < 3} {incr pass} {
-    set core_width [snap [expr {sqrt($box_area * $::outline(aspect))}] $::outline(site_width)]
-    set core_height [snap [expr {$box_area / $core_width}] $::outline(row_height)]
-    set die_width [expr {$core_width + 2 * $margin_x}]
-    set die_height [expr {$core_height + 2 * $margin_y}]
-    lassign [notch_origin $die_width $die_height] notch_x notch_y
-    set notch_area [expr {($die_width - $notch_x) * ($die_height - $notch_y)}]
-    set placeable [expr {$core_width * $core_height - $notch_area}]
-    set box_area [expr {$box_area * $l_area / $placeable}]
-}
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+lassign [notch_origin $die_width $die_height] notch_x notch_y
+set notch_area [expr {($die_width - $notch_x) * ($die_height - $notch_y)}]
+set placeable [expr {$core_width * $core_height - $notch_area}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $placeable}]
 
 puts "outline: $flops flops, cells [format %.0f $cell_area] um2 with scan flops, macros [format %.0f $macro_area] um2"
-puts "outline: L [format %.0f $placeable] um2 for [format %.0f $l_area], core box $core_width x $core_height um"
+puts "outline: L [format %.0f $placeable] um2, [format %.1f $utilization] % used, core box $core_width x $core_height um"
 puts "outline: die notch from ($notch_x, $notch_y)"
 
 set ::env(DIE_AREA) "0 0 $die_width $die_height"

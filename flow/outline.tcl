@@ -9,6 +9,10 @@ set ::outline(margin_x) 10.08
 set ::outline(margin_y) 11.34
 set ::outline(site_width) 0.48
 set ::outline(row_height) 3.78
+# Keep the die of release 1.1, which the chip floorplan holds. It was sized from the first
+# synthesis for 52% on the L.
+set ::outline(core_width) 2384.64
+set ::outline(core_height) 1591.38
 
 proc snap {value step} {
     expr {round($value / $step) * $step}
