@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Lockstep run of the RTL against release 1.1
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${LOCKSTEP_BUILD:-$root/build/lockstep}
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+seeds=${LOCKSTEP_SEEDS:-"1 2 3"}
+rtl_root=${LOCKSTEP_RTL_ROOT:-$root}
+
+fail() {
+    echo "lockstep: $*"
+    echo "LOCKSTEP FAIL"
+    exit 1
+}
+
+# sources of both releases, the cell and SRAM models
+command -v verilator > /dev/null || fail "verilator is not on PATH"
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
+sources=("$root/tb/traunsee_cor_tb_cells.sv"
+         "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+         "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
+for file in "${rtl[@]}"; do
+    sources+=("$rtl_root/$file")
+    sources+=("$root/tests/fixtures/release_1_1/r11_$(basename "$file")")
+done
+sources+=("$root/tests/lockstep/lockstep_tb.sv")
+for file in "${sources[@]}"; do
+    [[ -f $file ]] || fail "missing $file"
+done
+
+# Build once. The gated banks load word by word on clocks of their own, which the simulator
+# reports as several clocked drivers of one variable and simulates correctly.
+mkdir -p "$build"
+echo "lockstep: building in $build"
+verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-MULTIDRIVEN -Wno-lint -Wno-style \
+    --top-module lockstep_tb --Mdir "$build/obj" -o lockstep "${sources[@]}" > "$build/build.log" 2>&1 || {
+    tail -n 30 "$build/build.log"
+    fail "build failed"
+}
+
+# one run a seed, each with its own closing line
+status=0
+for seed in $seeds; do
+    log=$build/seed$seed.log
+    echo "lockstep: seed $seed"
+    timeout 600 "$build/obj/lockstep" +seed="$seed" > "$log" 2>&1 || true
+    grep -E '^lockstep: (ERROR|[0-9]+ compares)' "$log" | head -n 12
+    if ! grep -qx 'LOCKSTEP PASS' "$log"; then
+        echo "lockstep: seed $seed FAILED, see $log"
+        status=1
+    fi
+done
+if [[ $status -ne 0 ]]; then
+    echo "LOCKSTEP FAIL"
+    exit 1
+fi
+echo "LOCKSTEP PASS"
