@@ -167,7 +167,7 @@ picture:
 	@echo "picture: $(PICTURES_DIR)/layout.png, the README's copy is doc/images/layout.png"
 
 # the whole flow, then every sign-off check, after release 1.1 is rebuilt for the frozen check
-signoff: release-1.1 final backend-checks layout-checks scan-sim xprop-sim restart-sim views-check
+signoff: release-1.1 final backend-checks layout-checks scan-sim xprop-sim restart-sim views-check equivalence-final
 	signoff run signoff/traunsee_cor.toml --out build/signoff/full
 
 # Release 1.1 rebuilt from its release commit, in a folder of its own, exactly as that commit's

@@ -50,10 +50,13 @@ eco_note [format "routed database: worst setup %.3f ns, worst hold %.3f ns over 
 report_checks -path_delay max -group_path_count 1 -format end >> $::eco_report
 report_checks -path_delay min -group_path_count 1 -format end >> $::eco_report
 
+set ::eco_changed 0
 if {$setup_before >= $::eco_setup_margin && $hold_before >= $::eco_hold_margin} {
     eco_note [format "nothing to repair against margins of %.3f ns (setup) and %.3f ns (hold), database unchanged" \
         $::eco_setup_margin $::eco_hold_margin]
 } else {
+    set ::eco_changed 1
+
     # Take out the fill cells, so that repair has room next to the failing cells.
     set cells_before [eco_cells]
     remove_fillers
