@@ -59,7 +59,11 @@ flow-global-route: $(FLOW_RESULTS)/1_synth.odb
 flow-route: $(FLOW_RESULTS)/1_synth.odb
 	$(ORFS) $(ORFS_KEEP_SYNTH) route
 
+# Routing and fill, the shift-mode repair on the filled database, then the final report with
+# its func-mode repair and the GDS.
 flow-finish: $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) $(ORFS_KEEP_SYNTH) 6_1_fill
+	$(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/shift_repair.tcl RUN_LOG_NAME_STEM=6_shift_repair
 	$(ORFS) $(ORFS_KEEP_SYNTH) finish
 
 # script on a saved stage, in the flow's own setting
