@@ -1,21 +1,21 @@
 name,figure,value
 traunsee_cor,bench_ahb_stopped_cycles,2
 traunsee_cor,bench_lane_msps,132.33
-traunsee_cor,bench_loss_flag_cycles,17
+traunsee_cor,bench_loss_flag_cycles,18
 traunsee_cor,bench_stop_ack_cycles,3
-traunsee_cor,cell_area_um2,730396
+traunsee_cor,cell_area_um2,719714
 traunsee_cor,core_area_um2,3.79487e+06
 traunsee_cor,die_area_um2,3.88149e+06
-traunsee_cor,excepted_endpoints,5188
+traunsee_cor,excepted_endpoints,4288
 traunsee_cor,exceptions,6
-traunsee_cor,hold_slack_ns,0.048901
+traunsee_cor,hold_slack_ns,0.026722
 traunsee_cor,max_delays_ns,7.5
 traunsee_cor,period_ns,7.5
-traunsee_cor,power_mw,63.8613
-traunsee_cor,setup_slack_ns,0.937132
-traunsee_cor,synth_cells,34336
-traunsee_cor,timed_endpoints,30038
-traunsee_cor,wire_length_um,2.3007e+06
+traunsee_cor,power_mw,50.9295
+traunsee_cor,setup_slack_ns,0.767366
+traunsee_cor,synth_cells,29513
+traunsee_cor,timed_endpoints,30195
+traunsee_cor,wire_length_um,2.19243e+06
 traunsee_cor_eco,bench_ahb_stopped_cycles,2
 traunsee_cor_eco,bench_lane_msps,132.33
 traunsee_cor_eco,bench_loss_flag_cycles,18

@@ -48,6 +48,21 @@ reason = "the slave serves single transfers without wait states, so burst, prote
 [power]
 workload = "test=workload"
 
+# The gated RTL in lockstep with release 1.1 on one stimulus, every output compared at every
+# edge, so that a fault in a gate's enable shows at the ports
+[[extra_bench]]
+top = "lockstep_tb"
+files = ["tests/fixtures/release_1_1/r11_cor_sync.sv", "tests/fixtures/release_1_1/r11_cor_reset_sync.sv",
+         "tests/fixtures/release_1_1/r11_cor_clock_gate.sv", "tests/fixtures/release_1_1/r11_cor_sram_2p.sv",
+         "tests/fixtures/release_1_1/r11_cor_clock_reset.sv", "tests/fixtures/release_1_1/r11_cor_capture.sv",
+         "tests/fixtures/release_1_1/r11_cor_timebase.sv", "tests/fixtures/release_1_1/r11_cor_bank_arbiter.sv",
+         "tests/fixtures/release_1_1/r11_cor_read_xbar.sv", "tests/fixtures/release_1_1/r11_cor_lane_fetch.sv",
+         "tests/fixtures/release_1_1/r11_cor_lane_correlator.sv", "tests/fixtures/release_1_1/r11_cor_lane.sv",
+         "tests/fixtures/release_1_1/r11_cor_dump.sv", "tests/fixtures/release_1_1/r11_cor_ahb_slave.sv",
+         "tests/fixtures/release_1_1/r11_traunsee_cor.sv", "tests/lockstep/lockstep_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -64,7 +64,7 @@ module lockstep_tb;
 
     assign hready = readyout_new;
 
-    traunsee_cor #(.NUM_LANES(LANES)) dut (
+    traunsee_cor dut (
         .clk_core      (clk_core),
         .por_n         (por_n),
         .core_epoch    (core_epoch),
@@ -352,9 +352,9 @@ module lockstep_tb;
         $display("lockstep: %0d compares, %0d errors, %0d nonzero dump words read, %0d interrupts",
                  compares, errors, record_words, irq_rises);
         if (errors == 0 && compares > 1000 && record_words > 100) begin
-            $display("LOCKSTEP PASS");
+            $display("BENCH PASS");
         end else begin
-            $display("LOCKSTEP FAIL");
+            $display("BENCH FAIL");
         end
         $finish;
     end
@@ -363,7 +363,7 @@ module lockstep_tb;
     initial begin
         #50ms;
         $display("lockstep: watchdog");
-        $display("LOCKSTEP FAIL");
+        $display("BENCH FAIL");
         $finish;
     end
 

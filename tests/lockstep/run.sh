@@ -46,7 +46,7 @@ for seed in $seeds; do
     echo "lockstep: seed $seed"
     timeout 600 "$build/obj/lockstep" +seed="$seed" > "$log" 2>&1 || true
     grep -E '^lockstep: (ERROR|[0-9]+ compares)' "$log" | head -n 12
-    if ! grep -qx 'LOCKSTEP PASS' "$log"; then
+    if ! grep -qx 'BENCH PASS' "$log"; then
         echo "lockstep: seed $seed FAILED, see $log"
         status=1
     fi
