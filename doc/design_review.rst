@@ -387,4 +387,7 @@ RTL of release 1.1.
      - No reset form keeps both rules, so the flops stay without a reset, as
        in release 1.1. A master that drives IDLE in reset sees
        ``hreadyout`` high from the second edge and OKAY from the third.
-     - Four-state reset simulation (``make xprop-sim``); run ``resets``.
+     - Reset unit bench (``tests/resets``): an idle bus from power-up, and an
+       out-of-range ``INTEG_LEN`` write whose ERROR ``por_n`` cuts in its
+       first cycle; four-state reset simulation (``make xprop-sim``); run
+       ``resets``.

@@ -20,7 +20,7 @@ done
 # units. The evidence lists lines that the failed run must print.
 faults=(handshake_alone ready_unsynchronized handshake_clocked sync_first_stage region_swap
     region_clocked sync_test_inverted region_test_xor ready_test_blocked soft_bit_dead
-    soft_reset_short)
+    soft_reset_short response_cleared ready_low_in_reset)
 declare -A file edit setting evidence
 
 file[handshake_alone]=cor_ahb_slave.sv
@@ -62,6 +62,14 @@ evidence[ready_test_blocked]="handshake_test_mode|reset nets in test mode"
 file[soft_bit_dead]=cor_ahb_slave.sv
 edit[soft_bit_dead]='s/soft_reset_next = hwdata\[10:8\];/soft_reset_next = {hwdata[10:9], 1'"'"'b0};/'
 evidence[soft_bit_dead]="Unreached cover statement|never rose together|never fell together"
+
+file[response_cleared]=cor_ahb_slave.sv
+edit[response_cleared]='s/error_second <= error_first || data_error;/error_second <= (error_first || data_error) \&\& rst_n;/'
+evidence[response_cleared]="range ERROR cut by por_n, second cycle"
+
+file[ready_low_in_reset]=cor_ahb_slave.sv
+edit[ready_low_in_reset]='s/assign hreadyout = !(error_first || data_error);/assign hreadyout = !(error_first || data_error) \&\& rst_n;/'
+evidence[ready_low_in_reset]="idle bus at power-up: hreadyout"
 
 setting[soft_reset_short]=+spec_hold=1
 evidence[soft_reset_short]="fell on one edge|released while the core is in reset"

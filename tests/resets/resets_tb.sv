@@ -6,6 +6,7 @@ module resets_tb;
 
     localparam int LANES = 3;
     localparam logic [12:0] ADDR_CTRL = 13'h008;
+    localparam logic [12:0] ADDR_INTEG_LEN = 13'h018;
     localparam realtime HCLK_PERIOD = 20.0;
     localparam realtime SHORTEST_PERIOD = 7.4;
     localparam int RESET_NETS = 10;
@@ -400,6 +401,58 @@ module resets_tb;
         return $urandom_range(1) ? $urandom_range(8) : $urandom_range(40);
     endfunction
 
+    // Watch an idle bus from power-up: hreadyout must be high from the second
+    // hclk edge and hresp OKAY from the third, whatever the response flops,
+    // which have no reset, held before.
+    int power_up_edges = 0;
+    bit power_up_watch = 1'b1;
+    int power_up_checks = 0;
+
+    always @(posedge hclk) begin
+        if (power_up_watch) begin
+            power_up_edges <= power_up_edges + 1;
+        end
+    end
+
+    always @(negedge hclk) begin
+        if (power_up_watch && power_up_edges >= 2) begin
+            power_up_checks++;
+            if (hreadyout !== 1'b1) begin
+                fail($sformatf("idle bus at power-up: hreadyout %b after edge %0d", hreadyout, power_up_edges));
+            end
+            if (power_up_edges >= 3 && hresp !== 1'b0) begin
+                fail($sformatf("idle bus at power-up: hresp %b after edge %0d", hresp, power_up_edges));
+            end
+        end
+    end
+
+    // An INTEG_LEN write out of range gets ERROR in its data phase, straight
+    // from hwdata. With por_n falling in its first cycle the response must
+    // still end as it began: hreadyout high and hresp ERROR in the second.
+    task automatic range_error_cut(realtime fall);
+        bus_cycle(1'b1, ADDR_INTEG_LEN, 32'd1);
+        bus_cycle(1'b0, '0, '0);
+        #5;
+        if (hreadyout !== 1'b0 || hresp !== 1'b1) begin
+            fail($sformatf("range ERROR, first cycle: hreadyout %b hresp %b", hreadyout, hresp));
+        end
+        #(fall);
+        por_n = 1'b0;
+        @(posedge hclk);
+        #1;
+        if (hreadyout !== 1'b1 || hresp !== 1'b1) begin
+            fail($sformatf("range ERROR cut by por_n, second cycle: hreadyout %b hresp %b", hreadyout, hresp));
+        end
+        @(posedge hclk);
+        #1;
+        if (hresp !== 1'b0) begin
+            fail($sformatf("range ERROR cut by por_n: hresp %b after the response", hresp));
+        end
+        #120;
+        por_n = 1'b1;
+        idle(6);
+    endtask
+
     // ------------------------------------------------------------------
     // Test sequence
 
@@ -410,10 +463,20 @@ module resets_tb;
         void'($value$plusargs("por_pulses=%d", por_pulses));
         void'($value$plusargs("spec_hold=%d", spec_hold));
 
-        $display("resets: power-on");
+        $display("resets: power-on, idle bus");
         #150;
         por_n = 1'b1;
         idle(40);
+        power_up_watch = 1'b0;
+        $display("resets: idle bus at power-up checked at %0d falling edges", power_up_checks);
+        if (power_up_checks < 8) begin
+            fail("the idle bus at power-up was not checked");
+        end
+
+        $display("resets: INTEG_LEN range ERROR cut by por_n, 10 falls");
+        for (int count = 0; count < 10; count++) begin
+            range_error_cut(1.0 + count * 1.3);
+        end
 
         $display("resets: %0d core soft resets of %0d to 12 hclk cycles", spec_resets, spec_hold);
         for (int count = 0; count < spec_resets; count++) begin
