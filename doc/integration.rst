@@ -8,6 +8,12 @@ it, test it and time it at the chip level. What the block does at its ports and
 registers is specified in *Traunsee-COR interface*, and how it is built in
 *Traunsee-COR design plan*.
 
+Release 2.0 is a drop-in for release 1.1. It gates the clocks of 31 register
+banks and draws less power, and its outline, pins, pin order and behaviour at
+the ports are those of release 1.1. Its layout is new, so take its views
+(GDS, LEF, Liberty, netlist, SPEF), whose clock latencies and arcs differ from
+1.1's by the figures below.
+
 Outline
 -------
 
@@ -83,11 +89,25 @@ shapes). The SRAMs' array supply is tied to ``VDD`` inside the block. Feed every
 strap from the chip's TopMetal2 grid, with vias wherever the chip straps cross
 them.
 
-The static IR drop of the block was 0.11% on ``VDD`` and 0.09% on ``VSS`` in
-the release sign-off run, against the specification's 3% per rail. That figure
+The static IR drop of the block was 0.08% on ``VDD`` and on ``VSS`` in the
+sign-off run of release 2.0, against the specification's 3% per rail. That figure
 assumes ideal supplies at every TopMetal1 pin shape. The drop of the chip grid
 down to those pins comes on top, and the two levels share the 3%, so the chip
 grid has close to 2.9% left if it feeds every strap.
+
+Power
+-----
+
+On the bench's workload (all three lanes correlating, the host reading every
+record) the block draws 50.93 mW at the typical corner (1.2 V, 25 C), of which
+15.6 mW is in the clock trees and gates, 20.7 mW in the registers, 6.7 mW in
+the logic and 8.0 mW in the SRAMs. Release 1.1 drew 62.91 mW on the same
+workload. The figure comes from sign-off's power check on the final layout
+with extracted parasitics and the activity of a zero-delay run, so it leaves
+out glitch power, and the SRAMs are taken at their Liberty power. Idle lanes
+and an idle host draw less, because the gated banks then see no clock edge.
+Every clock gate is open in scan test (``test_mode`` at 1), so scan shift
+clocks every register.
 
 Clocks
 ------
@@ -110,22 +130,23 @@ as unrelated at the chip level too, and time nothing between them.
 
 The block's own trees add these insertion delays from each clock pin to its
 registers and SRAM clock pins (late arrivals, from ``make clock-corners`` on the
-release layout; func and shift mode give the same):
+release 2.0 layout; func and shift mode give the same). The clock gates are
+part of the trees, and a gated register counts with its gate's delay:
 
 ============ ============== ============== ==============
 Clock        Slow           Typical        Fast
 ============ ============== ============== ==============
-clk_core     2.64 to 3.01   1.63 to 1.86   1.09 to 1.25
-hclk         1.60 to 1.94   0.98 to 1.20   0.65 to 0.79
-clk_smp_a    2.06 to 2.44   1.27 to 1.50   0.84 to 0.99
-clk_smp_b    2.44 to 2.80   1.51 to 1.74   1.02 to 1.17
+clk_core     2.82 to 3.05   1.75 to 1.90   1.17 to 1.27
+hclk         1.68 to 2.09   1.05 to 1.30   0.70 to 0.87
+clk_smp_a    1.89 to 2.25   1.15 to 1.38   0.76 to 0.91
+clk_smp_b    2.21 to 2.56   1.37 to 1.59   0.92 to 1.07
 ============ ============== ============== ==============
 
 Times are in ns. The port budgets count from the mean arrival at the port
 registers, so the chip's tree should balance its other sinks of the same clock
-against those means: at the slow corner 2.80 ns for ``clk_core``, 1.85 ns for
-``hclk``, 2.29 ns for ``clk_smp_a`` and 2.67 ns for ``clk_smp_b`` (sign-off's
-port-skew figures). The Liberty views hold the same latencies in their arcs.
+against those means: at the slow corner 2.77 ns for ``clk_core``, 1.98 ns for
+``hclk``, 2.11 ns for ``clk_smp_a`` and 2.44 ns for ``clk_smp_b`` (sign-off's
+port-skew figures, release 2.0). The Liberty views hold the same latencies in their arcs.
 
 The power controller stops ``clk_core`` only with ``core_stop_req`` high and
 ``core_stop_ack`` high, and may stop it in any phase after the acknowledge. The
@@ -169,7 +190,9 @@ cycles after ``por_n`` rises. An ERROR under way when ``por_n`` falls still
 takes its second cycle, so ``hreadyout`` can be low for one cycle after the
 fall. The section *The AHB slave at a reset* of *Traunsee-COR interface* gives
 every case. Release 1.0 held ``hreadyout`` low in reset and for two edges
-after it.
+after it. Release 2.0 keeps the behaviour of 1.1, because no reset of the
+response flops keeps both the AMBA rule and the ERROR rule for a transfer in
+reset (*Traunsee-COR design review*, row G5).
 
 Scan
 ----
@@ -249,7 +272,8 @@ with the flat block in its mode at its corner (records *Hand-off views* and
 
 The kit's extra DRC rules stand outside the sign-off configuration, as it
 allows above 10,000 cells. All six of their parts were run apart on the
-release layout and found no marker (record *The kit's extra DRC rules*).
+layouts of releases 1.0 and 1.1 and found no marker (record *The kit's extra
+DRC rules*). They were not run on the layout of release 2.0.
 
 Not checked in the views or the sign-off: the insides of the SRAMs (black
 boxes in DRC and LVS), metal fill and density (the layout has fill cells but
@@ -264,9 +288,9 @@ The restart simulation (``tests/restart/run.sh``, also run by
 ``make signoff`` on the RTL of each release) stops and restarts each sample
 clock and ``clk_core`` 50 times at random phase under sustained load on seeds
 1 and 2, and stops the core a second time inside a dump record after every
-other core stop. On release 1.1 it found no lost, duplicated or corrupted word
+other core stop. On release 2.0 it found no lost, duplicated or corrupted word
 in a running domain, and the restarted domains resumed within 12 cycles
-(sample clocks) and 5 cycles (``clk_core``) against 64. The record *Release
-1.1* gives the figures, and the records *Restart simulation with planted
+(sample clocks) and 5 cycles (``clk_core``) against 64, as on release 1.1. The
+record *Release 2.0: fine clock gating* gives the figures, and the records *Restart simulation with planted
 faults* and *Restart simulation with planted faults in the dump and the clock
 stop* show each of its checks failing on a planted fault.

@@ -653,4 +653,6 @@ RTL freeze
 The RTL was frozen at commit ``2a376e0``, after the first routed layout and the
 restart simulation. From there on an RTL change needs a reason from a report,
 a review or a failing test, and the design review covers any change to the
-architecture.
+architecture. Release 1.1 changed the AHB slave's reset behaviour, and release
+2.0 gated the clocks of 31 banks (section *Clock gating*), on the power
+breakdown of release 1.1 and after the review of its plan.

@@ -396,9 +396,9 @@ def main():
             add("Clock gates", total)
         elif name in tree:
             label = f"Clock tree, {tree[name]}"
-            add(label + (", behind the lane gates" if name in behind_gate else ""), total)
+            add(label + (", behind clock gates" if name in behind_gate else ""), total)
         elif kind == "register":
-            add(f"Registers, {clock_of[name]}" + (", behind the lane gates" if name in behind_gate else ""), total)
+            add(f"Registers, {clock_of[name]}" + (", behind clock gates" if name in behind_gate else ""), total)
         elif kind == "macro":
             add("SRAM, ring banks" if name.startswith("g_ring[") else "SRAM, dump buffers", total)
         elif physical(cell_name, cells):
@@ -562,7 +562,7 @@ def banks(activity_file, power, design, cells, clocks, clock_of, tree, leaf_buff
             f"{tree_energy.get(clock, 0.0) * 1e15:.1f}", f"{leaf_energy.get(clock, 0.0) * 1e15:.1f}",
             f"{pin_energy.get(clock, float('nan')) * 1e15:.1f} ({len(quiet[clock])})",
             f"{driver_power[clock] * 1e6:.1f}"] for clock in clocks])
-    print(f"One clock gate costs {gate_power * 1e6:.1f} uW (the mean of the {len(gates)} lane gates).\n")
+    print(f"One clock gate costs {gate_power * 1e6:.1f} uW (the mean of the {len(gates)} clock gates).\n")
 
     # registers of the netlist by bank
     netlist_banks = defaultdict(lambda: [0, 0.0, 0.0])
