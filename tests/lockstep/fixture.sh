@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-commit=${1:-0b53f18}
+commit=${1:-7c8b75c}
 out=$root/tests/fixtures/release_1_1
 
 # Copy the sources of the release commit with every module renamed r11_*, so that both
