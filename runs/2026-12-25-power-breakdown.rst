@@ -19,7 +19,7 @@ Two runs made the figures. Every table names the one it comes from.
      - ``power/instances.tsv`` (power of every instance), ``layout/final.v``,
        ``activity/activity.tcl`` and ``report.json``
    * - Simulation run of 2026-12-25, ``tests/power/run.sh`` on the RTL of
-       commit ``0b53f18``
+       commit ``7c8b75c``
      - change fraction of every register bank, clock gate enables and SRAM
        port enables, in ``build/power_activity/activity.json``
 
@@ -861,7 +861,7 @@ Commands
 
 ::
 
-   git -C /work/main archive 0b53f18 rtl model tb design.json | tar -x -C DIR
+   git archive 7c8b75c rtl model tb design.json | tar -x -C DIR
    bash tests/power/run.sh DIR
    python3 flow/power_breakdown.py /var/cache/traunsee/r5_build/signoff/eco/power \
        --activity build/power_activity/activity.json

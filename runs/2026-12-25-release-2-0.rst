@@ -99,7 +99,7 @@ Both figures are sign-off's ``power_mw`` on the bench's workload run at the
 typical corner, split by ``flow/power_breakdown.py``: release 1.1 from its
 sign-off run (record *Power breakdown of release 1.1 under the workload*), 2.0
 from the whole sign-off run of the 2.0 layout on the build of commit
-``30d8734`` (the layout of the clean run below is the same DEF). The goal of
+``623732f`` (the layout of the clean run below is the same DEF). The goal of
 at most 55.0 mW was set from the breakdown before the RTL changed, and the
 estimate was 48.2 to 51.1 mW.
 
@@ -327,7 +327,7 @@ Comparison of release 1.1 and 2.0
 * The locked bench (all 12 runs) passes on the RTL and on the synthesized and
   final netlists (sign-off ``bench`` and ``gatesim``).
 * ``tests/lockstep`` runs the gated RTL and release 1.1 (the sources of commit
-  ``0b53f18``, renamed) side by side on one random stimulus and compares every
+  ``7c8b75c``, renamed) side by side on one random stimulus and compares every
   output of the block at every edge: 3 seeds of 2 ms, about 75,000
   comparisons and 320 nonzero dump words each, no difference. Five planted
   enable faults were each caught (``tests/lockstep/plant.sh``).
@@ -392,8 +392,8 @@ as survivors, though no input can make them visible.
 Release runs
 ------------
 
-``make signoff NUM_CORES=8`` from a clean checkout of ``08cd832`` beside the
-lock took 23 minutes on a shared machine. It rebuilt release 1.1 from
+``make signoff NUM_CORES=8`` from a clean checkout of ``9c47e04`` beside the
+lock took 26 minutes on a shared machine. It rebuilt release 1.1 from
 ``fcf2595`` (``make release-1.1``)::
 
    eef98b7f74727cdbff41a7e0b4726b7f  base/6_final.def
@@ -407,13 +407,18 @@ RTL and the final netlist, the restart simulation on seeds 1 and 2, the views
 in both modes against the flat block, and equivalence, 3,365 of 3,365 compare
 points), and ran the sign-off::
 
-   PASS  frozen       4 of 4 items passed, 122 s
+   PASS  frozen       4 of 4 items passed, 128 s
    PASS  power        6 of 6 items passed
-   PASS  mutants      2 of 2 items passed, 980 s
+   PASS  mutants      2 of 2 items passed, 922 s
    PASS  goals        6 of 6 items passed, 0 s
    PASS  record       19 of 19 items passed, 0 s
    figures: ... power_mw=50.929 period_ns=7.5 setup_slack_ns=0.76737 hold_slack_ns=0.026722 ...
    SIGNOFF PASS traunsee_cor: 31 passed; not applicable: rebuilt, levels, faults
+
+CI (``.ci/run``) in a clean clone of ``9c47e04`` with an empty ``HOME`` passed
+all 18 steps in 18 minutes 50 seconds on the same shared machine, with the new
+``lockstep`` and ``lockstep-plants`` steps and the lockstep bench in the
+mutants of ``signoff-function`` (626 s of it).
 
 The restart simulation on that build found no lost, duplicated or corrupted
 word (seed 1: 572,407 and 572,431 sample words, 2,946,007 core words) and a

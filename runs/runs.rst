@@ -179,7 +179,7 @@ figure that the stage does not give yet.
      - 0.729 mm2
      - 43,488
    * - ``2026-12-25-power-breakdown`` (1.1 layout)
-     - ``0b53f18``
+     - ``7c8b75c``
      - power by group, unit and bank on release 1.1; goal set
      - -
      - -
@@ -189,7 +189,7 @@ figure that the stage does not give yet.
      - 0.729 mm2
      - 43,488
    * - ``2026-12-25-release-2-0``, run 1 (gated trees on 60 um clusters)
-     - ``eace015`` with trial scripts
+     - ``9cac905`` with trial scripts
      - GDS; clock check failed, skew 0.894 ns
      - +0.94 (flow)
      - 0
@@ -199,7 +199,7 @@ figure that the stage does not give yet.
      - 0.712 mm2
      - 39,258
    * - ``2026-12-25-release-2-0``, run 3 (gated trees first, 200 um clusters)
-     - ``1dab597`` with feed buffers of drive 16
+     - ``89bb72e`` with feed buffers of drive 16
      - GDS; clocks pass, skew 0.504 ns; 50.25 mW
      - +0.89 (flow)
      - 0
@@ -209,7 +209,7 @@ figure that the stage does not give yet.
      - 0.72 mm2
      - about 39,200
    * - ``2026-12-25-release-2-0``, run 4 (die from the netlist)
-     - ``1dab597``
+     - ``89bb72e``
      - whole sign-off, failed ``frozen``, ``mutants``, ``record``
      - +0.712
      - 0
@@ -219,7 +219,7 @@ figure that the stage does not give yet.
      - 0.721 mm2
      - 39,550
    * - ``2026-12-25-release-2-0`` (release, 1.1's die)
-     - ``08cd832``
+     - ``9c47e04``
      - clean ``make signoff``, SIGNOFF PASS; ``--release`` fails ``mutants``
      - +0.767
      - 0
