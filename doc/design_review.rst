@@ -361,8 +361,9 @@ RTL of release 1.1.
        the gate trees of the north arm need more than two levels. The
        target window of 2.6 to 3.2 ns allowed the whole skew limit.
      - The plan gives the corrected margins. The bank gates of a region are
-       fed from the input of the branch's last repeater, and the spread
-       target is that of release 1.1 plus 0.1 ns.
+       fed from the input of the branch's last repeater, the insertion target
+       is 3.35 ns and the spread target that of release 1.1 plus 0.1 ns
+       (0.47 ns). The layout reached 3.053 ns and 0.236 ns.
      - Clock check at every corner and mode on the release 2.0 layout.
    * - G4
      - minor

@@ -555,7 +555,8 @@ with clusters of up to 200 um, and each gated tree is balanced on its own
 against the regional, lane and ``hclk`` trees: after the trees are built, every
 tree whose mean arrival is more than 0.12 ns before the latest of its clock
 is padded at its root. The targets are every ``clk_core`` sink within 3.35 ns
-(0.15 ns of insertion margin) with a spread of at most 0.55 ns, and every
+(0.15 ns of insertion margin) with a spread of at most 0.47 ns, that of release
+1.1 plus 0.1 ns, and every
 clock-pin transition within 150 ps at the slow corner.
 
 An enable is launched by flops of the register trees and captured at the
