@@ -272,8 +272,8 @@ with the flat block in its mode at its corner (records *Hand-off views* and
 
 The kit's extra DRC rules stand outside the sign-off configuration, as it
 allows above 10,000 cells. All six of their parts were run apart on the
-layouts of releases 1.0 and 1.1 and found no marker (record *The kit's extra
-DRC rules*). They were not run on the layout of release 2.0.
+layouts of releases 1.0, 1.1 and 2.0 and found no marker (records *The kit's
+extra DRC rules* and *Release 2.0: fine clock gating*).
 
 Not checked in the views or the sign-off: the insides of the SRAMs (black
 boxes in DRC and LVS), metal fill and density (the layout has fill cells but

@@ -439,6 +439,28 @@ catches 25 of the 30 mutants drawn from the gated RTL, against 26 (section
 does not count there. The bench is locked for this release, and the design is
 not changed to move a mutant, so the miss stands.
 
+The kit's extra DRC rules were run on the release layout of the working build
+(the same DEF) in a copy of the configuration with ``extra_rules = true`` and
+``--only drc``, each part flat on one core, as for 1.0 and 1.1. All six parts
+finished without a marker, and the main deck passed with them (``PASS drc``,
+95 minutes)::
+
+   Rule LU.c: 0 error(s)
+   Rule LU.c1: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 5558.54 seconds
+
+============ =========== ==========
+Part         Runtime     Markers
+============ =========== ==========
+extra0       60 min      0
+extra1       10 min      0
+extra2       7 min       0
+extra3       8 min       0
+extra4       93 min      0
+extra5       4 min       0
+============ =========== ==========
+
 Not checked, or checked only in part
 ------------------------------------
 
@@ -447,8 +469,6 @@ Not checked, or checked only in part
   run passes the check with the extra bench.
 * No sequential proof of release 2.0 against release 1.1 stands (section
   *Comparison of release 1.1 and 2.0*).
-* The kit's extra DRC rules were not run on the 2.0 layout (they are outside
-  the sign-off configuration, and were clean on 1.0 and 1.1).
 * The power figure is sign-off's, at the typical corner, from a zero-delay run
   without glitches, with the SRAMs at their Liberty power. The enables of the
   bank gates were measured on the RTL, not on the netlist.
