@@ -218,6 +218,16 @@ Minor
      - The stitching puts the read-data registers at the head of their
        chains, as it does with the synchronizers' first stages.
      - Four-state reset simulation of the final netlist (``make xprop-sim``).
+   * - D7
+     - ``SOFT_RESET_CORE`` is written while ``clk_core`` is stopped, and the
+       request falls a few cycles after the clock runs again. The time base
+       ignores clock events for 15 cycles after its reset, so the end of the
+       stop never reaches the lanes, each lane keeps deferring its model
+       copy, and ``ARMED`` stays 1: no lane starts again.
+     - Open. Release 2.0 keeps its frozen RTL. Until a fix, hold the request
+       for at least 40 core cycles after the clock runs again
+       (*Traunsee-COR integration notes*, section *Clocks*).
+     - Run ``core_reset`` (fails on release 2.0).
 
 AHB slave at a reset (release 1.1)
 ----------------------------------

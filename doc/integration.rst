@@ -10,7 +10,9 @@ registers is specified in *Traunsee-COR interface*, and how it is built in
 
 Release 2.0 is a drop-in for release 1.1. It gates the clocks of 31 register
 banks and draws less power, and its outline, pins, pin order and behaviour at
-the ports are those of release 1.1. Its layout is new, so take its views
+the ports are those of release 1.1. It is built on commit ``9c47e04`` and is
+not signed off for release, because of the clock-stop fault in section
+*Clocks*, which 1.1 has as well. Its layout is new, so take its views
 (GDS, LEF, Liberty, netlist, SPEF), whose clock latencies and arcs differ from
 1.1's by the figures below.
 
@@ -99,12 +101,15 @@ Power
 -----
 
 On the bench's workload (all three lanes correlating, the host reading every
-record) the block draws 50.93 mW at the typical corner (1.2 V, 25 C), of which
-15.6 mW is in the clock trees and gates, 20.7 mW in the registers, 6.7 mW in
-the logic and 8.0 mW in the SRAMs. Release 1.1 drew 62.91 mW on the same
-workload. The figure comes from sign-off's power check on the final layout
-with extracted parasitics and the activity of a zero-delay run, so it leaves
-out glitch power, and the SRAMs are taken at their Liberty power. Idle lanes
+record) the block draws 50.93 mW at the typical corner (1.2 V, 25 C), as
+estimated by sign-off's power check of ``9c47e04`` from a zero-delay run of the
+workload on the final netlist. In that run each clock gate opens exactly when
+its enable from the RTL says, without the glitches and skew of a timed run.
+Of the total, 15.6 mW is in the clock trees and gates, 20.7 mW in the
+registers, 6.7 mW in the logic and 8.0 mW in the SRAMs. Release 1.1 drew
+62.91 mW on the same workload, estimated the same way. The check uses the
+final layout's extracted parasitics and takes the SRAMs at their Liberty
+power. Idle lanes
 and an idle host draw less, because the gated banks then see no clock edge.
 Every clock gate is open in scan test (``test_mode`` at 1), so scan shift
 clocks every register.
@@ -156,6 +161,14 @@ again within 64 cycles. A stop ends every active lane's integration with
 ``STOP``, so that the host re-arms the lanes for the next tracking pass. The
 AHB slave and every register run on ``hclk``, so the host keeps full access
 while the core clock is stopped.
+
+Releases 1.0 to 2.0 have a known fault at a clock stop (*Traunsee-COR design
+review*, row D7). If ``CTRL.SOFT_RESET_CORE`` is written while ``clk_core`` is
+stopped and the request falls within the first cycles after the clock runs
+again, no lane takes a model afterwards: ``ARMED`` stays 1 on every lane. The
+bench passes when the request is held for 40 core cycles after the clock runs
+again, so hold it at least that long after such a reset. A stop without a core
+reset inside it is not affected.
 
 A sample clock may stop at any time. A loss monitor on ``hclk`` sees it within
 24 core cycles, raises ``STATUS.LOST_A`` or ``_B`` and ``irq`` (if enabled) and
