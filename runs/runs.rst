@@ -228,3 +228,33 @@ figure that the stage does not give yet.
      - 0
      - 0.720 mm2
      - 39,237
+   * - ``2026-12-26-release-2-0-bench`` (mutant draws, top-level bench alone)
+     - ``f680cc2``
+     - mutants 26 of 30 and 15 of 20; ``--seed 2`` 21 of 30 and 18 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``2026-12-26-release-2-0-bench`` (core reset with ``clk_core`` stopped)
+     - ``d231ffc``
+     - bench: ``core_reset`` fails on the RTL (row D7); coverage and mutants cannot run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``2026-12-26-release-2-0-bench`` (clean ``make signoff`` and ``--release``)
+     - ``df1afeb``
+     - SIGNOFF OPEN (bench, gatesim, coverage, mutants on row D7); ``--release`` fails
+     - +0.767
+     - 0
+     - +0.027
+     - -
+     - 0
+     - 0.720 mm2
+     - 39,237
