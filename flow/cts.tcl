@@ -89,6 +89,23 @@ proc repeater_chain {prefix input from to stages} {
     return $net
 }
 
+# Split pins into at most parts groups of neighbours, halving along the longer side each time
+proc split_groups {pins parts} {
+    if {$parts <= 1 || [llength $pins] <= 1} {
+        return [list $pins]
+    }
+    set points [lmap pin $pins {iterm_centre $pin}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set ordered [lmap entry [lsort -real -index 1 [lmap pin $pins point $points {list $pin [lindex $point $axis]}]] {lindex $entry 0}]
+    set half [expr {[llength $ordered] / 2}]
+    concat [split_groups [lrange $ordered 0 [expr {$half - 1}]] [expr {$parts / 2}]] \
+        [split_groups [lrange $ordered $half end] [expr {$parts / 2}]]
+}
+
 # instance name without the escapes of its bus indices
 proc plain_name {inst} {
     string map {\\ ""} [$inst getName]
@@ -224,6 +241,32 @@ foreach inst $macros {
     lappend rings [list $inst $antenna $bank [concat [list [$inst findITerm B_CLK]] $registers]]
 }
 
+# Move each bank clock gate to the middle of its registers. Placement puts a gate beside the
+# logic of its enable, up to 300 um from registers that sit beside their data, and the gated
+# tree then needs a chain of repeaters that makes it the latest tree of its clock.
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*gcp* [[$inst getMaster] getName]] || [string match "g_lane*u_clock_gate*" [plain_name $inst]]} {
+        continue
+    }
+    set points {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend points [iterm_centre $iterm]
+        }
+    }
+    if {![llength $points]} {
+        continue
+    }
+    set middle [centroid $points]
+    if {[distance [inst_centre $inst] $middle] > 30.0} {
+        $inst setLocation [expr {round([lindex $middle 0] * $dbu)}] [expr {round([lindex $middle 1] * $dbu)}]
+        $inst setPlacementStatus PLACED
+        incr gates_moved
+    }
+}
+puts "clock trees: $gates_moved bank clock gates moved to the middle of their registers"
+
 # clk_core sinks by region
 set port_net [[$block findBTerm clk_core] getNet]
 set sinks {elbow {} east {} north {}}
@@ -334,12 +377,49 @@ foreach region {elbow east north} {
     set feed_input [[$last_repeater findITerm A] getNet]
     set feed [odb::dbNet_create $block "clk_core_${region}_gates"]
     $feed setSigType CLOCK
-    foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $feed
-    }
     clock_buffer $feed_master "clk_core_${region}_gate_feed_buffer" $tap_point($region) $feed_input $feed
-    puts "clock trees: [llength $members] bank gates of the $region on clk_core_${region}_gates"
+
+    # Drive the gates by groups of up to eight neighbours, one buffer a group. The tree builder
+    # gave these few, scattered sinks a chain of up to 13 small buffers, which made the gated
+    # trees the latest of the clock.
+    set fan [odb::dbNet_create $block "clk_core_${region}_gates_fan"]
+    $fan setSigType CLOCK
+    clock_buffer $::trunk_master "clk_core_${region}_gate_fan_buffer" $tap_point($region) $feed $fan
+    set parts 1
+    while {$parts * 8 < [llength $members]} {
+        set parts [expr {$parts * 2}]
+    }
+    if {$parts > 8} {
+        error "clock trees: [llength $members] bank gates in the $region, more than 64"
+    }
+    set groups [split_groups $members $parts]
+
+    # Give each half of the groups a buffer of its own from eight groups on, because one net
+    # across the elbow to eight buffers had a 154 ps edge at the slow corner.
+    set halves [expr {[llength $groups] > 4 ? 2 : 1}]
+    set group_index 0
+    for {set half 0} {$half < $halves} {incr half} {
+        set half_groups [lrange $groups [expr {$half * [llength $groups] / $halves}] [expr {($half + 1) * [llength $groups] / $halves - 1}]]
+        set half_net $fan
+        if {$halves > 1} {
+            set half_net [odb::dbNet_create $block "clk_core_${region}_gates_half$half"]
+            $half_net setSigType CLOCK
+            set half_point [centroid [lmap group $half_groups {centroid [lmap iterm $group {iterm_centre $iterm}]}]]
+            clock_buffer $::trunk_master "clk_core_${region}_gate_half_buffer$half" $half_point $fan $half_net
+        }
+        foreach group $half_groups {
+            set group_net [odb::dbNet_create $block "clk_core_${region}_gates_group$group_index"]
+            $group_net setSigType CLOCK
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+            clock_buffer $feed_master "clk_core_${region}_gate_group_buffer$group_index" \
+                [centroid [lmap iterm $group {iterm_centre $iterm}]] $half_net $group_net
+            incr group_index
+        }
+    }
+    puts "clock trees: [llength $members] bank gates of the $region in [llength $groups] groups on clk_core_${region}_gates"
 }
 
 # Feed each lane's clock gate from the split by a buffer of its own, because the gated trees
@@ -397,11 +477,6 @@ puts "clock trees: [llength $::clock_buffers] trunk and leaf buffers kept"
 # output. The gate cell has drive 1, and with the tree's root buffer at the middle of the lane
 # its edge was 155 ps at the slow corner.
 set tree_nets [list clk_core_elbow clk_core_east clk_core_north]
-foreach region {elbow east north} {
-    if {[$block findNet "clk_core_${region}_gates"] ne "NULL"} {
-        lappend tree_nets "clk_core_${region}_gates"
-    }
-}
 set gate_driver_master [$db findMaster sg13g2_buf_4]
 set lanes 0
 set gates 0
