@@ -547,6 +547,18 @@ branch repeater, in place of hanging on the regional register tree, so that
 the gate takes the place of levels of that tree. ``hclk`` is split the same
 way at its pin into a register tree and a gate tree.
 
+Each bank gate is placed at the middle of its registers before the trees are
+built, because placement leaves a gate beside the logic of its enable, up to
+300 um from its registers. The gates of a region hang on buffers of drive 8,
+one for each group of up to eight neighbouring gates (the gates are halved
+along the longer side of their spread until each group holds eight or fewer).
+The groups hang on a buffer of drive 16 at the region's tap, and from eight
+groups on on one such buffer for each half, which keeps the edge within
+150 ps across the elbow. The tree builder had given these few, scattered
+sinks a chain of up to 13 small buffers, which made the gated trees the latest
+of ``clk_core`` (3.59 ns at the slow corner on the layout of release 2.1
+before this change).
+
 A bank's registers sit beside their data, and the registers of one gate lie
 up to 500 um apart (1,150 um for the dump's integration start), so a gated
 tree built with the 60 um clusters of the register trees took up to 34
@@ -598,7 +610,8 @@ The ``clk_core`` tree starts at the west pin, runs a trunk of repeaters to
 the elbow and branches to taps in the elbow, the east arm and the north arm.
 The three lane clock gates are fed from the end of the trunk, each by a buffer
 of its own, because the lane trees are the deepest. The bank gates of each
-region hang on a gate tree from the region's branch, and ``hclk`` splits at
+region sit at the middle of their registers and hang on groups of up to eight
+from the region's branch, and ``hclk`` splits at
 its pin into a register tree and a gate tree (section *Clock gating*). The gate
 cell has drive 1, so a buffer of drive 4 stands beside each gate's output and
 the gated tree hangs below it. After the trees are built, each regional, lane
