@@ -117,9 +117,12 @@ lane ends its integration with the ``OVERRUN`` flag.
 
 A word written before the antenna's latest capture start, or before the
 core's latest reset, is from another pass (or from before power-on) and counts
-as overwritten in the same way. To avoid an ``OVERRUN`` there, issue the first
-tick after a capture start no sooner than 16 us (2,048 samples) after it,
-which covers the largest delay.
+as overwritten in the same way. After a core reset the core takes its first
+view of ``W`` 16 core cycles after the reset ends, or, when a clock stop or a
+capture reset freezes the view then (see below), as soon as the freeze ends.
+Words written before that first view also count as overwritten. To avoid an
+``OVERRUN`` there, issue the first tick after a capture start or a core reset
+no sooner than 16 us (2,048 samples) after it, which covers the largest delay.
 
 The core's view of ``W`` is frozen while that antenna's capture logic is in
 reset, and from ``core_stop_req`` until 3 core cycles after the stop ends.
@@ -132,7 +135,10 @@ Each accepted tick is stamped in both capture domains: ``T_A(e)`` and
 after the tick has crossed into that domain. Stamps have a resolution of one
 sample clock cycle (two samples). A tick fewer than 8,192 core cycles after the
 last accepted tick is ignored, and so is a tick during a clock stop or within
-16 cycles of a core reset. While a tick's stamps are in flight (at most 16 core
+16 cycles of a core reset. These 16 cycles count from the end of the reset,
+the third ``clk_core`` edge after ``por_n`` rises or ``SOFT_RESET_CORE``
+clears. A core reset also clears the spacing, so the first tick after it is
+accepted whatever came before. While a tick's stamps are in flight (at most 16 core
 cycles), every lane holds.
 
 The first accepted tick after the first lane is enabled, after every capture
@@ -305,7 +311,10 @@ Clock loss, restart and stop
 ----------------------------
 
 A loss monitor on ``hclk`` declares a sample clock lost after 4 ``hclk``
-cycles without a change of that capture unit's alive toggle. ``STATUS.LOST_A``
+cycles without a change of that capture unit's alive toggle. After ``por_n``
+the first loss takes 8 cycles without a change, counted from the release of
+the ``hclk`` reset, because the toggle starts only after the capture unit's
+own reset has released on its sample clock. ``STATUS.LOST_A``
 and ``IRQ_STATUS.LOSS_A`` rise on the same ``hclk`` edge, and ``irq`` with
 them if enabled. The flag comes at most 24 core cycles (180 ns) after the
 clock's last edge. While lost, the capture logic is held in reset. When the
@@ -320,7 +329,10 @@ core cycles and each read takes 5, so while a lane steps the acknowledge comes
 no sooner than 4 core cycles after the request. ``clk_core`` may then stop.
 After the clock runs again and the request falls, ``core_stop_ack`` falls and
 the core runs again within 64 cycles, with every active lane ended by
-``STOP``.
+``STOP``. A core reset clears ``core_stop_ack`` at once, also while the clock
+is stopped. If the request is still high when the reset ends, the core takes
+it as a new request and acknowledges it within 16 cycles of the clock
+running.
 
 With ``clk_core`` stopped every AHB access completes as usual (at most 2
 ``hclk`` cycles), because every register lives on ``hclk``.
