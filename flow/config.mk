@@ -55,6 +55,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # repair
 # Hold into the SRAM address and enable pins needs extra margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
+# Keep 15% of each pin's capacitance limit free, because sign-off extracts its slow corner with
+# 1.12 times the nominal capacitance and one read-data output came out 2.6% over.
+export CAP_MARGIN = 15
 
 # post-route ECO ahead of the final database, on the routed wires at both corners
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/eco.tcl
