@@ -530,6 +530,34 @@ if {[llength $bank_nets]} {
 # Trees on the regional taps, the gated clocks and the other three clocks, built to the slow
 # corner with the Liberty fanout limit of 8 at the leaves. The roots are of drive 8, because the
 # clock gate cell has drive 1 and a root of drive 16 slows its edge past 150 ps at typical.
-lappend tree_nets {*}$hclk_trees clk_smp_a clk_smp_b
+# Put a buffer of drive 16 beside each sample clock's pin and build the tree below it. A pin on
+# the notch wall sits in the gap beside a bank, and with the input's own drive of 4 a route round
+# that bank to the tree's root gave a 337 ps edge at the slow corner.
+set sample_trees {}
+foreach clock {clk_smp_a clk_smp_b} {
+    set port [$block findBTerm $clock]
+    set port_net [$port getNet]
+    set tree_net [odb::dbNet_create $block "${clock}_tree"]
+    $tree_net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $tree_net
+        }
+    }
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set pin_x [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set pin_y [to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    if {abs($pin_x - $keep_x0) < 1.0} {
+        set pin_x [expr {$pin_x - 4.0}]
+    } else {
+        set pin_y [expr {$pin_y - 4.0}]
+    }
+    set root [clock_buffer $::trunk_master "${clock}_root_buffer" [list $pin_x $pin_y] $port_net $tree_net]
+    $root setDoNotTouch 1
+    lappend sample_trees "${clock}_tree"
+}
+puts "clock trees: sample clocks on root buffers beside their pins"
+lappend tree_nets {*}$hclk_trees {*}$sample_trees
 set ::env(CTS_ARGS) [concat [list -clk_nets $tree_nets] -sink_clustering_max_diameter 60 $cts_common]
 puts "clock trees: building on [llength $tree_nets] nets"

@@ -9,7 +9,7 @@ set pad_master [$db findMaster sg13g2_buf_4]
 # their data, so each gated tree is balanced on its own.
 set ::tree_roots {}
 foreach net [$block getNets] {
-    if {[regexp {^(clk_core_(elbow|east|north)|clk_core_lane_\d+|(clk_core|hclk)_gated_\d+|hclk|hclk_registers|clk_smp_a|clk_smp_b)$} [$net getName]]} {
+    if {[regexp {^(clk_core_(elbow|east|north)|clk_core_lane_\d+|(clk_core|hclk)_gated_\d+|hclk|hclk_registers|clk_smp_a|clk_smp_b|clk_smp_a_tree|clk_smp_b_tree)$} [$net getName]]} {
         lappend ::tree_roots [$net getName]
     }
 }
