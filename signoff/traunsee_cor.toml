@@ -45,8 +45,11 @@ what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]"]
 reason = "the slave serves single transfers without wait states, so burst, protection and the SEQ/NONSEQ and BUSY/IDLE distinctions carry no meaning for it"
 
+# The workload run goes on after the catch-up with rounds that disable and arm the lanes, which
+# are a test and not part of the workload
 [power]
 workload = "test=workload"
+to_ns = "workload_end_ns"
 
 # The gated RTL in lockstep with release 1.1 on one stimulus, every output compared at every
 # edge, so that a fault in a gate's enable shows at the ports
