@@ -224,10 +224,17 @@ Minor
        ignores clock events for 15 cycles after its reset, so the end of the
        stop never reaches the lanes, each lane keeps deferring its model
        copy, and ``ARMED`` stays 1: no lane starts again.
-     - Open. Release 2.0 keeps its frozen RTL. Until a fix, hold the request
-       for at least 40 core cycles after the clock runs again
-       (*Traunsee-COR integration notes*, section *Clocks*).
-     - Run ``core_reset`` (fails on release 2.0).
+     - Fixed in release 2.1 (commit ``5a22b97``). The time base never masks
+       the end of a stop, which cannot be false after a reset because its
+       ``stop_seen`` starts from 0, and masks the capture events (held and
+       restart count) only for the 3 cycles in which their synchronizers
+       fill. Ticks stay ignored for 15 cycles, as specified. Releases 1.0 to
+       2.0 keep the fault, and the integration notes give their rule.
+     - Run ``core_reset``: the stopped-clock step (failed on release 2.0),
+       the request's fall swept over edges 1 to 24 of the restarted clock,
+       and a second stop raised after edges 4 to 20. On the release 2.0 RTL
+       the sweep fails at edge 4. Section *Events inside the windows after
+       a reset*.
 
 AHB slave at a reset (release 1.1)
 ----------------------------------
@@ -402,3 +409,542 @@ RTL of release 1.1.
        out-of-range ``INTEG_LEN`` write whose ERROR ``por_n`` cuts in its
        first cycle; four-state reset simulation (``make xprop-sim``); run
        ``resets``.
+
+Events inside the windows after a reset (release 2.1)
+-----------------------------------------------------
+
+Row D7 came from a window after a reset in which a unit ignored its inputs.
+For release 2.1 the RTL was searched for every such window and for each event
+that can fall inside one: a stop's start and end, a sample clock's loss and
+return, ``SOFT_RESET_A`` and ``_B``, an epoch tick, and ``ARM``, model and
+``RELEASE`` writes. Every RTL file was read against *Traunsee-COR interface*,
+and the bench and scratch probes were run. The search found three more faults
+(F1 to F3). The answers to the mutant survivors found two more that are not
+tied to a reset (F4 and F5). All five are fixed in release 2.1, and each has a
+bench step that fails on the RTL before its fix and passes after it. Three
+questions that the specification left open are now answered in it: when the
+16 cycles after a core reset start, that a core reset clears the tick spacing,
+and what ``core_stop_ack`` does at a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 20
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - A model whose copy lands while a tick's stamps are in flight is
+       applied at that tick: an idle lane starts, and an active lane switches
+       models. The lanes deferred copies only from ``epoch_valid``.
+     - The lanes defer copies from the cycle in which the tick is accepted
+       (``tick_accept``), so the model belongs to the next tick, as
+       *Models* specifies.
+     - Run ``ticks``, ``arm_in_stamp_flight``. Before the fix:
+       ``record 10 lane 0 word 0: read 0x0081000a, model 0x0001000a``.
+   * - F2
+     - With both sample clocks running, ``por_n`` released 14 to 21 ns after
+       an ``hclk`` edge makes the loss monitor count the cycles in which its
+       synchronizer and the sample side's toggle are still starting, and a
+       running clock is flagged lost.
+     - After ``por_n`` the first loss needs 8 ``hclk`` cycles without a
+       change. *Clock loss, restart and stop* states it.
+     - Run ``registers``, ``power_on_offsets`` (34 release offsets). Before
+       the fix 7 failed, for example ``IRQ_STATUS after reset at 15.25 ns:
+       read 0x00000002``.
+   * - F3
+     - A core reset written while ``clk_core`` is stopped, with the request
+       held past the time base's 16 settling cycles: the stop freezes the
+       word count at its reset value, the ring start is taken from it, and
+       words from before the reset pass as good.
+     - The start follows the count until the count has been read from a
+       filled synchronizer, one cycle after the first load. *Ring read
+       window* gives the first view of ``W`` after a core reset.
+     - Run ``core_reset``, ``core_reset_view_frozen``. Before the fix:
+       ``lane 0 did not overrun on B words from before the core reset``.
+   * - F4
+     - An idle lane that becomes active at a tick which ends the other
+       lanes' integration is written into that integration's record as a
+       status-only record with ``SWITCH`` and without ``IDLE``, because the
+       dump read its flags after it had started.
+     - The dump writes ``IDLE`` for a lane that still reads as active in its
+       status pass.
+     - Run ``handoff``, ``late_join``. Before the fix:
+       ``record 2 lane 1: idle lane with flags 0x080``.
+   * - F5
+     - A lane whose status-only record is taken in the cycle of a tick's
+       ``epoch_valid`` goes idle and misses that tick, although it holds a
+       model armed after its event.
+     - A status record taken in that cycle starts the lane at the tick, as an
+       idle lane would.
+     - Run ``workload``, ``restart_at_waiting_tick`` in two rounds after the
+       catch-up (the power figure is taken before them). In the second round
+       lane 0's record is taken in the cycle of ``epoch_valid``. Before the
+       fix: ``record 8 lane 0: status-only record (flags 0x100) from an
+       active lane``.
+
+Core cycles below are counted from the release of the regional core reset
+(``rst_core_*_n``). Cycle 1 ends on the first ``clk_core`` edge after the
+release, and cycle ``n`` on edge ``n``. The release comes on the third
+``clk_core`` edge after ``CTRL.SOFT_RESET_CORE`` clears or ``por_n`` rises,
+and never while ``clk_core`` is stopped.
+
+Windows
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 34 20
+
+   * - ID
+     - Unit and signals
+     - Clock
+     - Length
+     - Opened by
+   * - W1
+     - Core reset synchronizer ``u_core_reset`` and the regional stage
+       ``region_ready``
+     - ``clk_core``
+     - 3 edges after the reset's end, and as long as ``clk_core`` is stopped
+     - ``por_n``, ``SOFT_RESET_CORE``
+   * - W2
+     - Core-side synchronizers: in the time base ``u_words_sync_*``,
+       ``u_restarts_sync_*``, ``u_gaps_sync_*``, ``u_stamp_toggle_sync``,
+       in ``cor_clock_reset`` ``u_held_sync`` (reads held), in each lane
+       ``u_enable_sync`` and ``u_arm_sync``, in the dump ``u_release_sync``
+     - ``clk_core``
+     - reset value in cycles 1 and 2
+     - core reset
+   * - W3
+     - Time base, held and restart events masked (``synced``)
+     - ``clk_core``
+     - cycles 1 to 3. The end of a stop is never masked.
+     - core reset
+   * - W4
+     - Time base, ticks ignored (``settled``)
+     - ``clk_core``
+     - cycles 1 to 15. A tick first sampled on edge 15 is accepted in
+       cycle 16.
+     - core reset
+   * - W5
+     - Time base, ``start_a`` and ``start_b`` follow the word counts
+       (``!settled``, ``!count_read_a``, ``!count_read_b``)
+     - ``clk_core``
+     - cycles 1 to 15, and on until the count has been read from a filled
+       synchronizer when a clock stop or a capture hold freezes it
+     - core reset
+   * - W6
+     - Stop handshake: ``core_stop``, ``core_stop_ack``, ``core_ready`` and
+       the dump's ``core_quiet``
+     - ``clk_core``
+     - ``core_stop`` is 0 in cycle 1. ``core_stop_ack`` is low from the
+       reset's assertion until edge 3 at the earliest.
+     - core reset
+   * - W7
+     - ``u_ready_sync`` and the slave's handshake ends (``handshake_rst_n``,
+       then ``u_applied_sync``, ``u_handoff_sync``, ``u_count_sync``)
+     - ``hclk``
+     - from the reset's assertion until 2 ``hclk`` edges after ``core_ready``
+       rises (released in cycle 4 to 7 in every run below), then 2 edges of
+       fill
+     - core reset
+   * - W8
+     - Lanes: ``DISABLED`` until ``enabled`` rises, lane clock gated off
+     - ``clk_core``
+     - cycles 1 to 3, ``IDLE`` from cycle 4
+     - core reset
+   * - W9
+     - Dump: lane status registered once, ``SETTLE`` at each opening
+     - ``clk_core``
+     - 1 cycle
+     - core reset
+   * - W10
+     - ``u_hclk_reset``, AHB slave register file
+     - ``hclk``
+     - 2 edges after ``por_n`` rises
+     - ``por_n``
+   * - W11
+     - Loss monitors: ``u_alive_sync`` and ``quiet_count``
+     - ``hclk``
+     - ``alive_sync`` reads 0 on the first 2 edges after W10. The quiet
+       count starts 4 below its usual start, so the first loss needs 8
+       edges without a change
+     - ``por_n``
+   * - W12
+     - ``u_keep_reset``: word, restart and gap counts, alive toggle,
+       ``u_marker_sync``
+     - ``clk_smp_a``, ``clk_smp_b``
+     - 2 edges. The alive toggle first flips on edge 3.
+     - ``por_n``
+   * - W13
+     - ``u_capture_reset`` and the capture unit's first cycles
+     - ``clk_smp_a``, ``clk_smp_b``
+     - 2 edges after ``capture_hold`` falls. The pins are first sampled on
+       edge 1, the restart is counted on edge 2, its Gray copy changes on
+       edge 3 and the first word is written on edge 4 at the earliest.
+     - ``SOFT_RESET_A``, ``_B``, clock loss, ``por_n``
+   * - W14
+     - Stop freeze (``stop_freeze``) and each lane's ``stop_seen``
+     - ``clk_core``
+     - from ``core_stop`` until 3 cycles after the stop's end.
+       ``stop_seen`` and the copy deferral last until the clock event one
+       cycle after the end.
+     - a clock stop
+   * - W15
+     - Stamp flight (``stamping``, ``tick_hold``)
+     - ``clk_core``
+     - from an accepted tick until ``epoch_valid``, at most 16 cycles
+     - each accepted tick
+
+W14 and W15 do not follow a reset. They are listed because the copy deferral
+of W14 is the mechanism of row D7, and W15 holds fault F1.
+
+Events in the windows
+~~~~~~~~~~~~~~~~~~~~~
+
+Sections in the fourth column are those of *Traunsee-COR interface*. The
+cycles quoted with a bench case come from the twelve bench runs with a cycle
+monitor bound into the top level in a scratch build (not kept), which changed
+no result. Rows marked "scratch probe" rest on a scratch bench that drove the
+block directly and is not kept either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 26 22 30
+
+   * - Window
+     - Event
+     - What the RTL does
+     - What the ports show by the spec
+     - Cover
+   * - W1
+     - ``core_stop_req`` falls while the core is held (clock running, or
+       before the 4th ``clk_core`` edge after it runs again)
+     - ``core_stop`` is in reset and first samples the request on edge 1, so
+       no stop is seen and no clock event is made.
+     - *Resets*: the lanes are cleared, so no lane can end with ``STOP``.
+       ``core_stop_ack`` is low.
+     - Bench case: the new sweep step of the core_reset run. Its falls on the
+       1st to 3rd falling edge after the clock runs come before the release
+       (scratch probe stop_reset, no ``stop_fall``).
+   * - W1
+     - ``SOFT_RESET_CORE`` written while ``clk_core`` is stopped, with the
+       request and acknowledge high
+     - ``core_stop_ack`` falls at once, with the request still high and the
+       clock stopped. It rises again on edge 3 if the request is still high.
+     - *Clock loss, restart and stop*: a core reset clears the
+       acknowledge, and a request still high is acknowledged again within
+       16 cycles of the clock running.
+     - Bench case: run core_reset, step "Core reset while clk_core is
+       stopped". The scratch monitor showed the fall at the reset and the
+       rise on edge 3. The bench does not check the acknowledge there.
+   * - W1
+     - Tick while the core is held
+     - Lost, since ``epoch_pin`` is in reset.
+     - *Epoch ticks and the time base*: ignored.
+     - Bench case: run resets, step "Random inputs while por_n is low"
+       (``core_epoch`` random for 30 core cycles, then a reference tick that
+       sets ``BASE``).
+   * - W1
+     - Capture hold start or restart (``SOFT_RESET_A``, ``_B`` or a loss)
+       while the core is held
+     - The time base reads the final state after the release. A held capture
+       and a changed restart count arrive in cycles 1 to 3 and are masked
+       (W3).
+     - *Resets*: ``CLOCK`` on active lanes, and a second event at the end.
+       No lane is active and no model is pending after a core reset.
+     - Bench case: run resets, step "All soft resets together" (both holds
+       start while the core is held).
+   * - W1, W7
+     - ``ARM``, model or ``RELEASE`` write before ``CORE_READY`` reads 1
+     - ERROR, register unchanged.
+     - *The AHB slave at a reset*: ERROR until ``CORE_READY`` reads 1.
+     - Bench case: run core_reset, steps "RELEASE during a core reset",
+       "model write during a core reset" and "ARM in the first cycle after the
+       core reset". Run resets, step "Core reset alone" (ARM during the
+       reset), and its power-on resets with an ``ARM`` on the first and third
+       edge after ``por_n`` rises.
+   * - W2
+     - Fill of the restart, word and gap counts and of the held flag
+     - The restart counts change in cycle 3 and are masked. The word and gap
+       counts jump in cycles 3 and 4 while no lane runs. Held reads 1 in
+       cycles 1 and 2, and its rise in cycle 1 is masked.
+     - No effect.
+     - Bench case: every core reset of runs core_reset and resets. The
+       monitor shows the restart change in cycle 3 with the event masked
+       (settle count 13).
+   * - W2
+     - Gap count change
+     - ``gap_current`` is set only while a lane runs and is cleared when it
+       becomes active, so the jump sets no ``GAP``.
+     - *Dump records*: ``GAP`` concerns an integration.
+     - Worked reason: no lane can run before the first accepted tick
+       (cycle 16).
+   * - W2, W8
+     - ``LANE_ENABLE`` held at 1 across the reset
+     - ``enabled`` reads 0 in cycles 1 and 2, the lane is ``DISABLED`` until
+       cycle 3 and ``IDLE`` from cycle 4. ``lanes_running`` clears
+       ``ref_valid``, which is 0 already.
+     - *Lane operation*: an enabled lane is idle.
+     - Worked reason: no integration can open before cycle 16, so no record
+       shows the ``DISABLED`` state.
+   * - W2, W7
+     - Arm toggles at the release
+     - Both ends are reset, and the ``hclk`` end is held until W7 ends, so no
+       copy is made without an ``ARM``.
+     - *Resets*: ``ARMED`` clears.
+     - Bench case: run core_reset, every step. ``STATUS`` after the reset
+       reads ``ARMED`` 0, and the later arms clear.
+   * - W3
+     - End of a stop in cycle 3, the earliest it can come
+     - Reported as a clock event. The lanes clear ``stop_seen`` and copy the
+       next model.
+     - *Models*: a model armed during a stop is copied once the stop has
+       ended.
+     - Bench case: the new sweep step of the core_reset run. A fall on the 4th
+       falling edge after the clock runs gives ``stop_fall`` in cycle 3
+       (scratch probe stop_reset).
+   * - W3
+     - Capture hold reaching the core in cycles 1 to 3 (a ``CTRL`` write that
+       clears ``SOFT_RESET_CORE`` and sets ``SOFT_RESET_A``)
+     - Masked. No clock event.
+     - *Resets*: ``CLOCK`` on every active lane, pending models discarded.
+     - Worked reason: no lane is active, ``ref_valid`` is 0 and no model can
+       be pending before cycle 12. The restart at the end of the hold is
+       reported and discards what is pending then, as the spec asks for an
+       event after the arm. Not simulated.
+   * - W3
+     - Capture restart reaching the core in cycles 1 to 3
+     - Masked.
+     - *Integrations*: the restart is a second event.
+     - Worked reason: to arrive by cycle 3 the restart must have happened
+       while the core was held, when nothing was active or pending. The start
+       follows the count until cycle 15 in any case (W5).
+   * - W3, W4
+     - New ``core_stop_req`` raised in the window
+     - ``core_stop`` follows one edge later, the lanes set ``stop_seen``,
+       ticks are ignored, copies wait, and ``core_stop_ack`` rises on edge 3
+       at the earliest.
+     - *Clock loss, restart and stop*: acknowledge within 16 cycles.
+     - Bench case: the new stop-in-window step.
+   * - W3
+     - ``ARM`` or tick
+     - Cannot arrive: the earliest copy comes in cycle 12, the earliest
+       acceptance in cycle 16.
+     - 
+     - Worked reason: see the ``ARM`` row of W4.
+   * - W4
+     - Tick in cycles 1 to 15
+     - Ignored, and the spacing count does not start.
+     - *Epoch ticks and the time base*: ignored within 16 cycles of a core
+       reset.
+     - Bench case: run core_reset, step "A tick inside the reset's hold-off".
+       The monitor shows the tick in cycle 12 with settle count 4, not
+       accepted, and the next tick is accepted within 8,000 cycles of it.
+   * - W4
+     - ``core_epoch`` already high at the release
+     - ``epoch_pin`` starts from 0, so the level looks like a rising edge in
+       cycle 2, which is ignored.
+     - No tick.
+     - Worked reason: the false edge always falls inside W4.
+   * - W4
+     - Tick first sampled on edge 15
+     - Accepted in cycle 16, the 19th ``clk_core`` edge after the bit clears.
+     - *Epoch ticks and the time base*: the 16 cycles count from the end of
+       the reset, so the tick is at the boundary.
+     - Worked reason: from ``settle_count``. No bench case at the boundary.
+   * - W4
+     - Tick fewer than 8,192 cycles after the last tick accepted before the
+       reset
+     - Accepted from cycle 16, since the reset clears ``spacing_count``.
+     - *Epoch ticks and the time base*: a core reset clears the spacing.
+     - Worked reason: read from the RTL. In run core_reset the ticks around
+       each reset are more than 8,192 cycles apart, so no bench case.
+   * - W4
+     - ``ARM`` copy, at the earliest after ``CORE_READY``
+     - Copied in cycle 13 or 14 (analysis, cycle 12 to 14), pending, taken
+       by the first accepted tick.
+     - *Models*: belongs to the first accepted tick after its cycle.
+     - Worked reason: ``core_ready`` rises on edge 1, crosses in 2 ``hclk``
+       edges, the ``ARM`` takes an address and a data phase at 50 MHz and the
+       toggle 2 core edges. Scratch probe reset_arm, nine core phases. No
+       bench case, because the bench polls ``CORE_READY`` first (earliest
+       bench copy in cycle 72).
+   * - W4
+     - Capture restart in cycles 4 to 15
+     - Reported as a clock event. Pending models are discarded and the
+       reference cleared.
+     - *Integrations*: the restart is a second event.
+     - Bench case: run resets, step "All soft resets together". The monitor
+       shows the restarts of A and B in cycle 12, settle count 4, reported.
+   * - W4
+     - The capture's first start after ``por_n`` (restart count 0 to 1)
+     - Reported in cycles 8 to 10. The old 15-cycle mask hid it.
+     - *Resets*: ``por_n`` clears everything, no lane to end.
+     - Bench case: the power-on of every run (monitor, cycles 8, 9 and 10).
+       Worked reason: the lanes are disabled, and the earliest copy after
+       ``por_n`` came at least 4 cycles after the last of these events at all
+       277 phase points of scratch probe por_arm without a loss.
+   * - W4
+     - End of a stop in cycles 4 to 15
+     - Reported. Every lane then takes its next model.
+     - *Clock loss, restart and stop*.
+     - Bench case: run core_reset, step "Core reset while clk_core is
+       stopped". The monitor shows ``stop_fall`` in cycle 5, settle count 11.
+       This step failed before the fix (row D7).
+   * - W4
+     - Loss start in cycles 4 to 15
+     - Reported like any held event.
+     - *Clock loss, restart and stop*.
+     - Worked reason: no model is pending before cycle 12, and a model copied
+       before the loss is discarded as the spec asks. A false loss of this
+       kind is fault F2.
+   * - W5
+     - A lane's first B word is one written in the first 15 cycles after the
+       release
+     - The start is taken from the count seen in cycle 15, so those words
+       count as from before the reset and the lane ends with ``OVERRUN``.
+     - *Ring read window*, revised: words written before the core's first
+       view of ``W``, 16 cycles after the reset, count as overwritten.
+     - Worked reason: the revised specification allows it (F3). Scratch
+       probe start_band: ``DATA`` from the first word after the view on.
+   * - W5, W14
+     - The request is still high at the end of the reset and falls after
+       cycle 15 (a core reset written while ``clk_core`` is stopped)
+     - Before release 2.1 the stop froze the count at its reset value, the
+       start was taken from it, and once a ring old it followed the count
+       1,024 words behind, so words from before the reset passed as good.
+       The start now follows the count until it has been read.
+     - *Ring read window*, revised: the first view comes when the freeze
+       ends, and earlier words count as overwritten.
+     - Bench case: run ``core_reset``, step ``core_reset_view_frozen``.
+   * - W6
+     - Request high at the release
+     - ``core_stop`` rises on edge 1 and ``core_stop_ack`` on edge 3.
+     - Acknowledge within 16 cycles.
+     - Bench case: run core_reset, step "Core reset while clk_core is
+       stopped" (monitor, acknowledge on edge 3).
+   * - W7
+     - Hand-off, drop or short toggle from the core while the ``hclk`` ends
+       are held
+     - Cannot happen.
+     - *Dump hand-off*.
+     - Worked reason: no integration can end before cycle 16 plus 4,096
+       steps, and W7 ends by cycle 7.
+   * - W7
+     - ``por_n`` or another ``SOFT_RESET_CORE`` inside a window
+     - Every window starts again.
+     - *Resets*.
+     - Worked reason: each reset asserts asynchronously on both sides.
+   * - W9
+     - ``RELEASE`` reaching the core
+     - ``release_sync`` has filled by cycle 2, and a ``RELEASE`` takes the
+       same path as an ``ARM``, so it arrives in cycle 12 at the earliest.
+     - *Dump hand-off*.
+     - Bench case: run resets, step "All soft resets together" (``RELEASE``
+       in the first cycle after all resets gets ERROR). Worked reason for the
+       core side.
+   * - W9
+     - Stop request in cycles 1 and 2
+     - ``core_quiet`` rises on edge 2 at the earliest, so the acknowledge
+       rises on edge 3 at the earliest.
+     - Acknowledge within 16 cycles.
+     - Bench case: the new stop-in-window step.
+   * - W10
+     - Transfer on the first or second ``hclk`` edge after ``por_n`` rises
+     - ERROR with no effect.
+     - *The AHB slave at a reset*: ERROR.
+     - Bench case: run resets, steps "Power-on reset at its minimum length in
+       mid-traffic" and the power-on resets that fall in the address phase
+       and in each cycle of an ERROR. Every run's power-on.
+   * - W11
+     - Both sample clocks running through ``por_n``
+     - ``quiet_count`` counts the 2 fill edges and the edges before the alive
+       toggle starts. A clock can then be declared lost, with ``LOST`` and
+       ``LOSS`` set, its capture held and restarted.
+     - *Clock loss, restart and stop*, revised: after ``por_n`` the first
+       loss takes 8 cycles without a change. Before release 2.1 it took 4,
+       and a running clock was declared lost when ``por_n`` rose 14 to 21 ns
+       after an ``hclk`` edge (F2).
+     - Bench case: run ``registers``, power-on resets released at 34
+       offsets after an ``hclk`` edge (``power_on_offsets``).
+   * - W11
+     - Sample clock not running at ``por_n``
+     - Declared lost on the 8th edge, capture held until the clock runs.
+     - A clock loss.
+     - Worked reason: the toggle does not change, so the rule applies as
+       written.
+   * - W12
+     - Epoch marker change in the first edges
+     - The marker synchronizer starts from 0, as do the core's markers.
+     - No tick can be accepted before cycle 16.
+     - Worked reason: the keep reset releases within 31 ns, before cycle 16.
+   * - W13
+     - Tick crossing while the capture waits for its first ``valid``
+     - The stamp logic runs on the keep reset, and the stamp is the next
+       stored index.
+     - *Epoch ticks and the time base*: the first sample stored after the
+       tick has crossed.
+     - Bench case: run limits, step "Take the reference while A waits for its
+       first valid cycle after a restart".
+   * - W13
+     - ``valid`` high on the release edge itself
+     - Not sampled on that edge. The first pair stored is the one sampled on
+       edge 1.
+     - *Samples*: the unit starts at the first cycle with ``valid`` high after
+       its reset ends.
+     - Worked reason: no port shows the release edge, and every index comes
+       from ``W``. Not simulated, since the bench holds ``valid`` low for 20
+       or 64 cycles.
+   * - W13
+     - A second hold before ``capture_running`` rises (a ``CTRL`` write that
+       sets the bit again one ``hclk`` cycle after clearing it)
+     - No restart is counted. The second hold reaches the core as a held
+       event.
+     - A second event at each end.
+     - Worked reason: no word is stored between the holds, and the held event
+       discards and ends as the missing restart would have.
+   * - W13, W1
+     - Sample clock lost across a core reset
+     - The marker reset is seen when the clock returns, and its stamp toggle
+       reaches the time base about 60 ns later, before the restart event
+       (about 150 ns).
+     - A tick during the hold starts no lane that survives the restart.
+     - Worked reason: the toggle is absorbed unless a tick is in flight. A
+       lane started by such a tick cannot step before the restart, which ends
+       it with a status-only ``CLOCK`` record. Not simulated.
+   * - W14
+     - ``ARM`` during a stop
+     - The copy waits until the clock event after the stop's end.
+     - *Integrations*: copied only once the stop has ended.
+     - Bench case: run model_writes, the arm with ``clk_core`` stopped. Run
+       stops, step "Stop in the middle of a dump, and arm lane 2 while
+       clk_core is stopped".
+   * - W14
+     - Word count moving across the ring during a long stop
+     - Frozen until 3 cycles after the end, so the lanes take ``STOP`` first.
+     - *Ring read window*.
+     - Bench case: run stops, step "Long stop: 4.3 ms of sample time".
+   * - W14
+     - Tick in the 3 cycles after a stop's end
+     - Accepted. The stamps return at least 5 cycles later, from the capture
+       domains.
+     - The first accepted tick after a stop sets the reference.
+     - Worked reason: the freeze holds only the word counts, and idle lanes
+       start at ``epoch_valid``.
+   * - W14
+     - New stop inside the freeze
+     - The freeze runs on. ``stop_seen`` is cleared by the first clock event
+       and set again.
+     - Each stop ends with its own ``STOP``.
+     - Worked reason: ``stop_fall`` follows every high period of
+       ``core_stop``.
+   * - W15
+     - ``ARM`` copy in the cycle of acceptance or before ``epoch_valid``
+     - Before release 2.1 the copy was not deferred: an idle lane started at
+       this tick, and an active lane switched at its index (F1). The lanes
+       now defer copies from the cycle of acceptance (``tick_accept``).
+     - *Models*: the model belongs to the next tick.
+     - Bench case: run ``ticks``, step ``arm_in_stamp_flight`` on active
+       lanes 0 and 1 and on idle lane 0.

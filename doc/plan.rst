@@ -618,6 +618,9 @@ the gated tree hangs below it. After the trees are built, each regional, lane
 or gated tree that arrives more than 0.12 ns before the latest of its clock
 is padded at its root until they agree. Each SRAM's clock pin and its 32
 read-data registers hang on shared leaf buffers under one local driver. Each
+sample clock enters a buffer of drive 16 beside its pin and its tree hangs
+below it, because the pins on the notch wall sit in the gap beside a bank and
+the input's own drive cannot carry a route round that bank within 150 ps. Each
 other tree stays in its region. Every tree is built to the slow corner, with a
 fanout limit of 8, and the three regional reset stages are placed in their
 regions before the tree.
