@@ -54,6 +54,7 @@ module lockstep_tb;
     int errors = 0;
     int compares = 0;
     int record_words = 0;
+    int late_joins = 0;
     int irq_rises = 0;
 
     // clocks
@@ -138,13 +139,27 @@ module lockstep_tb;
         end
     endtask
 
+    logic read_buffer = 1'b0;
+
+    // Release 1.1 writes a lane that joins at a tick ending the others' integration as a status-only
+    // record with SWITCH, where release 2.1 writes IDLE as specified (design review, fault F4). Accept
+    // exactly that header word in a buffer read: same lane and sequence, IDLE alone in 2.1, and in 1.1
+    // SWITCH without DATA or IDLE.
+    function automatic bit late_join(logic [31:0] word_new, logic [31:0] word_old);
+        return read_buffer && word_new[27:16] == 12'h100 && word_new[31:28] == word_old[31:28]
+            && word_new[15:0] == word_old[15:0] && word_old[23] && !word_old[16] && !word_old[24];
+    endfunction
+
     always @(negedge hclk) begin
         if (compare_on) begin
             compares++;
             if (readyout_new !== readyout_old || resp_new !== resp_old) begin
                 mismatch($sformatf("hreadyout %b/%b hresp %b/%b", readyout_new, readyout_old, resp_new, resp_old));
             end
-            if (rdata_new !== rdata_old) begin
+            if (rdata_new !== rdata_old && late_join(rdata_new, rdata_old)) begin
+                late_joins++;
+                $display("lockstep: late join at %0.1f ns: header %h, release 1.1 %h", $realtime, rdata_new, rdata_old);
+            end else if (rdata_new !== rdata_old) begin
                 mismatch($sformatf("hrdata %h, release 1.1 %h", rdata_new, rdata_old));
             end
             if (irq_new !== irq_old) begin
@@ -154,7 +169,6 @@ module lockstep_tb;
     end
 
     // Count the dump words read back and the interrupts, to show that the lanes ran.
-    logic read_buffer = 1'b0;
     logic irq_last = 1'b0;
 
     always @(negedge hclk) begin
@@ -349,8 +363,8 @@ module lockstep_tb;
         end
 
         repeat (20) @(posedge hclk);
-        $display("lockstep: %0d compares, %0d errors, %0d nonzero dump words read, %0d interrupts",
-                 compares, errors, record_words, irq_rises);
+        $display("lockstep: %0d compares, %0d errors, %0d nonzero dump words read, %0d interrupts, %0d late joins",
+                 compares, errors, record_words, irq_rises, late_joins);
         if (errors == 0 && compares > 1000 && record_words > 100) begin
             $display("BENCH PASS");
         end else begin
