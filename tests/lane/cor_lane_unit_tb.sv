@@ -74,6 +74,7 @@ module cor_lane_unit_tb;
     logic [15:0] words_b = '0;
     logic [7:0]  gaps_a = '0;
     logic [7:0]  gaps_b = '0;
+    logic        tick_accept = 1'b0;
     logic        tick_hold = 1'b0;
     logic        epoch_valid = 1'b0;
     logic [17:0] epoch_stamp = '0;
@@ -123,6 +124,7 @@ module cor_lane_unit_tb;
         .start_b          (words_b - 16'd1024),
         .gaps_a           (gaps_a),
         .gaps_b           (gaps_b),
+        .tick_accept      (tick_accept),
         .tick_hold        (tick_hold),
         .epoch_valid      (epoch_valid),
         .epoch_stamp      (epoch_stamp),
@@ -473,8 +475,11 @@ module cor_lane_unit_tb;
     endtask
 
     task automatic tick(input logic [17:0] stamp);
+        tick_accept = 1'b1;
+        cycles(1);
+        tick_accept = 1'b0;
         tick_hold = 1'b1;
-        cycles(6);
+        cycles(5);
         epoch_valid = 1'b1;
         epoch_stamp = stamp;
         ref_valid   = 1'b1;

@@ -115,6 +115,7 @@ module path_tb;
   logic [15:0] start_b;
   logic [7:0]  gaps_a;
   logic [7:0]  gaps_b;
+  logic        tick_accept;
   logic        tick_hold;
   logic        epoch_valid;
   logic [17:0] epoch_stamp;
@@ -197,6 +198,7 @@ module path_tb;
     .start_b         (start_b),
     .gaps_a          (gaps_a),
     .gaps_b          (gaps_b),
+    .tick_accept     (tick_accept),
     .tick_hold       (tick_hold),
     .epoch_valid     (epoch_valid),
     .epoch_stamp     (epoch_stamp),
