@@ -50,9 +50,14 @@ eco_note [format "routed database: worst setup %.3f ns, worst hold %.3f ns over 
 report_checks -path_delay max -group_path_count 1 -format end >> $::eco_report
 report_checks -path_delay min -group_path_count 1 -format end >> $::eco_report
 
+# Count the pins over their capacitance limit on the routed wires, because the repair at global
+# route sees estimated wires and one long net came out 3% over at the slow corner.
+set cap_before [sta::max_capacitance_violation_count]
+eco_note "routed database: $cap_before pins over their capacitance limit"
+
 set ::eco_changed 0
-if {$setup_before >= $::eco_setup_margin && $hold_before >= $::eco_hold_margin} {
-    eco_note [format "nothing to repair against margins of %.3f ns (setup) and %.3f ns (hold), database unchanged" \
+if {$setup_before >= $::eco_setup_margin && $hold_before >= $::eco_hold_margin && $cap_before == 0} {
+    eco_note [format "nothing to repair against margins of %.3f ns (setup) and %.3f ns (hold) and no pin over its capacitance limit, database unchanged" \
         $::eco_setup_margin $::eco_hold_margin]
 } else {
     set ::eco_changed 1
@@ -65,6 +70,7 @@ if {$setup_before >= $::eco_setup_margin && $hold_before >= $::eco_hold_margin} 
     # repair with the routed wires
     source $::env(PROJECT_DIR)/flow/route_global.tcl
     global_route -start_incremental
+    repair_design -cap_margin $::env(CAP_MARGIN)
     repair_timing -setup -setup_margin $::eco_setup_margin
     repair_timing -hold -hold_margin $::eco_hold_margin
     detailed_placement
@@ -120,7 +126,8 @@ if {$setup_before >= $::eco_setup_margin && $hold_before >= $::eco_hold_margin} 
 
     eco_parasitics after
     lassign [eco_slacks] setup_after hold_after
-    eco_note [format "after the ECO: worst setup %.3f ns, worst hold %.3f ns" $setup_after $hold_after]
+    eco_note [format "after the ECO: worst setup %.3f ns, worst hold %.3f ns, %d pins over their capacitance limit" \
+        $setup_after $hold_after [sta::max_capacitance_violation_count]]
     report_checks -path_delay max -group_path_count 1 -format end >> $::eco_report
     report_checks -path_delay min -group_path_count 1 -format end >> $::eco_report
 }
