@@ -8,11 +8,11 @@ it, test it and time it at the chip level. What the block does at its ports and
 registers is specified in *Traunsee-COR interface*, and how it is built in
 *Traunsee-COR design plan*.
 
-Release 2.0 is a drop-in for release 1.1. It gates the clocks of 31 register
+Release 2.1 is a drop-in for release 1.1. It gates the clocks of 31 register
 banks and draws less power, and its outline, pins, pin order and behaviour at
-the ports are those of release 1.1. It is built on commit ``9c47e04`` and is
-not signed off for release, because of the clock-stop fault in section
-*Clocks*, which 1.1 has as well. Its layout is new, so take its views
+the ports are those of release 1.1, except where 2.1 fixes a fault that 1.1
+has (section *Known faults of releases 1.0 to 2.0*). Build 2.0, the first
+gated layout, was never released. The layout of 2.1 is new, so take its views
 (GDS, LEF, Liberty, netlist, SPEF), whose clock latencies and arcs differ from
 1.1's by the figures below.
 
@@ -91,8 +91,8 @@ shapes). The SRAMs' array supply is tied to ``VDD`` inside the block. Feed every
 strap from the chip's TopMetal2 grid, with vias wherever the chip straps cross
 them.
 
-The static IR drop of the block was 0.08% on ``VDD`` and on ``VSS`` in the
-sign-off run of release 2.0, against the specification's 3% per rail. That figure
+The static IR drop of the block was 0.13% on ``VDD`` and 0.08% on ``VSS`` in
+the sign-off run of release 2.1, against the specification's 3% per rail. That figure
 assumes ideal supplies at every TopMetal1 pin shape. The drop of the chip grid
 down to those pins comes on top, and the two levels share the 3%, so the chip
 grid has close to 2.9% left if it feeds every strap.
@@ -101,12 +101,13 @@ Power
 -----
 
 On the bench's workload (all three lanes correlating, the host reading every
-record) the block draws 50.93 mW at the typical corner (1.2 V, 25 C), as
-estimated by sign-off's power check of ``9c47e04`` from a zero-delay run of the
-workload on the final netlist. In that run each clock gate opens exactly when
-its enable from the RTL says, without the glitches and skew of a timed run.
-Of the total, 15.6 mW is in the clock trees and gates, 20.7 mW in the
-registers, 6.7 mW in the logic and 8.0 mW in the SRAMs. Release 1.1 drew
+record) the block draws 49.51 mW at the typical corner (1.2 V, 25 C), as
+estimated by sign-off's power check of release 2.1 from a zero-delay run of
+the workload on the final netlist. In that run each clock gate opens exactly
+when its enable from the RTL says, without the glitches and skew of a timed
+run. On build 2.0, which gates the same banks, 15.6 of 50.93 mW were in the
+clock trees and gates, 20.7 mW in the registers, 6.7 mW in the logic and
+8.0 mW in the SRAMs (that split was not made again for 2.1). Release 1.1 drew
 62.91 mW on the same workload, estimated the same way. The check uses the
 final layout's extracted parasitics and takes the SRAMs at their Liberty
 power. Idle lanes
@@ -135,23 +136,23 @@ as unrelated at the chip level too, and time nothing between them.
 
 The block's own trees add these insertion delays from each clock pin to its
 registers and SRAM clock pins (late arrivals, from ``make clock-corners`` on the
-release 2.0 layout; func and shift mode give the same). The clock gates are
+release 2.1 layout; func and shift mode give the same). The clock gates are
 part of the trees, and a gated register counts with its gate's delay:
 
 ============ ============== ============== ==============
 Clock        Slow           Typical        Fast
 ============ ============== ============== ==============
-clk_core     2.82 to 3.05   1.75 to 1.90   1.17 to 1.27
-hclk         1.68 to 2.09   1.05 to 1.30   0.70 to 0.87
-clk_smp_a    1.89 to 2.25   1.15 to 1.38   0.76 to 0.91
-clk_smp_b    2.21 to 2.56   1.37 to 1.59   0.92 to 1.07
+clk_core     2.50 to 2.99   1.56 to 1.86   1.05 to 1.24
+hclk         1.59 to 2.03   0.99 to 1.26   0.65 to 0.84
+clk_smp_a    2.21 to 2.56   1.37 to 1.58   0.90 to 1.04
+clk_smp_b    2.07 to 2.46   1.29 to 1.52   0.87 to 1.02
 ============ ============== ============== ==============
 
 Times are in ns. The port budgets count from the mean arrival at the port
 registers, so the chip's tree should balance its other sinks of the same clock
-against those means: at the slow corner 2.77 ns for ``clk_core``, 1.98 ns for
-``hclk``, 2.11 ns for ``clk_smp_a`` and 2.44 ns for ``clk_smp_b`` (sign-off's
-port-skew figures, release 2.0). The Liberty views hold the same latencies in their arcs.
+against those means: at the slow corner 2.76 ns for ``clk_core``, 1.90 ns for
+``hclk``, 2.44 ns for ``clk_smp_a`` and 2.33 ns for ``clk_smp_b`` (sign-off's
+port-skew figures, release 2.1). The Liberty views hold the same latencies in their arcs.
 
 The power controller stops ``clk_core`` only with ``core_stop_req`` high and
 ``core_stop_ack`` high, and may stop it in any phase after the acknowledge. The
@@ -162,13 +163,9 @@ again within 64 cycles. A stop ends every active lane's integration with
 AHB slave and every register run on ``hclk``, so the host keeps full access
 while the core clock is stopped.
 
-Releases 1.0 to 2.0 have a known fault at a clock stop (*Traunsee-COR design
-review*, row D7). If ``CTRL.SOFT_RESET_CORE`` is written while ``clk_core`` is
-stopped and the request falls within the first cycles after the clock runs
-again, no lane takes a model afterwards: ``ARMED`` stays 1 on every lane. The
-bench passes when the request is held for 40 core cycles after the clock runs
-again, so hold it at least that long after such a reset. A stop without a core
-reset inside it is not affected.
+Release 2.1 needs no rule for the clock stop. Chips built from releases 1.0 or
+1.1 have a fault there, described with its rule in section *Known faults of
+releases 1.0 to 2.0*.
 
 A sample clock may stop at any time. A loss monitor on ``hclk`` sees it within
 24 core cycles, raises ``STATUS.LOST_A`` or ``_B`` and ``irq`` (if enabled) and
@@ -203,7 +200,7 @@ cycles after ``por_n`` rises. An ERROR under way when ``por_n`` falls still
 takes its second cycle, so ``hreadyout`` can be low for one cycle after the
 fall. The section *The AHB slave at a reset* of *Traunsee-COR interface* gives
 every case. Release 1.0 held ``hreadyout`` low in reset and for two edges
-after it. Release 2.0 keeps the behaviour of 1.1, because no reset of the
+after it. Release 2.1 keeps the behaviour of 1.1, because no reset of the
 response flops keeps both the AMBA rule and the ERROR rule for a transfer in
 reset (*Traunsee-COR design review*, row G5).
 
@@ -285,8 +282,9 @@ with the flat block in its mode at its corner (records *Hand-off views* and
 
 The kit's extra DRC rules stand outside the sign-off configuration, as it
 allows above 10,000 cells. All six of their parts were run apart on the
-layouts of releases 1.0, 1.1 and 2.0 and found no marker (records *The kit's
-extra DRC rules* and *Release 2.0: fine clock gating*).
+layouts of releases 1.0, 1.1 and build 2.0 and found no marker (records *The kit's
+extra DRC rules* and *Release 2.0: fine clock gating*). On the 2.1 layout their run did not finish, so
+they are not checked there (record *Release 2.1*).
 
 Not checked in the views or the sign-off: the insides of the SRAMs (black
 boxes in DRC and LVS), metal fill and density (the layout has fill cells but
@@ -301,9 +299,47 @@ The restart simulation (``tests/restart/run.sh``, also run by
 ``make signoff`` on the RTL of each release) stops and restarts each sample
 clock and ``clk_core`` 50 times at random phase under sustained load on seeds
 1 and 2, and stops the core a second time inside a dump record after every
-other core stop. On release 2.0 it found no lost, duplicated or corrupted word
-in a running domain, and the restarted domains resumed within 12 cycles
-(sample clocks) and 5 cycles (``clk_core``) against 64, as on release 1.1. The
-record *Release 2.0: fine clock gating* gives the figures, and the records *Restart simulation with planted
+other core stop. On release 2.1 it found no lost, duplicated or corrupted word
+in a running domain (572,407 and 572,431 sample words and 2,937,070 core words
+checked on seed 1), and the restarted domains resumed within 12 cycles (sample
+clocks) and 5 cycles (``clk_core``) against 64, as on release 1.1 and build
+2.0. The records *Restart simulation with planted
 faults* and *Restart simulation with planted faults in the dump and the clock
 stop* show each of its checks failing on a planted fault.
+
+Known faults of releases 1.0 to 2.0
+-----------------------------------
+
+Release 2.1 fixes five faults that releases 1.0, 1.1 and build 2.0 share
+(*Traunsee-COR design review*, row D7 and section *Events inside the windows
+after a reset*). If your chip carries 1.0 or 1.1, the host can avoid them as
+follows. Release 2.1 needs none of these rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Rule for 1.0 and 1.1
+   * - ``CTRL.SOFT_RESET_CORE`` written while ``clk_core`` is stopped, with
+       the request falling within the first cycles after the clock runs
+       again: no lane takes a model afterwards and ``ARMED`` stays 1 (D7).
+     - Hold ``core_stop_req`` for at least 40 core cycles after the clock
+       runs again after such a reset. The bench passed with 40 and failed
+       with 4.
+   * - An ``ARM`` whose copy lands while a tick's stamps are in flight (up
+       to 16 core cycles after the tick) is applied at that tick (F1).
+     - Keep ``ARM`` writes at least 1 us away from ``core_epoch`` edges.
+   * - A running sample clock can be flagged lost at power-on when ``por_n``
+       rises 14 to 21 ns after an ``hclk`` edge (F2).
+     - After power-on, clear ``IRQ_STATUS.LOSS`` and wait for
+       ``STATUS.LOST`` to read 0 before arming a lane.
+   * - After a core reset written while ``clk_core`` is stopped and a
+       request held past 16 cycles, words from before the reset pass as good
+       (F3).
+     - Issue the first tick no sooner than 16 us after such a reset.
+   * - An idle lane that joins at a tick which ends the other lanes'
+       integration gets ``SWITCH`` in place of ``IDLE`` in that
+       integration's record (F4), and a lane whose status-only record is
+       written in the cycle of a tick's stamps can miss that tick (F5).
+     - Read a status-only record by its event flags alone, and arm a lane
+       that stays idle again for the next tick.

@@ -258,3 +258,43 @@ figure that the stage does not give yet.
      - 0
      - 0.720 mm2
      - 39,237
+   * - ``2026-12-26-release-2-1`` (first flow from the fixed RTL)
+     - ``5a22b97``
+     - final; own clock check fails, ``clk_core`` at 3.593 ns against 3.5
+     - +0.28 (flow)
+     - 0
+     - -
+     - -
+     - 0
+     - 0.715 mm2
+     - 39,953
+   * - ``2026-12-26-release-2-1`` (gate groups, before the last RTL fixes)
+     - ``7f1cf14``
+     - full sign-off; ``electrical`` fails, 307.9 fF against 300 fF
+     - +0.165
+     - 0
+     - +0.047
+     - -
+     - 0
+     - 0.711 mm2
+     - 39,353
+   * - ``2026-12-26-release-2-1`` (``--record`` run, before the capacitance ECO)
+     - ``6acefbb``
+     - full sign-off; ``electrical`` fails, 308.9 fF against 300 fF
+     - +0.665
+     - 0
+     - +0.044
+     - -
+     - 0
+     - 0.716 mm2
+     - 39,914
+   * - ``2026-12-26-release-2-1`` (release, clean ``make signoff`` and ``--release``)
+     - ``497cfa0``
+     - clean ``make signoff``: flow and own checks pass; its sign-off step and ``--release`` cut, not signed off
+     - +0.665
+     - 0
+     - +0.044
+     - -
+     - 0
+     - 0.716 mm2
+     - -
