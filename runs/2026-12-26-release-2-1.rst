@@ -139,10 +139,11 @@ number one lower.
        edge. No sum can change, and the specification does not fix the view's
        lag to the word, so no check can demand that ``OVERRUN``.
 
-Of the two reset-free survivors of the sign-off draw, the crossbar's
-``word_data`` is now caught (the new stopped-clock reset steps of
-``core_reset``), and lane 1's ``header_delay`` still survives, because every
-read of it is preceded by a load.
+The two reset-free survivors of the sign-off draw, the crossbar's
+``word_data`` and lane 1's ``header_delay``, still survive the new
+stopped-clock reset steps of ``core_reset`` in the ``--release`` draw, because
+every read of each is preceded by a load, so the README keeps its claim for
+both.
 
 Implementation
 --------------
@@ -196,22 +197,32 @@ threads, shared machine) passed 29 checks and failed ``electrical`` alone::
    SIGNOFF FAIL traunsee_cor (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
 
 It wrote ``runs/signoff.csv``. The capacitance ECO (``4656c44``) then repaired
-that pin on the routed wires (shift-mode round: 1 pin over, 48 cells changed,
-96 nets rerouted, 0 pins over after it, setup unchanged).
+that pin on the routed wires, and the figures moved within the record's
+tolerance.
 
 ``make signoff NUM_CORES=8`` from a clean checkout of ``497cfa0`` rebuilt
 releases 1.0 and 1.1 from ``fcf2595`` with their released DEFs
 (``eef98b7f...`` and ``189f4ee8...``), built 2.1 (final DEF
-``76ae39a8...``) and passed every own check: scan chains and scan shift
-through all 8 chains, clock trees at every corner and mode, the GDS check
-(utilization 54.2%, nothing in the notch or on TopMetal2), the four-state
-simulations, the restart simulation (seeds 1 and 2, no word lost, resume within
-12 sample cycles and 5 core cycles), the views in both modes and equivalence
-(3,365 of 3,365 compare points). Its sign-off step and the ``--release`` run
-were cut by a fault of the session that ended every process, a second start of
-both side by side ran the machine out of memory, and the last start of the
-``--release`` run alone did not end before the session did. Release 2.1 is
-therefore not signed off.
+``76ae39a8...``, the same file as the layout the ECO was tried on) and passed
+every own check: scan chains and scan shift through all 8 chains, clock trees
+at every corner and mode, the GDS check (utilization 54.2%, nothing in the
+notch or on TopMetal2), the four-state simulations, the restart simulation
+(seeds 1 and 2, no word lost, resume within 12 sample cycles and 5 core
+cycles), the views in both modes and equivalence (3,365 of 3,365 compare
+points). Its own sign-off step was cut by a fault of the session that ended
+every process, and a second start beside the ``--release`` run ran the machine
+out of memory (the kernel killed a synthesis process of the release run's
+``rtl`` check). The ``--release`` run was then started alone on that build:
+
+::
+
+   PASS  bench        18 of 18 items passed, 1431 s
+   PASS  coverage     3 of 3 items passed, 1471 s
+   PASS  power        6 of 6 items passed, 2372 s
+   PASS  mutants      2 of 2 items passed, 2423 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: bench_lane_msps=132.33 bench_workload_end_ns=2.238e+05 bench_loss_flag_cycles=18 bench_stop_ack_cycles=3 bench_ahb_stopped_cycles=2 synth_cells=29579 die_area_um2=3.881
+   SIGNOFF PASS traunsee_cor: 31 passed; not applicable: rebuilt, levels, faults
 
 The kit's extra DRC rules were started on the 2.1 layout in a copy of the
 configuration with ``extra_rules = true`` and ``--only drc``, each part flat on

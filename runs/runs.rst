@@ -290,7 +290,7 @@ figure that the stage does not give yet.
      - 39,914
    * - ``2026-12-26-release-2-1`` (release, clean ``make signoff`` and ``--release``)
      - ``497cfa0``
-     - clean ``make signoff``: flow and own checks pass; its sign-off step and ``--release`` cut, not signed off
+     - clean ``make signoff``: flow and own checks pass, its sign-off step cut; ``--release`` SIGNOFF PASS
      - +0.665
      - 0
      - +0.044
