@@ -105,9 +105,10 @@ record) the block draws 49.51 mW at the typical corner (1.2 V, 25 C), as
 estimated by sign-off's power check of release 2.1 from a zero-delay run of
 the workload on the final netlist. In that run each clock gate opens exactly
 when its enable from the RTL says, without the glitches and skew of a timed
-run. On build 2.0, which gates the same banks, 15.6 of 50.93 mW were in the
-clock trees and gates, 20.7 mW in the registers, 6.7 mW in the logic and
-8.0 mW in the SRAMs (that split was not made again for 2.1). Release 1.1 drew
+run. Of the 49.51 mW, 14.3 mW are in the clock trees and gates, 20.5 mW in
+the registers, 6.7 mW in the logic and 8.0 mW in the SRAMs, and each of the
+three lanes takes 9.0 to 9.6 mW (record *Release 2.1*, section *Power by
+group*). Release 1.1 drew
 62.91 mW on the same workload, estimated the same way. The check uses the
 final layout's extracted parasitics and takes the SRAMs at their Liberty
 power. Idle lanes
@@ -282,9 +283,9 @@ with the flat block in its mode at its corner (records *Hand-off views* and
 
 The kit's extra DRC rules stand outside the sign-off configuration, as it
 allows above 10,000 cells. All six of their parts were run apart on the
-layouts of releases 1.0, 1.1 and build 2.0 and found no marker (records *The kit's
-extra DRC rules* and *Release 2.0: fine clock gating*). On the 2.1 layout their run did not finish, so
-they are not checked there (record *Release 2.1*).
+layouts of releases 1.0, 1.1, build 2.0 and release 2.1 and found no marker
+(records *The kit's extra DRC rules*, *Release 2.0: fine clock gating* and
+*Release 2.1*).
 
 Not checked in the views or the sign-off: the insides of the SRAMs (black
 boxes in DRC and LVS), metal fill and density (the layout has fill cells but

@@ -201,36 +201,190 @@ that pin on the routed wires, and the figures moved within the record's
 tolerance.
 
 ``make signoff NUM_CORES=8`` from a clean checkout of ``497cfa0`` rebuilt
-releases 1.0 and 1.1 from ``fcf2595`` with their released DEFs
-(``eef98b7f...`` and ``189f4ee8...``), built 2.1 (final DEF
-``76ae39a8...``, the same file as the layout the ECO was tried on) and passed
-every own check: scan chains and scan shift through all 8 chains, clock trees
-at every corner and mode, the GDS check (utilization 54.2%, nothing in the
-notch or on TopMetal2), the four-state simulations, the restart simulation
-(seeds 1 and 2, no word lost, resume within 12 sample cycles and 5 core
-cycles), the views in both modes and equivalence (3,365 of 3,365 compare
-points). Its own sign-off step was cut by a fault of the session that ended
-every process, and a second start beside the ``--release`` run ran the machine
-out of memory (the kernel killed a synthesis process of the release run's
-``rtl`` check). The ``--release`` run was then started alone on that build:
+releases 1.0 and 1.1 and built 2.1 (final DEF ``76ae39a8...``, the same file
+as the layout the ECO was tried on), and every own check passed. Its own
+sign-off step was cut by a fault of the session that ended every process, and
+a second start beside the ``--release`` run ran the machine out of memory (the
+kernel killed a synthesis process of the release run's ``rtl`` check). The
+``--release`` run alone on that build passed 31 checks in 41 minutes, with the
+mutants at 27 of 30 and 15 of 20 (``bench`` 1,431 s, ``mutants`` 2,423 s).
 
-::
+Bench build time
+~~~~~~~~~~~~~~~~
 
-   PASS  bench        18 of 18 items passed, 1431 s
-   PASS  coverage     3 of 3 items passed, 1471 s
-   PASS  power        6 of 6 items passed, 2372 s
-   PASS  mutants      2 of 2 items passed, 2423 s
-   PASS  record       20 of 20 items passed, 0 s
-   figures: bench_lane_msps=132.33 bench_workload_end_ns=2.238e+05 bench_loss_flag_cycles=18 bench_stop_ack_cycles=3 bench_ahb_stopped_cycles=2 synth_cells=29579 die_area_um2=3.881
+The top-level bench started every test from its main process, so the
+simulator inlined all test tasks into one coroutine of 177,427 lines of C++,
+which took 18 minutes to compile at ``-O1``. That build made up most of the
+sign-off command's ``bench`` check (1,431 s) and of CI (2,038 s for the
+landing of ``05ecf64``). Commit ``22c034d`` gives each test an initial process
+of its own. The main process still sets the run up, starts the test's process
+once the clocks run, waits for its end, and then settles and compares the
+counters. The largest coroutine is now 31,890 lines, and the bench builds in
+88 s with 4 jobs. All twelve runs print the same lines as the logs of the
+``--release`` run on ``497cfa0`` (compared line by line, without the
+simulator's own run-time lines and the source path of ``$finish``).
+
+Release runs
+~~~~~~~~~~~~
+
+``make signoff NUM_CORES=8`` from a clean checkout of ``22c034d`` took 22
+minutes. It rebuilt releases 1.0 and 1.1 from ``fcf2595`` with their released
+DEFs (``eef98b7f...`` and ``189f4ee8...``) and built 2.1 with the same final
+DEF, ``76ae39a8...``. Every own check passed: scan chains and scan shift
+through all 8 chains, clock trees at every corner and mode, the GDS check
+(utilization 54.2%, nothing in the notch or on TopMetal2), the four-state
+simulations of the RTL and the final netlist, the restart simulation (seeds 1
+and 2, 50 stops of each clock, no word lost, resume within 12 sample cycles and
+5 core cycles), the views in both modes and equivalence (3,365 of 3,365
+compare points). Its run of the sign-off command then passed::
+
+   PASS  bench        18 of 18 items passed, 292 s
+   PASS  gatesim      24 of 24 items passed, 422 s
+   PASS  power        6 of 6 items passed, 525 s
+   PASS  mutants      2 of 2 items passed, 694 s
+   PASS  drc          3 of 3 items passed, 798 s
+   PASS  rtl          7 of 7 items passed, 805 s
    SIGNOFF PASS traunsee_cor: 31 passed; not applicable: rebuilt, levels, faults
 
-The kit's extra DRC rules were started on the 2.1 layout in a copy of the
-configuration with ``extra_rules = true`` and ``--only drc``, each part flat on
-one core, as for 1.0, 1.1 and 2.0. The first run was stopped when the
-capacitance ECO changed the layout, and the second, on the final GDS, was cut
-after one hour with the two long parts (extra0 and extra4, 60 and 93 minutes on
-2.0) unfinished, by a fault of the session that also ended the first pair of
-release runs. The extra rules are therefore not checked on the 2.1 layout.
+``signoff run signoff/traunsee_cor.toml --release`` on the same build then
+passed in 13 minutes::
+
+   PASS  bench        18 of 18 items passed, 218 s
+   PASS  power        6 of 6 items passed, 429 s
+   PASS  mutants      2 of 2 items passed, 600 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS traunsee_cor: 31 passed; not applicable: rebuilt, levels, faults
+
+Its report has the same verdicts and figures as that of the ``--release`` run
+on ``497cfa0``. Only run times, the bench's ``rtl_simulation_s`` (25.6 s against
+20.7 s) and the hashes of the bench source and the GDS differ. The GDS files
+differ only in their time stamps, since KLayout's layout comparison finds them
+identical (and finds the GDS of build 2.0 different). The same mutants are
+caught and survive (27 of 30 and 15 of 20). The survivors are 11 (the
+crossbar's ``word_data`` without a reset), 13 (the A capture reset's clock
+inverted at an SRAM's ``A_CLK``), 18 (lane 1's ``header_delay`` without a
+reset) and, among the control mutants, 92, 93, 96, 97 and 110.
+
+A ``--record`` run on the same build (16 minutes, SIGNOFF PASS with 30 checks,
+``record`` not applicable) wrote ``runs/signoff.csv``. Against the record of
+``6acefbb``, from before the capacitance ECO, cell area, power and wire length
+moved (716,031 to 716,374 um2, 49.505 to 49.509 mW, 2.24868 to 2.24596 m).
+
+The second draw (``signoff run --seed 2 --only mutants`` on a copy of the
+configuration without the lockstep bench, so that the top-level bench counts
+alone) caught 25 of 30 (83.3%, under the bar of 85%) and 19 of 20 control
+mutants (95%). Its survivors were not tuned on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reading
+   * - 1: lane 1's ``header_phase`` without a reset
+     - No port shows it. Every read follows a load, as for ``header_delay``.
+   * - 3: a bit of the conversion of the core's view of ``W_A`` stuck at 0
+     - Open, as in section *Mutant survivors*. The specification does not fix
+       the view's lag closely enough for a test.
+   * - 11: the test pin of the B stamp gate stuck at 1
+     - No port shows it. The gate stays open, and the stamp is stable
+       whenever it is read.
+   * - 12: bit 7 of the synchronized A gap count inverted
+     - No port shows it. Every change is still a change, and the one jump
+       after a reset comes while every lane is disabled.
+   * - 28: ``u_timebase.restarts_seen_b`` without a reset
+     - No port shows it. The register follows the synchronized count from
+       the first edge after a reset, and the one cycle of difference falls
+       inside the time base's settling window, where events are masked.
+   * - 100: ``drop`` stuck at 0 in lane 2's A fetch
+     - No port shows it, as in section *Mutant survivors*.
+
+Only mutant 3 could need a test. The earlier draw with ``--seed 2`` on the
+same RTL (bench of ``6acefbb``) set the mutant in place 28 aside by rule and
+drew another, which the bench caught, so it reached 26 of 30. The mutant
+drawn there now, ``restarts_seen_b`` without a reset, also passes all twelve
+runs of the bench of ``05ecf64`` (built against the same mutated netlist and
+run with its plusargs), so the lower count comes from the draw and not from a
+lost check. The same mutant survived as number 29 in the second draw on build
+2.0 (record *Release 2.0: bench checks for the gated RTL's mutants*).
+
+CI from a clean clone of ``22c034d`` with an empty ``HOME`` passed all 18
+steps in 16 minutes 57 seconds, of which the sign-off command's function
+checks took 423 s. The kit's extra DRC rules ran on one core a part beside it.
+
+The kit's extra DRC rules ran on the GDS of a clean ``make final`` of
+``05ecf64`` (final DEF ``76ae39a8...``, and a GDS that KLayout's layout
+comparison finds identical to that of the release build), in a copy of the
+configuration with ``extra_rules = true``, with ``signoff run -j 4 ... --only
+drc``. Each part ran flat on one core, as for 1.0, 1.1 and 2.0, and every part
+found no marker (292 rule outputs, 194 of them in extra0 and 93 in extra5)::
+
+   extra4: Rule LU.c: 0 error(s)
+   extra4: Rule LU.c1: 0 error(s)
+   PASS  drc          3 of 3 items passed, 6841 s
+
+============ =========== ==========
+Part         Runtime     Markers
+============ =========== ==========
+extra0       67 min      0
+extra1       11 min      0
+extra2       8 min       0
+extra3       9 min       0
+extra4       111 min     0
+extra5       5 min       0
+============ =========== ==========
+
+Power by group
+~~~~~~~~~~~~~~
+
+``flow/power_breakdown.py`` split the ``power`` check of the ``--release``
+run on ``22c034d`` (the same split as that of the run on ``497cfa0``). Build
+2.0 is from record *Release 2.0: fine clock gating*.
+
+.. list-table:: Power by group, typical corner (mW)
+   :header-rows: 1
+
+   * - Group
+     - Build 2.0
+     - Release 2.1
+   * - Clock tree, ``clk_core``, ungated
+     - 6.080
+     - 4.787
+   * - Clock tree, ``clk_core``, behind a gate
+     - 7.851
+     - 7.918
+   * - Clock trees, ``hclk``, ``clk_smp_a``, ``clk_smp_b``
+     - 1.495
+     - 1.392
+   * - Clock gates
+     - 0.190
+     - 0.194
+   * - Registers, ``clk_core``, ungated
+     - 4.618
+     - 4.615
+   * - Registers, ``clk_core``, behind a gate
+     - 14.606
+     - 14.492
+   * - Registers, ``hclk``
+     - 0.386
+     - 0.388
+   * - Registers, ``clk_smp_a`` and ``clk_smp_b``
+     - 1.042
+     - 1.022
+   * - Combinational logic, buffers and inverters
+     - 6.677
+     - 6.717
+   * - SRAM macros (ring banks and dump buffers)
+     - 7.985
+     - 7.985
+   * - Total (``power_mw``)
+     - 50.929
+     - 49.509
+
+The ungated ``clk_core`` tree, which now feeds bank gates placed at their
+registers in groups of up to eight (section *Implementation*), draws 1.3 mW
+less than in 2.0. The three lanes take 9.03, 9.35 and 9.59 mW, the
+ring banks 8.29 mW with their logic, the arbiters 2.24 and 2.44 mW, the time
+base 2.23 mW and the dump 1.45 mW.
 
 Not checked, or checked only in part
 ------------------------------------
@@ -243,9 +397,9 @@ Not checked, or checked only in part
   0.021 ns over the plan's own target of 0.47 ns.
 * The power figure is sign-off's, at the typical corner, from a zero-delay run
   without glitches, with the SRAMs at their Liberty power, up to
-  ``workload_end_ns``. The split by group in *Traunsee-COR integration notes*
-  is that of build 2.0, and was not made again.
-* The kit's extra DRC rules did not run to the end on the 2.1 layout (section
-  *Sign-off runs*).
+  ``workload_end_ns``.
+* The second mutant draw (``--seed 2``) catches 25 of 30, under the release
+  bar of 85%. Five of its six survivors change nothing at the ports, and
+  mutant 3 is open (section *Release runs*).
 * Density, the SRAMs' insides and the chip grid's feed points are not checked,
   as before.

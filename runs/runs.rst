@@ -288,7 +288,7 @@ figure that the stage does not give yet.
      - 0
      - 0.716 mm2
      - 39,914
-   * - ``2026-12-26-release-2-1`` (release, clean ``make signoff`` and ``--release``)
+   * - ``2026-12-26-release-2-1`` (first ``--release`` run, clean ``make signoff`` cut)
      - ``497cfa0``
      - clean ``make signoff``: flow and own checks pass, its sign-off step cut; ``--release`` SIGNOFF PASS
      - +0.665
@@ -298,3 +298,13 @@ figure that the stage does not give yet.
      - 0
      - 0.716 mm2
      - -
+   * - ``2026-12-26-release-2-1`` (release, clean ``make signoff`` and ``--release``)
+     - ``22c034d``
+     - clean ``make signoff`` SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +0.665
+     - 0
+     - +0.044
+     - -
+     - 0
+     - 0.716 mm2
+     - 39,958
