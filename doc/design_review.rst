@@ -478,11 +478,16 @@ and what ``core_stop_ack`` does at a core reset.
        model armed after its event.
      - A status record taken in that cycle starts the lane at the tick, as an
        idle lane would.
-     - Run ``workload``, ``restart_at_waiting_tick`` in two rounds after the
-       catch-up (the power figure is taken before them). In the second round
-       lane 0's record is taken in the cycle of ``epoch_valid``. Before the
-       fix: ``record 8 lane 0: status-only record (flags 0x100) from an
-       active lane``.
+     - Run ``workload``, ``restart_at_waiting_tick`` in rounds after the
+       catch-up (the power figure is taken before them). In round 0 lane 0's
+       record is taken in the cycle of ``epoch_valid``. Rounds 2 to 23
+       raise the tick 31 to 41 and 54 to 64 core cycles after the disable
+       and arm stream, one cycle apart, across the cycles in which the dump
+       takes the records of lanes 1 and 2. A probe saw the exact cycle in
+       four of them, at two ``hclk`` phases. Before the fix:
+       ``record 8 lane 0: status-only record (flags 0x100) from an active
+       lane``, and the same for lane 1 in record 29 (round 7) and for lane 2
+       in record 62 (round 18).
 
 Core cycles below are counted from the release of the regional core reset
 (``rst_core_*_n``). Cycle 1 ends on the first ``clk_core`` edge after the
