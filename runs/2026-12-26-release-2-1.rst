@@ -76,12 +76,14 @@ before its fix:
        ``epoch_valid`` misses that tick
      - the lane starts at that tick, as an idle lane does (``ca7e8bf``)
      - ``workload``, ``restart_at_waiting_tick``: ``record 8 lane 0:
-       status-only record (flags 0x100) from an active lane``
+       status-only record (flags 0x100) from an active lane``, and in the
+       sweep of ``6978453`` the same for lanes 1 and 2 (section *Sweep of the
+       F5 case*)
 
 *Traunsee-COR interface* now states the first view of ``W`` after a core
 reset, the first loss after ``por_n``, where the 16 cycles after a core reset
 start, that a core reset clears the tick spacing, and that a core reset clears
-``core_stop_ack``. The workload run goes on after the catch-up with the two
+``core_stop_ack``. The workload run goes on after the catch-up with the
 rounds of F5, so the sign-off power figure is taken up to ``FIGURE
 workload_end_ns``, which the run prints where it ended before.
 
@@ -257,13 +259,64 @@ passed in 13 minutes::
 
 Its report has the same verdicts and figures as that of the ``--release`` run
 on ``497cfa0``. Only run times, the bench's ``rtl_simulation_s`` (25.6 s against
-20.7 s) and the hashes of the bench source and the GDS differ. The GDS files
-differ only in their time stamps, since KLayout's layout comparison finds them
-identical (and finds the GDS of build 2.0 different). The same mutants are
+20.7 s) and the hashes of the bench source and the GDS differ. KLayout's
+layout comparison finds the two GDS files identical (and finds the GDS of
+build 2.0 different). The same mutants are
 caught and survive (27 of 30 and 15 of 20). The survivors are 11 (the
 crossbar's ``word_data`` without a reset), 13 (the A capture reset's clock
 inverted at an SRAM's ``A_CLK``), 18 (lane 1's ``header_delay`` without a
 reset) and, among the control mutants, 92, 93, 96, 97 and 110.
+
+Sweep of the F5 case
+~~~~~~~~~~~~~~~~~~~~
+
+The F5 step of the ``workload`` run reached its case, a lane's status record
+taken by the dump in the cycle of a tick's ``epoch_valid``, in one round and by
+a coincidence of the workload. Commit ``6978453`` adds 22 rounds after it
+(rounds 2 to 23). Each disables and arms every lane with the host paused, as
+the first two rounds do, and raises the tick 31 to 41 or 54 to 64 core cycles
+after the end of the write stream, one cycle apart. The dump takes the waiting
+status records about 23 core cycles apart, lane 0 first, so the two windows
+lie across the cycles in which it takes those of lanes 1 and 2. Two new bench
+checks fail a round whose tick is sampled in another cycle than planned. A
+probe of the RTL, kept out of the bench, saw the exact cycle in round 7 (lane
+1) and in rounds 18, 19 and 20 (lane 2), at two ``hclk`` phases. With the fix
+taken out of ``rtl/cor_lane.sv`` the workload run fails in three rounds, each
+failure followed by a second one a round later (``tb/run.sh``, 11 passed and 1
+failed)::
+
+   [   286.955 us] BENCH FAIL: record 8 lane 0: status-only record (flags 0x100) from an active lane
+   [   810.155 us] BENCH FAIL: record 29 lane 1: status-only record (flags 0x100) from an active lane
+   [  1628.175 us] BENCH FAIL: record 62 lane 2: status-only record (flags 0x100) from an active lane
+
+Rounds 19 and 20 do not fail there, because the failure in round 18 shifts
+their timing, so both new failures come at one ``hclk`` phase. Lane 0's case
+cannot be swept in this way, because ``ARMED`` reads clear 11 to 16 cycles
+after the stream, too late for a tick in lane 0's cycle. On the fixed RTL all
+twelve runs pass. The workload run now ends near 2.0 ms (its watchdog went
+from 1.5 to 3 ms) and takes about 5 s, and the twelve runs take 31 to 34 s in
+series in ``tb/run.sh``, against 26 to 31 s before. The FIGURE lines are the
+same 114 lines, and ``workload_end_ns`` is still 223,804.2 ns, so the power
+window has not moved.
+
+The clean runs were repeated on ``6978453``. ``make signoff NUM_CORES=8``
+passed in 21 minutes, with the same DEFs for 1.0, 1.1 and 2.1 and every own
+check, and the ``--release`` run on its build passed in 14 minutes::
+
+   PASS  bench        18 of 18 items passed, 194 s    (make signoff)
+   PASS  mutants      2 of 2 items passed, 588 s      (make signoff)
+   SIGNOFF PASS traunsee_cor: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  bench        18 of 18 items passed, 194 s    (--release)
+   PASS  power        6 of 6 items passed, 548 s      (--release)
+   PASS  mutants      2 of 2 items passed, 674 s      (--release)
+   PASS  record       20 of 20 items passed, 0 s      (--release)
+   SIGNOFF PASS traunsee_cor: 31 passed; not applicable: rebuilt, levels, faults
+
+The ``--release`` report has the same verdicts, figures and mutant survivors
+as that of ``22c034d``. Only ``rtl_simulation_s`` (29.2 s), the power check's
+note of the run's length (2.00 ms) and the hashes of the bench and the GDS
+differ. The draw of ``make signoff``'s own run, which counts the lockstep
+bench too, also caught control mutant 93 (16 of 20).
 
 A ``--record`` run on the same build (16 minutes, SIGNOFF PASS with 30 checks,
 ``record`` not applicable) wrote ``runs/signoff.csv``. Against the record of
@@ -273,7 +326,8 @@ moved (716,031 to 716,374 um2, 49.505 to 49.509 mW, 2.24868 to 2.24596 m).
 The second draw (``signoff run --seed 2 --only mutants`` on a copy of the
 configuration without the lockstep bench, so that the top-level bench counts
 alone) caught 25 of 30 (83.3%, under the bar of 85%) and 19 of 20 control
-mutants (95%). Its survivors were not tuned on:
+mutants (95%), with the same survivors on the builds of ``22c034d`` and
+``6978453``. Its survivors were not tuned on:
 
 .. list-table::
    :header-rows: 1
@@ -307,9 +361,10 @@ run with its plusargs), so the lower count comes from the draw and not from a
 lost check. The same mutant survived as number 29 in the second draw on build
 2.0 (record *Release 2.0: bench checks for the gated RTL's mutants*).
 
-CI from a clean clone of ``22c034d`` with an empty ``HOME`` passed all 18
-steps in 16 minutes 57 seconds, of which the sign-off command's function
-checks took 423 s. The kit's extra DRC rules ran on one core a part beside it.
+CI from a clean clone with an empty ``HOME`` passed all 18 steps in 16
+minutes 57 seconds on ``22c034d`` (the sign-off command's function checks
+423 s, with the kit's extra DRC rules running beside it) and in 16 minutes 7
+seconds on ``6978453`` (function checks 395 s).
 
 The kit's extra DRC rules ran on the GDS of a clean ``make final`` of
 ``05ecf64`` (final DEF ``76ae39a8...``, and a GDS that KLayout's layout
@@ -390,9 +445,17 @@ Not checked, or checked only in part
 ------------------------------------
 
 * Mutant 3 of the second draw is open (section *Mutant survivors*).
-* The F5 step depends on one coincidence of the dump and a tick's stamps that
-  the workload reaches; it passes on 2.1 and failed on the RTL before the fix
-  in the same place, and no other timing of that case is run.
+* The F5 case is swept for lanes 1 and 2. Before the fix the two new failures
+  came at one ``hclk`` phase, and lane 0's case is reached in one round only
+  (section *Sweep of the F5 case*).
+* The bench's host loop can spin without advancing time if ``irq`` rises
+  while the host is paused. No run reaches that today (a trial of the sweep
+  with a tick 76 cycles after the stream did, and was stopped), and the bench
+  was not changed for it.
+* The activity study of ``tests/power`` has a window over the whole workload
+  run, which is now 2.0 ms long. Its whole-run figures in the power records
+  are from the shorter run and were not made again. Its window over records 3
+  to 6 is unchanged.
 * The ``clk_core`` spread is 0.491 ns, inside the specification's 0.6 ns and
   0.021 ns over the plan's own target of 0.47 ns.
 * The power figure is sign-off's, at the typical corner, from a zero-delay run

@@ -298,8 +298,18 @@ figure that the stage does not give yet.
      - 0
      - 0.716 mm2
      - -
-   * - ``2026-12-26-release-2-1`` (release, clean ``make signoff`` and ``--release``)
+   * - ``2026-12-26-release-2-1`` (clean ``make signoff`` and ``--release`` on the split bench)
      - ``22c034d``
+     - clean ``make signoff`` SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +0.665
+     - 0
+     - +0.044
+     - -
+     - 0
+     - 0.716 mm2
+     - 39,958
+   * - ``2026-12-26-release-2-1`` (release, clean ``make signoff`` and ``--release``)
+     - ``6978453``
      - clean ``make signoff`` SIGNOFF PASS; ``--release`` SIGNOFF PASS
      - +0.665
      - 0
