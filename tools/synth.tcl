@@ -5,14 +5,15 @@ set design design.json
 set lanes 4
 set out build/synth
 set threads 4
+set sdc constraints/func.sdc
 foreach word $argv {
-    if {![regexp {^(design|lanes|out|threads)=(.+)$} $word -> key value]} {
+    if {![regexp {^(design|lanes|out|threads|sdc)=(.+)$} $word -> key value]} {
         error "unknown word $word"
     }
     set $key $value
 }
 file mkdir $out
-puts "synthesis: $design, NUM_LANES=$lanes, into $out"
+puts "synthesis: $design, NUM_LANES=$lanes, $sdc, into $out"
 
 # kit views
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -56,7 +57,7 @@ set_design_rules -same_polarity
 set_thread_count $threads
 
 # constraints of the functional mode
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # clock gates as instantiated
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]

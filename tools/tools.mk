@@ -8,6 +8,7 @@ NUM_LANES ?= 3
 DESIGN_JSON ?= design.json
 
 SYNTH_DIR ?= build/synth
+FUNC_SDC ?= constraints/func.sdc
 FLOW_WORK = build/flow
 FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/traunsee_cor/$(FLOW_VARIANT)
@@ -20,14 +21,14 @@ CTS_TOOL_ARGS = -max_skew 0.4 -max_slew 0.11
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) SYNTH_DIR=$(SYNTH_DIR) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+	FUNC_SDC=$(FUNC_SDC) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 ORFS_KEEP_SYNTH = -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
 
 # synthesis of the sources that design.json lists
 RTL_FILES = $(shell python3 -c 'import json, os, sys; d = sys.argv[1]; print(" ".join(os.path.join(os.path.dirname(d), f) for f in json.load(open(d))["files"]))' $(DESIGN_JSON))
-$(SYNTH_DIR)/traunsee_cor.v: $(DESIGN_JSON) tools/synth.tcl constraints/func.sdc constraints/common.sdc $(RTL_FILES)
+$(SYNTH_DIR)/traunsee_cor.v: $(DESIGN_JSON) tools/synth.tcl $(FUNC_SDC) constraints/common.sdc $(RTL_FILES)
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl design=$(DESIGN_JSON) lanes=$(NUM_LANES) out=$(SYNTH_DIR) threads=$(NUM_CORES) \
+	$(GATESYN) tools/synth.tcl design=$(DESIGN_JSON) lanes=$(NUM_LANES) out=$(SYNTH_DIR) threads=$(NUM_CORES) sdc=$(FUNC_SDC) \
 		2>&1 | tee $(SYNTH_DIR)/synth.log
 
 synth-lanes-%: $(DESIGN_JSON) tools/synth.tcl
