@@ -63,6 +63,22 @@ global-route: flow-global-route
 
 route: flow-route
 
+# Trial of the 160 MHz grade on the same RTL, floorplan and clock plan, through global route, in a
+# variant and build folders of its own.
+GRADE_SETTINGS = FLOW_VARIANT=grade160 SYNTH_DIR=build/synth_grade160 FUNC_SDC=constraints/func_160.sdc
+
+GRADE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/traunsee_cor/grade160
+GRADE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/traunsee_cor/grade160
+
+.PHONY: grade-trial
+grade-trial:
+	$(MAKE) --no-print-directory global-route $(GRADE_SETTINGS)
+	$(MAKE) --no-print-directory flow-run-path_classes STAGE=5_1_grt $(GRADE_SETTINGS)
+	$(MAKE) --no-print-directory flow-run-write_stage_def STAGE=5_1_grt $(GRADE_SETTINGS)
+	$(MAKE) --no-print-directory picture PICTURE_STAGE=5_1_grt PICTURES_DIR=build/pictures_grade160 $(GRADE_SETTINGS)
+	python3 flow/congestion_map.py $(GRADE_RESULTS)/5_1_grt.def \
+		$(GRADE_REPORTS)/congestion_post_recover_power.rpt build/pictures_grade160/congestion.png
+
 final: flow-finish
 	$(MAKE) --no-print-directory flow-run-stage_report STAGE=6_final LOG_STEM=report_6_final
 

@@ -1,8 +1,9 @@
 # Traunsee-COR constraints, both modes
 
 # periods and setup uncertainty (3% of the period, rounded up to 1 ps) by mode
+# A faster grade keeps 0.225 ns on clk_core, because the limits hold it at that or more.
 if {$mode eq "func"} {
-    array set period {clk_core 7.5 hclk 20.0 clk_smp_a 15.625 clk_smp_b 15.625}
+    array set period [list clk_core $core_period hclk 20.0 clk_smp_a 15.625 clk_smp_b 15.625]
     array set setup_uncertainty {clk_core 0.225 hclk 0.6 clk_smp_a 0.469 clk_smp_b 0.469}
 } else {
     array set period {clk_core 40.0 hclk 40.0 clk_smp_a 40.0 clk_smp_b 40.0}
@@ -119,7 +120,7 @@ if {$mode eq "func"} {
 
 # power-on reset
 # Bound por_n to one core period instead of a clock, because it is asserted asynchronously and released through the reset synchronizers.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports por_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports por_n]
 # Drop hold on por_n, because an asynchronous input has no clock edge to hold against.
 set_false_path -hold -from [get_ports por_n]
 
@@ -133,7 +134,7 @@ foreach {launch capture} {
     hclk      clk_smp_b  clk_smp_b hclk
 } {
     # Bound the crossing to one core period, because it ends on a synchronizer or a Gray-coded or handshake-held word.
-    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     # Drop hold across the crossing, because the two clocks have no fixed phase.
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }

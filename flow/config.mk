@@ -8,7 +8,8 @@ export PROJECT_DIR ?= $(CURDIR)
 # netlist and constraints
 export SYNTH_DIR ?= build/synth
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(SYNTH_DIR)/traunsee_cor.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FUNC_SDC ?= constraints/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/$(FUNC_SDC)
 
 # SRAM views at both corners
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -41,7 +42,7 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The flow unsets SDC_FILE before the tree step, so the hook reads the constraints by a name of
 # its own.
-export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/$(FUNC_SDC)
 
 # routing layers
 export MIN_ROUTING_LAYER = Metal2

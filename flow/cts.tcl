@@ -191,21 +191,29 @@ foreach inst $macros {
         }
         set pin_net [$iterm getNet]
 
-        # Follow the buffers that repair put on the read data.
+        # Follow the buffers and inverter pairs that repair put on the read data.
         set loads [$pin_net getITerms]
+        set inverted [lrepeat [llength $loads] 0]
         set buffers {}
         for {set index 0} {$index < [llength $loads]} {incr index} {
             set load [lindex $loads $index]
             set cell [$load getInst]
-            if {[$load isInputSignal] && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+            set master [[$cell getMaster] getName]
+            set flip [string match sg13g2_inv_* $master]
+            if {[$load isInputSignal] && ($flip || [string match sg13g2_buf_* $master])} {
                 lappend buffers $cell
-                lappend loads {*}[[[$cell findITerm X] getNet] getITerms]
+                set next [[[$cell findITerm [expr {$flip ? "Y" : "X"}]] getNet] getITerms]
+                lappend loads {*}$next
+                lappend inverted {*}[lrepeat [llength $next] [expr {[lindex $inverted $index] ^ $flip}]]
             }
         }
-        foreach load $loads {
+        foreach load $loads parity $inverted {
             set flop [$load getInst]
             if {![string match "u_arbiter_$antenna.bank_data*" [plain_name $flop]] || [[$load getMTerm] getName] ne "D"} {
                 continue
+            }
+            if {$parity} {
+                error "clock trees: [$flop getName] takes [[$iterm getMTerm] getName] inverted"
             }
             lappend registers [$flop findITerm CLK]
 
@@ -225,7 +233,7 @@ foreach inst $macros {
 
         # Take out buffers that now drive nothing.
         foreach cell [lreverse $buffers] {
-            set out [[$cell findITerm X] getNet]
+            set out [[lindex [lmap term [$cell getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
             if {$out ne "NULL" && [llength [$out getITerms]] == 1 && ![llength [$out getBTerms]]} {
                 odb::dbInst_destroy $cell
                 odb::dbNet_destroy $out

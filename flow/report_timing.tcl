@@ -8,7 +8,7 @@ foreach corner $::env(CORNERS) {
     }
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/placed_timing.rpt
