@@ -17,10 +17,11 @@ if {[string match 5_* $stage]} {
     estimate_parasitics -placement
 }
 
-# Count ends within this much of failing as near.
-set near 0.30
+# Count ends within these slacks as near, the hold one just above the flow's hold margin.
+set near(max) 0.30
+set near(min) 0.15
 set report $::env(REPORTS_DIR)/${stage}_path_classes.rpt
-puts "path classes: $stage, ends under $near ns at each check, into $report"
+puts "path classes: $stage, every end at each check, near under $near(max) ns (setup) and $near(min) ns (hold), into $report"
 
 # class of a path from the names of its ends
 proc path_class {from to} {
@@ -66,14 +67,23 @@ foreach {delay corner} {max slow min fast} {
     array unset worst
     array unset example
     foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
-                      -endpoint_path_count 1 -slack_max $near] {
+                      -endpoint_path_count 1 -slack_max 1e6] {
         set from [get_full_name [get_property $path startpoint]]
         set to [get_full_name [get_property $path endpoint]]
         set slack [get_property $path slack]
-        set class [path_class $from $to]
-        incr count($class)
+        set launch [get_property $path startpoint_clock]
+        set capture [get_property $path endpoint_clock]
+        if {$launch ne "" && $capture ne "" && [get_name $launch] ne [get_name $capture]} {
+            set class "clock crossing, bounded delay"
+        } else {
+            set class [path_class $from $to]
+        }
         if {![info exists failing($class)]} {
             set failing($class) 0
+            set count($class) 0
+        }
+        if {$slack < $near($delay)} {
+            incr count($class)
         }
         if {$slack < 0} {
             incr failing($class)
