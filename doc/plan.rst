@@ -673,3 +673,308 @@ a review or a failing test, and the design review covers any change to the
 architecture. Release 1.1 changed the AHB slave's reset behaviour, and release
 2.0 gated the clocks of 31 banks (section *Clock gating*), on the power
 breakdown of release 1.1 and after the review of its plan.
+
+160 MHz grade
+-------------
+
+The next grade of the block runs ``clk_core`` at 160 MHz (6.25 ns) with the
+pins, pin order and outline of release 2.1, so that it drops into the same
+chip floorplan. ``hclk`` and the sample clocks keep the periods that the
+fabric and the digitizers set. This section plans that grade from a trial in
+which the RTL of release 2.1, unchanged, was synthesized and placed with
+``clk_core`` at 6.25 ns on 2.1's floorplan and clock plan, with scan flops,
+clock gates, 5% OCV and the setup uncertainty, and taken through global
+route (record *Trial of the 160 MHz grade*). ``make grade-trial`` runs it in a
+flow variant and build folders of its own.
+
+The trial's constraints are ``constraints/func_160.sdc`` and
+``constraints/shift_160.sdc``, which set ``core_period`` ahead of
+``common.sdc``. The setup uncertainty of ``clk_core`` stays at 0.225 ns, which
+is 3.6% of the new period, because the limits hold it at that figure or more.
+Every crossing and ``por_n`` is bounded by one new core period, 6.25 ns.
+
+Trial paths
+~~~~~~~~~~~
+
+The table gives the worst setup slack of each path class at the slow corner
+with global-route parasitics, with the number of ends under 0.3 ns. The
+133 MHz column is the same script on the global-route database of the 2.1
+layout (clean build of ``6978453``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 133 MHz (ns)
+     - 160 MHz (ns)
+     - Ends failing, under 0.3 ns
+   * - Clock gate enable
+     - +0.784
+     - -0.141
+     - 5, 15
+   * - SRAM read data
+     - +1.352
+     - +0.039
+     - 0, 256
+   * - Lane model and control
+     - +0.894
+     - +0.255
+     - 0, 2
+   * - Lag correlator
+     - +0.792
+     - +0.295
+     - 0, 1
+   * - Lane fetch
+     - +0.918
+     - +0.306
+     - 0, 0
+   * - AHB ports (``hwdata`` to ``hreadyout``, on ``hclk``)
+     - +0.537
+     - +0.535
+     - 0, 0
+   * - Time base
+     - +1.395
+     - +0.755
+     - 0, 0
+   * - Bank grant
+     - +0.879
+     - +0.871
+     - 0, 0
+   * - Clock crossings, bounded by one core period
+     - +1.698
+     - +1.059
+     - 0, 0
+   * - Dump
+     - +1.522
+     - +1.074
+     - 0, 0
+   * - Core reset recovery
+     - +1.521
+     - +0.982
+     - 0, 0
+   * - SRAM address and enable
+     - +1.781
+     - +1.149
+     - 0, 0
+   * - Read crossbar
+     - +3.526
+     - +2.560
+     - 0, 0
+
+Hold at the fast corner is met on every class, the worst at +0.075 ns (an
+SRAM write-data pin), and reset removal at +0.241 ns. At 133 MHz the final
+layout read within 0.1 ns of these global-route figures on the SRAM read and
+the lag correlator, and 0.1 ns worse on the gates.
+
+The five failing ends are lane 2's pending-model gates and tick gate. Their
+enables run from the lane's delay register through about 24 levels, but the
+loss is in the clock: the gate's clock pin is reached at 1.25 ns and the
+enable's launching flop at 3.14 ns, because each gated tree is padded below
+its gate to arrive with the other trees. The gate's setup check loses that
+1.9 ns. The SRAM read comes next. The macro's clock-to-output is 5.62 ns at
+the slow corner with the derate, which leaves 6.25 - 5.62 - 0.225 - 0.34 =
+0.065 ns when the macro and its registers are clocked on one edge. In the trial
+the macro is reached 0.29 ns after its registers at the late and early
+derates, and the common clock path gives 0.27 ns of that back, so the read
+keeps +0.039 ns.
+
+Routing demand is that of 2.1: 380 global-route cells over their adjusted
+capacity against 439 at 133 MHz, every one with free tracks, at the west
+mouth of the channel between banks B0 and B1 and in the 8 um strip between
+the B banks and the notch wall.
+
+Remedies by class
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Remedy
+     - At the ports
+   * - Clock gate enable
+     - Clock tree. Each gated tree's padding moves from below its gate to
+       above it, so that the gate is reached about 0.5 ns before its
+       registers, as planned for 2.0, in place of 1.65 ns on 2.1. This gives
+       the enables about 1.1 ns. If a gate still misses, its enable is
+       formed one cycle ahead from registered terms of the same state, so
+       the bank loads on the same edge.
+     - Nothing
+   * - SRAM read data
+     - Clock tree. Each ring macro's clock pin moves from the leaf buffer of
+       its 32 read-data registers to that buffer's input, so that the macro
+       is clocked about 0.3 ns before its registers in place of with them.
+       The read then keeps about 0.35 ns. The registers stay beside the
+       pins, where the tree script already moves any that placement leaves
+       more than 40 um away. A two-cycle read with the crossbar's register
+       taken out is the fallback. It keeps five cycles to the lane, but a bank
+       can then start a read only every second cycle.
+     - Nothing
+   * - Lane model, lane fetch
+     - Synthesis and repair first. If the routed layout misses, the 45-bit
+       delay step is split at the binary point with the fraction's carry
+       registered, because only the integer part selects the B sample.
+     - Nothing, if the records stay equal in the top-level bench and in
+       lockstep with 2.1
+   * - Lag correlator
+     - Placement keeps each lane's correlator in its strip. If the routed
+       layout misses, each 24-bit accumulator is split into two halves with
+       a registered carry, added in one cycle at the end of the integration
+       before the dump reads it.
+     - Nothing, if the records stay equal
+   * - AHB ports
+     - None. The paths run on ``hclk``, whose period does not change.
+     - Nothing
+   * - Other classes
+     - None. Each keeps more than 0.7 ns.
+     - Nothing
+
+No class needs a pipeline stage, so the grade changes no cycle count that the
+specification states.
+
+Bank grant and the read to the lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter still grants and drives the SRAM address in the cycle in which it
+decides. In the trial the grant has +0.871 ns and the address and enable at
+the macro +1.149 ns. Clocking the macro 0.3 ns earlier takes 0.3 ns from the
+address and enable, which leaves about 0.85 ns, and gives the macro's hold
+checks the same 0.3 ns. The five cycles from request to lane keep their
+stages, and each has at 6.25 ns: the lane's request register +0.306 ns (lane
+fetch), the grant and address +0.871 ns, the read into the register beside the
+macro +0.039 ns (about +0.35 ns with the earlier macro clock), the crossbar
++2.560 ns and the lane's word buffer. The RTL assertion that holds every
+granted read to five cycles stays as it is.
+
+Core reset release
+~~~~~~~~~~~~~~~~~~
+
+The core reset leaves its synchronizer, passes one registered stage per
+region (elbow, east arm, north arm) and reaches every lane accumulator's
+reset pin within one cycle. In the trial, recovery at the slow corner has
++0.982 ns in 6.25 ns (the north arm's stage to the B arbiter) and removal at
+the fast corner +0.241 ns (the synchronizer to the elbow's stage). Removal
+does not depend on the period. The final 2.1 layout had +1.987 ns of recovery
+at 7.5 ns and +0.213 ns of removal. The three stages therefore stay. If
+recovery on the routed layout falls under 0.3 ns, the B arbiter and crossbar
+get a fourth stage of their own beside the B banks.
+
+Clock plan
+~~~~~~~~~~
+
+The clock plan of 2.1 stands with the two changes above: the padding of each
+gated tree moves above its gate, and each ring macro's clock pin moves one
+buffer up its leaf. The targets are unchanged. Every ``clk_core`` sink is
+reached within 3.35 ns at the slow corner (the limit is 3.5 ns), the spread
+stays within the plan's 0.47 ns (the limit is 0.6 ns), and every clock-pin
+transition within 150 ps. The macros count as sinks of the spread. On 2.1 they
+were reached at about 2.95 ns at global route, near the late end of the final
+spread from 2.50 to 2.99 ns, so moving them 0.3 ns earlier keeps them inside
+it. The gates move later, and no gate
+lands on a later branch than the flops of its enable, which keeps the gating
+hold check as it is. The ``hclk`` and sample-clock trees do not change.
+
+Cycle figures
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 133 MHz
+     - 160 MHz
+   * - Sample clock loss flagged (``loss_flag_cycles``)
+     - 24 core cycles, 180 ns at 133 MHz and 150 ns at 160 MHz
+     - 142 ns worst by the chain above, 18.9 cycles
+     - 142 ns, 22.7 cycles
+   * - Clock stop acknowledged (``stop_ack_cycles``)
+     - 16 core cycles
+     - 10 cycles, 75 ns
+     - 10 cycles, 62.5 ns
+   * - Core resumes after the request falls
+     - 64 core cycles
+     - in cycles, 480 ns
+     - in cycles, 400 ns
+   * - AHB access with ``clk_core`` stopped (``ahb_stopped_cycles``)
+     - 8 ``hclk`` cycles
+     - 2 cycles
+     - 2 cycles
+   * - Lane capacity against 128 Msample/s
+     - at least 128 Msample/s
+     - 133.3 Msample/s
+     - 160 Msample/s
+
+The loss flag is the close one. Its chain runs on ``hclk`` and does not get
+shorter with the core clock, while 24 core cycles shrink from 180 to 150 ns,
+so 8 ns are left. The monitor keeps its four cycles without a change, the
+fewest that a running 64 MHz clock can never show, and no register may be added
+between the detector and ``irq``. The clock-stop figures count core cycles
+and keep their cycle counts. The lanes gain capacity, so a dump's backlog is
+caught up in a fifth of the time.
+
+Power goal
+~~~~~~~~~~
+
+The goal is set from 2.1's breakdown on the workload (record *Release 2.1*,
+section *Power by group*), with each group scaled by the rate of its own
+clock. The ``clk_core`` groups scale by 7.5 / 6.25 = 1.2. Logic and SRAMs are
+scaled as ``clk_core`` groups too, because the breakdown does not split their
+``hclk`` and sample-clock shares. This errs high, because the lanes' data
+rate is set by the samples and not by the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 2.1 (mW)
+     - Scale
+     - 160 MHz (mW)
+   * - ``clk_core`` trees, ungated and gated, and the clock gates
+     - 12.899
+     - 1.2
+     - 15.479
+   * - ``clk_core`` registers, ungated and gated
+     - 19.107
+     - 1.2
+     - 22.928
+   * - Logic, buffers and inverters
+     - 6.717
+     - 1.2
+     - 8.060
+   * - SRAMs
+     - 7.985
+     - 1.2
+     - 9.582
+   * - ``hclk`` and sample-clock trees and registers
+     - 2.802
+     - 1.0
+     - 2.802
+   * - Total
+     - 49.509
+     - 
+     - 58.851
+
+The grade's goal is 58.9 mW on the workload at the typical corner, under
+2.1's 49.51 mW scaled by 160/133 (59.6 mW).
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+* The grade has its own sign-off configuration,
+  ``signoff/traunsee_cor_160.toml``, and design file, ``design_160.json``, in
+  which ``clk_core`` is the first clock at 6.25 ns. The configuration includes
+  the locked ``signoff/traunsee_cor.limits.toml`` and names
+  ``constraints/func_160.sdc`` and ``constraints/shift_160.sdc`` for its
+  modes. Whether the lock check takes a configuration of another name with
+  these limits is tried with ``signoff validate`` and ``--only lock`` before
+  any layout of the grade.
+* A goal on ``period_ns`` (at most 6.25) fails the run if the design file
+  falls back to 7.5 ns. The sign-off command then runs every bench run with
+  ``+period_ns=6.25``, at which the top-level bench passes.
+* ``[frozen]`` holds the grade's ports, pins, pin order and outline to the
+  final DEF of 2.1, which ``make release-2.1`` rebuilds from commit
+  ``6978453`` into ``build/release_2_1``, as ``make release-1.1`` does for 1.1.
+* 2.1 stays buildable from that commit, and the target checks its final DEF
+  against MD5 ``76ae39a8...``.
+* The power goal is 58.9 mW.
