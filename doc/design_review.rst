@@ -410,6 +410,102 @@ RTL of release 1.1.
        first cycle; four-state reset simulation (``make xprop-sim``); run
        ``resets``.
 
+160 MHz grade
+-------------
+
+The plan's section *160 MHz grade* was read by two reviewers without part in
+it, who had only the requirements and the plan. They worked the timing
+budgets, the cycle figures, the resets, the clock plan, the power goal and
+the sign-off through it. Rows S1 to S6 came from the first. The second found
+most of them as well and added S7 and S8. The plan carries every fix.
+The grade has no layout yet, so the last column names the check that is to
+cover each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - The loss chain of 142 ns counts from the alive toggle's flop. From the
+       sample clock's pin it also holds up to 3.5 ns of insertion, a
+       crossing bounded only by 6.25 ns, and 0.6 ns of ``hclk`` skew:
+       142 - 0.5 + 3.5 + 6.25 + 0.6 = 151.9 ns, 24.3 cycles against 24.
+     - The alive toggles' crossing gets its own ``set_max_delay`` of 1.0 ns
+       (0.48 ns in the trial). The chain becomes 146.6 ns, 23.5 cycles, and an
+       own check reads it on the final layout and fails above 150 ns.
+     - The grade's loss-chain check. The bench's ``loss`` runs at 6.25 ns
+       (23 cycles) time the RTL only.
+   * - S2
+     - serious
+     - The read budget took the trial's 5.62 ns clock-to-output, against the
+       plan's worst of 5.85 ns: 6.25 - 5.85 - 0.225 - 0.34 = -0.165 ns on one
+       edge. Moving the macro pin up one leaf gains only that leaf's 0.2 to
+       0.25 ns, so the read was not shown to close.
+     - The macro is clocked 0.45 ns before its registers from an earlier
+       point of the tree, which gives +0.285 ns at 5.85 ns. The address and
+       enable keep about 0.70 ns. The two-cycle read is decided on the
+       trial with the new tree, before detailed routing.
+     - The trial with both tree changes, then the grade's sign-off timing.
+   * - S3
+     - minor
+     - Both tree changes cut hold margins that the plan called unchanged. A
+       gate reached 1.15 ns later leads an early enable flop by as little as
+       0.03 ns, and the earlier macro clock takes 0.45 ns from the read
+       data's hold. The trial's hold figures predate both.
+     - Each moved gate stays at least 0.15 ns before every flop of its
+       enable. Gating hold and read-data hold at the fast corner are read
+       as classes of their own on the trial with the new tree.
+     - ``flow/path_classes.tcl`` on that trial, then sign-off's hold checks.
+   * - S4
+     - minor
+     - The power goal (58.9 mW) stood 0.049 mW over its estimate, which left
+       out the padding that the remedy moved above the gates. There it
+       toggles on every edge: 431 buffers at 6.8 uW, about 2.9 mW, would pass
+       even 59.6 mW.
+     - Only the 15 critical gates move, to existing lane branches, and the
+       padding below them shrinks, so no ungated buffer is added. The plan
+       gives 59.41 mW (scale 1.2) and 51.4 mW (only the truly clocked groups
+       scaled) beside the goal.
+     - Sign-off's ``power`` check of the grade.
+   * - S5
+     - minor
+     - The plan said the spread stays within 0.47 ns, while 2.1's final
+       spread was 0.491 ns, and a trial sink sits at 3.14 ns.
+     - The plan states 2.1's figure, keeps 0.47 ns as the target, pulls the
+       latest sinks in and moves the macros to the early end of the range.
+     - ``make clock-corners`` on the grade's layout.
+   * - S6
+     - minor
+     - The catch-up after a dump was said to take a fifth of the time. The
+       spare capacity grows from 5.3 to 32 Msample/s, a factor of 6.
+     - Corrected to a sixth.
+     - Nothing depends on it.
+   * - S7
+     - minor
+     - The lane-model fallback registered the fraction's carry, so the
+       integer part took the carry one step late. At every integer crossing
+       of a drifting delay the lane would select another B sample than 2.1,
+       and the records would differ.
+     - The fraction runs one step ahead (``frac + rate`` and its carry
+       registered for the next step), so each integer add takes the carry of
+       its own step.
+     - The top-level bench and the lockstep run against 2.1, if the fallback
+       is built.
+   * - S8
+     - minor
+     - The grade's sign-off listed the sign-off command alone, so scan
+       shift, the four-state simulation, the clock check, the restart
+       simulation and the loss chain would not run at 6.25 ns.
+     - The grade's ``make signoff`` runs every own check with its constraints
+       and the restart simulation at 6.25 ns.
+     - The grade's ``make signoff``.
+
 Events inside the windows after a reset (release 2.1)
 -----------------------------------------------------
 

@@ -691,7 +691,8 @@ The trial's constraints are ``constraints/func_160.sdc`` and
 ``constraints/shift_160.sdc``, which set ``core_period`` ahead of
 ``common.sdc``. The setup uncertainty of ``clk_core`` stays at 0.225 ns, which
 is 3.6% of the new period, because the limits hold it at that figure or more.
-Every crossing and ``por_n`` is bounded by one new core period, 6.25 ns.
+Every crossing and ``por_n`` is bounded by one new core period, 6.25 ns. In
+shift mode every clock stays at 40 ns with 1.2 ns of uncertainty.
 
 Trial paths
 ~~~~~~~~~~~
@@ -762,11 +763,16 @@ layout (clean build of ``6978453``).
      - 0, 0
 
 Hold at the fast corner is met on every class, the worst at +0.075 ns (an
-SRAM write-data pin), and reset removal at +0.241 ns. At 133 MHz the final
+SRAM write-data pin), and reset removal at +0.241 ns. The ``clk_core`` ports
+keep at least +1.485 ns (``scan_in[1]``, against its 3.0 ns budget) and
+``por_n`` +3.970 ns. The bank grant's worst path runs from
+``u_arbiter_b.pending_bank[0]`` to ``u_arbiter_b.grant[2]``. At 133 MHz the final
 layout read within 0.1 ns of these global-route figures on the SRAM read and
 the lag correlator, and 0.1 ns worse on the gates.
 
-The five failing ends are lane 2's pending-model gates and tick gate. Their
+The five failing ends are lane 2's pending-model gates and tick gate. Every
+other clock gate, including the bank gates whose enables hold the regional
+reset term, keeps more than 0.6 ns. Their
 enables run from the lane's delay register through about 24 levels, but the
 loss is in the clock: the gate's clock pin is reached at 1.25 ns and the
 enable's launching flop at 3.14 ns, because each gated tree is padded below
@@ -793,27 +799,38 @@ Remedies by class
      - Remedy
      - At the ports
    * - Clock gate enable
-     - Clock tree. Each gated tree's padding moves from below its gate to
-       above it, so that the gate is reached about 0.5 ns before its
-       registers, as planned for 2.0, in place of 1.65 ns on 2.1. This gives
-       the enables about 1.1 ns. If a gate still misses, its enable is
-       formed one cycle ahead from registered terms of the same state, so
-       the bank loads on the same edge.
+     - Clock tree. The 15 gates whose enables keep under 0.6 ns in the trial
+       (the four pending-model gates and the tick gate of each lane) are fed
+       from their lane's tree, about 0.5 ns before the lane's registers, in
+       place of the region's gate group beside the trunk (1.65 ns before them
+       on 2.1). The padding below each of these gates shrinks by the same
+       amount, so no buffer is added on an ungated branch. This gives the
+       enables about 1.1 ns. Each gate stays at least 0.15 ns before the
+       earliest flop that launches its enable. If a gate still misses, its
+       enable is formed one cycle ahead from registered terms of the same
+       state, so the bank loads on the same edge.
      - Nothing
    * - SRAM read data
-     - Clock tree. Each ring macro's clock pin moves from the leaf buffer of
-       its 32 read-data registers to that buffer's input, so that the macro
-       is clocked about 0.3 ns before its registers in place of with them.
-       The read then keeps about 0.35 ns. The registers stay beside the
-       pins, where the tree script already moves any that placement leaves
-       more than 40 um away. A two-cycle read with the crossbar's register
-       taken out is the fallback. It keeps five cycles to the lane, but a bank
-       can then start a read only every second cycle.
+     - Clock tree. Each ring macro is clocked 0.45 ns before its 32 read-data
+       registers in place of with them. Its clock pin leaves the shared leaf
+       buffer and is fed by a buffer of its own from a point of the tree
+       0.45 ns ahead, and the registers stay on their leaf. Against the
+       worst clock-to-output of
+       5.85 ns the read then keeps 6.25 - 5.85 - 0.225 - 0.34 + 0.45 =
+       +0.285 ns, and +0.51 ns at the trial's 5.62 ns. The registers stay
+       beside the pins, where the tree script already moves any that
+       placement leaves more than 40 um away. A two-cycle read with the
+       crossbar's register taken out is the fallback, decided on the trial
+       with the new tree at global route, before any detailed routing. It
+       keeps five cycles to the lane, but a bank can then start a read only
+       every second cycle.
      - Nothing
    * - Lane model, lane fetch
      - Synthesis and repair first. If the routed layout misses, the 45-bit
-       delay step is split at the binary point with the fraction's carry
-       registered, because only the integer part selects the B sample.
+       delay step is split at the binary point, because only the integer
+       part selects the B sample. The fraction then runs one step ahead
+       (``frac + rate`` and its carry are registered for the next step), so
+       that each integer add takes the carry of its own step.
      - Nothing, if the records stay equal in the top-level bench and in
        lockstep with 2.1
    * - Lag correlator
@@ -837,13 +854,14 @@ Bank grant and the read to the lane
 
 The arbiter still grants and drives the SRAM address in the cycle in which it
 decides. In the trial the grant has +0.871 ns and the address and enable at
-the macro +1.149 ns. Clocking the macro 0.3 ns earlier takes 0.3 ns from the
-address and enable, which leaves about 0.85 ns, and gives the macro's hold
-checks the same 0.3 ns. The five cycles from request to lane keep their
+the macro +1.149 ns. The macro's earlier clock takes 0.45 ns from the address
+and enable, which leaves about 0.70 ns, and gives the macro's hold checks the
+same. It also takes 0.45 ns from the read data's hold at the fast corner,
+which had +1.815 ns. The five cycles from request to lane keep their
 stages, and each has at 6.25 ns: the lane's request register +0.306 ns (lane
 fetch), the grant and address +0.871 ns, the read into the register beside the
-macro +0.039 ns (about +0.35 ns with the earlier macro clock), the crossbar
-+2.560 ns and the lane's word buffer. The RTL assertion that holds every
+macro +0.039 ns (+0.285 ns at the worst clock-to-output with the new tree), the
+crossbar +2.560 ns and the lane's word buffer. The RTL assertion that holds every
 granted read to five cycles stays as it is.
 
 Core reset release
@@ -862,17 +880,21 @@ get a fourth stage of their own beside the B banks.
 Clock plan
 ~~~~~~~~~~
 
-The clock plan of 2.1 stands with the two changes above: the padding of each
-gated tree moves above its gate, and each ring macro's clock pin moves one
-buffer up its leaf. The targets are unchanged. Every ``clk_core`` sink is
-reached within 3.35 ns at the slow corner (the limit is 3.5 ns), the spread
-stays within the plan's 0.47 ns (the limit is 0.6 ns), and every clock-pin
-transition within 150 ps. The macros count as sinks of the spread. On 2.1 they
-were reached at about 2.95 ns at global route, near the late end of the final
-spread from 2.50 to 2.99 ns, so moving them 0.3 ns earlier keeps them inside
-it. The gates move later, and no gate
-lands on a later branch than the flops of its enable, which keeps the gating
-hold check as it is. The ``hclk`` and sample-clock trees do not change.
+The clock plan of 2.1 stands with the two changes above: the pending-model and
+tick gates are fed from their lanes' trees, and each ring macro is clocked
+0.45 ns before its read-data registers. The targets are unchanged. Every
+``clk_core`` sink is to be reached within 3.35 ns at the slow corner (the
+limit is 3.5 ns), with a spread of at most 0.47 ns (the limit is 0.6 ns), and
+every clock-pin transition within 150 ps. The final 2.1 layout missed the
+plan's spread by 0.021 ns (2.50 to 2.99 ns, 0.491 ns). The macros count as
+sinks of the spread. They were reached at about 2.95 ns (late arrival) at
+2.1's global route and move to about 2.50 ns, the early end of that range,
+while their registers stay where they are. The latest sinks of the trial
+(lane 2 at 3.14 ns at global route) are pulled in so that the spread keeps its
+target. The moved gates are reached later, so the gating hold check loses up
+to 1.15 ns. Each of them therefore stays at least 0.15 ns before every flop
+that launches its enable, and gating hold at the fast corner is read as a
+class of its own. The ``hclk`` and sample-clock trees do not change.
 
 Cycle figures
 ~~~~~~~~~~~~~
@@ -906,12 +928,22 @@ Cycle figures
      - 160 Msample/s
 
 The loss flag is the close one. Its chain runs on ``hclk`` and does not get
-shorter with the core clock, while 24 core cycles shrink from 180 to 150 ns,
-so 8 ns are left. The monitor keeps its four cycles without a change, the
-fewest that a running 64 MHz clock can never show, and no register may be added
-between the detector and ``irq``. The clock-stop figures count core cycles
-and keep their cycle counts. The lanes gain capacity, so a dump's backlog is
-caught up in a fifth of the time.
+shorter with the core clock, while 24 core cycles shrink from 180 to 150 ns.
+The chain above counts from the alive toggle's flop. From the sample clock's
+pin it also holds that clock's insertion delay (3.5 ns at most), the ``hclk``
+skew between the synchronizer and the status register (0.6 ns at most) and
+the path from the status register to the ``irq`` pin. The crossing of the
+alive toggle is bounded only by the general 6.25 ns, although it took
+0.48 ns in the trial. At those bounds the chain reaches 151.9 ns, 24.3 cycles.
+The grade therefore bounds the alive toggles' crossing by its own
+``set_max_delay`` of 1.0 ns, and its own check reads the chain's delays on
+the final layout and fails above 150 ns. With 1.5 ns from the status register
+to ``irq`` the chain is 3.5 + 1.0 + 140 + 0.6 + 1.5 = 146.6 ns, 23.5 cycles.
+The monitor keeps its four cycles without a change, the fewest that a running
+64 MHz clock can never show with one metastable sample, and no register may
+be added between the detector and ``irq``. The clock-stop figures count core
+cycles and keep their cycle counts. The lanes' spare capacity grows from 5.3
+to 32 Msample/s, so a dump's backlog is caught up in a sixth of the time.
 
 Power goal
 ~~~~~~~~~~
@@ -920,8 +952,11 @@ The goal is set from 2.1's breakdown on the workload (record *Release 2.1*,
 section *Power by group*), with each group scaled by the rate of its own
 clock. The ``clk_core`` groups scale by 7.5 / 6.25 = 1.2. Logic and SRAMs are
 scaled as ``clk_core`` groups too, because the breakdown does not split their
-``hclk`` and sample-clock shares. This errs high, because the lanes' data
-rate is set by the samples and not by the core clock.
+``hclk`` and sample-clock shares. The tree changes add no buffer on an
+ungated branch, because the moved gates take their clock from existing lane
+branches. Moving the padding above all 80 bank gates instead would add 431
+buffers that toggle on every edge, about 2.9 mW at 6.8 uW each (2.1's
+ungated padding buffers draw 5.7 uW at 133 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -956,7 +991,11 @@ rate is set by the samples and not by the core clock.
      - 58.851
 
 The grade's goal is 58.9 mW on the workload at the typical corner, under
-2.1's 49.51 mW scaled by 160/133 (59.6 mW).
+2.1's 49.51 mW scaled by 1.2 (59.41 mW) and by 160/133 (59.6 mW). The scaling
+errs high. Only the ungated trees and registers and the gates (9.60 mW on 2.1)
+toggle at the core clock's rate, and the rest follows the samples, which
+would give 51.4 mW. A layout over the goal is diagnosed by group before any
+change.
 
 Sign-off of the grade
 ~~~~~~~~~~~~~~~~~~~~~
@@ -977,4 +1016,14 @@ Sign-off of the grade
   ``6978453`` into ``build/release_2_1``, as ``make release-1.1`` does for 1.1.
 * 2.1 stays buildable from that commit, and the target checks its final DEF
   against MD5 ``76ae39a8...``.
-* The power goal is 58.9 mW.
+* The power goal is 58.9 mW. Static IR drop grows with the current, from
+  2.1's 0.13% to about 0.16% against 3%.
+* The grade's ``make signoff`` runs every own check with the grade's
+  constraints: scan shift, the four-state simulation, clock insertion, skew
+  and slew at every corner and mode, the loss-flag chain of section *Cycle
+  figures* on the final layout, and the restart simulation with ``clk_core``
+  at 6.25 ns, whose resume is counted in core cycles.
+* Before any layout of the grade, the trial is run again with both tree
+  changes through global route. Its gating hold and read-data hold at the
+  fast corner, and its read-data setup against 5.85 ns, decide the two-cycle
+  read.
