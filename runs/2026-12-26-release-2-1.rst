@@ -388,6 +388,67 @@ extra4       111 min     0
 extra5       5 min       0
 ============ =========== ==========
 
+Sign-off with the bench for every period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top-level bench was changed so that it holds at any ``clk_core`` period
+(record *Trial of the 160 MHz grade*), and the constraints now take the core
+period from the file of each grade. The RTL did not change, so the layout
+must not move. From a clean checkout of ``f3b6298``, ``make signoff
+NUM_CORES=8`` took 19 minutes. It rebuilt 1.0 and 1.1 with their released DEFs
+(``eef98b7f...``, ``189f4ee8...``), built 2.1 with the same final DEF
+(``76ae39a8...``), passed every own check (equivalence 3,365 of 3,365 compare
+points) and gave SIGNOFF PASS. The ``--release`` run on its build took 12
+minutes::
+
+   PASS  bench        18 of 18 items passed, 127 s
+   PASS  coverage     3 of 3 items passed, 220 s
+   PASS  power        6 of 6 items passed, 451 s
+   PASS  mutants      2 of 2 items passed, 604 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS traunsee_cor: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal those of the run on ``6978453``: the same mutants are caught
+and survive (27 of 30, 90%, and 15 of 20, 75%, with survivors 11, 13 and 18,
+and 92, 93, 96, 97 and 110), line and branch coverage are 99.07% and 97.98%,
+and power is 49.509 mW. ``rtl_simulation_s`` is 28.8 s. The worst ends of the
+report are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack (ns)
+     - End
+   * - Setup, func, slow
+     - +0.665
+     - output ``hresp``, from ``hwdata[6]`` (``hclk``)
+   * - Setup, ``clk_core``, func, slow
+     - +0.688
+     - gate of ``u_xbar_b.g_word[1]``, from ``u_arbiter_b.bank_valid[2]``
+   * - Setup, shift, slow
+     - +1.427
+     - ``g_lane[1].u_lane.phase[15]``, from ``u_ahb.integ_len_q[3]``
+   * - Hold, func, fast
+     - +0.044
+     - ``g_dump[0].u_buffer.u_macro/A_DIN[16]``, from ``u_dump.wr_data[16]``
+   * - Hold, shift, fast
+     - +0.099
+     - scan data input of ``g_lane[0].u_lane.u_fetch_a.buffer[17]``, from
+       ``buffer[57]``
+   * - Recovery, func, slow
+     - +1.987
+     - ``u_arbiter_b.bank_data[82]``, from ``u_clock_reset.region_ready[2]``
+   * - Removal, func, fast
+     - +0.213
+     - ``u_xbar_b.word_data[15]``, from ``u_clock_reset.region_ready[2]``
+
+The README had given +0.688 ns as the setup figure of 2.1, which is the worst
+``clk_core`` end, while ``runs/signoff.csv`` gives sign-off's
+``setup_slack_ns`` of +0.665 ns at ``hresp``. The README now gives both with
+their ends, and ``runs/runs.rst`` gives +0.688 ns in its ``clk_core`` column.
+
 Power by group
 ~~~~~~~~~~~~~~
 

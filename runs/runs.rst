@@ -3,7 +3,12 @@ Runs
 
 Each row is one run of the flow or of the sign-off command that decided
 something. Slacks are at the slow corner unless marked, in ns. A dash is a
-figure that the stage does not give yet.
+figure that the stage does not give yet. Cells are placed cells without fill.
+For the 2.1 layout (final DEF
+``76ae39a8...``) the ``clk_core`` column gives +0.688 ns, at the gate of
+``u_xbar_b.g_word[1]``. Sign-off's ``setup_slack_ns`` of that layout,
++0.665 ns, lies at the output ``hresp`` on ``hclk``, and the row of
+``6acefbb`` gives that figure (all clocks).
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +286,7 @@ figure that the stage does not give yet.
    * - ``2026-12-26-release-2-1`` (``--record`` run, before the capacitance ECO)
      - ``6acefbb``
      - full sign-off; ``electrical`` fails, 308.9 fF against 300 fF
-     - +0.665
+     - +0.665 (all clocks)
      - 0
      - +0.044
      - -
@@ -291,7 +296,7 @@ figure that the stage does not give yet.
    * - ``2026-12-26-release-2-1`` (first ``--release`` run, clean ``make signoff`` cut)
      - ``497cfa0``
      - clean ``make signoff``: flow and own checks pass, its sign-off step cut; ``--release`` SIGNOFF PASS
-     - +0.665
+     - +0.688
      - 0
      - +0.044
      - -
@@ -301,20 +306,40 @@ figure that the stage does not give yet.
    * - ``2026-12-26-release-2-1`` (clean ``make signoff`` and ``--release`` on the split bench)
      - ``22c034d``
      - clean ``make signoff`` SIGNOFF PASS; ``--release`` SIGNOFF PASS
-     - +0.665
+     - +0.688
      - 0
      - +0.044
      - -
      - 0
      - 0.716 mm2
-     - 39,958
+     - 39,948
    * - ``2026-12-26-release-2-1`` (release, clean ``make signoff`` and ``--release``)
      - ``6978453``
      - clean ``make signoff`` SIGNOFF PASS; ``--release`` SIGNOFF PASS
-     - +0.665
+     - +0.688
      - 0
      - +0.044
      - -
      - 0
      - 0.716 mm2
-     - 39,958
+     - 39,948
+   * - ``2026-12-26-grade-160-trial`` (the 2.1 RTL with ``clk_core`` at 6.25 ns)
+     - ``e53bd1b``, classes ``f3b6298``
+     - global route
+     - -0.141
+     - -0.56
+     - +0.075
+     - 380 cells over the adjusted capacity, all with free tracks
+     - -
+     - 0.733 mm2
+     - 41,494
+   * - ``2026-12-26-release-2-1`` (clean ``make signoff`` and ``--release`` with the bench for every period)
+     - ``f3b6298``
+     - clean ``make signoff`` SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +0.688
+     - 0
+     - +0.044
+     - -
+     - 0
+     - 0.716 mm2
+     - 39,948
