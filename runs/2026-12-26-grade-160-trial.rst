@@ -106,7 +106,11 @@ waits an ``hclk`` edge in that case, and the ``handoff`` run holds a hand-off
 ``irq`` with the host paused for 2 us before the host serves it. With the old
 loop and the new step, the run printed nothing in 300 s and was stopped by
 ``timeout`` (exit 124). With the new loop it ends at 448 us of simulated time
-in 0.9 s, and prints ``hand-off with the host paused``.
+in 0.9 s, and prints ``hand-off with the host paused``. The new step was seen
+to fail on a scratch copy of the AHB slave whose ``irq`` rises for one cycle
+only (``BENCH FAIL: irq fell while the host was paused``, with
+``+error_limit=100000`` so that the run reaches the step past the host's
+own ``irq`` checks, which fail first).
 
 The trial layout
 ----------------

@@ -444,6 +444,12 @@ report are these:
      - +0.213
      - ``u_xbar_b.word_data[15]``, from ``u_clock_reset.region_ready[2]``
 
+The second draw (``--seed 2``, top-level bench alone, as above) on the same
+build caught 25 of 30 (83.3%) and 19 of 20 control mutants, with the same
+survivors (1, 3, 11, 12, 28 and 100) and readings as on ``6978453``. It was
+not tuned on. The bench's new step for a hand-off with the host paused did
+not change it.
+
 The README had given +0.688 ns as the setup figure of 2.1, which is the worst
 ``clk_core`` end, while ``runs/signoff.csv`` gives sign-off's
 ``setup_slack_ns`` of +0.665 ns at ``hresp``. The README now gives both with
@@ -509,10 +515,10 @@ Not checked, or checked only in part
 * The F5 case is swept for lanes 1 and 2. Before the fix the two new failures
   came at one ``hclk`` phase, and lane 0's case is reached in one round only
   (section *Sweep of the F5 case*).
-* The bench's host loop can spin without advancing time if ``irq`` rises
-  while the host is paused. No run reaches that today (a trial of the sweep
-  with a tick 76 cycles after the stream did, and was stopped), and the bench
-  was not changed for it.
+* The bench's host loop could spin without advancing time if ``irq`` rose
+  while the host was paused. ``7bd33c3`` makes it wait an ``hclk`` edge there
+  and adds a run step that reaches the case (record *Trial of the 160 MHz
+  grade*, section *The bench's host loop*).
 * The activity study of ``tests/power`` has a window over the whole workload
   run, which is now 2.0 ms long. Its whole-run figures in the power records
   are from the shorter run and were not made again. Its window over records 3
