@@ -1005,12 +1005,15 @@ Sign-off of the grade
   which ``clk_core`` is the first clock at 6.25 ns. The configuration includes
   the locked ``signoff/traunsee_cor.limits.toml`` and names
   ``constraints/func_160.sdc`` and ``constraints/shift_160.sdc`` for its
-  modes. Whether the lock check takes a configuration of another name with
-  these limits is tried with ``signoff validate`` and ``--only lock`` before
-  any layout of the grade.
+  modes. Under a name of its own the lock check holds no locked limits file
+  to it, so the configuration sets ``name = "traunsee_cor"``, with which the
+  check also confirms that the locked limits are included, and each of its
+  runs gets an ``--out`` of its own.
 * A goal on ``period_ns`` (at most 6.25) fails the run if the design file
   falls back to 7.5 ns. The sign-off command then runs every bench run with
-  ``+period_ns=6.25``, at which the top-level bench passes.
+  ``+period_ns=6.25``, at which the top-level bench passes. A scratch
+  configuration of this form passed ``signoff validate`` and ``--only
+  lock,design,bench`` (record *Trial of the 160 MHz grade*).
 * ``[frozen]`` holds the grade's ports, pins, pin order and outline to the
   final DEF of 2.1, which ``make release-2.1`` rebuilds from commit
   ``6978453`` into ``build/release_2_1``, as ``make release-1.1`` does for 1.1.

@@ -204,6 +204,29 @@ at the west mouth of the channel between banks B0 and B1 and in the 8 um strip
 between the B banks and the notch wall. The placement picture shows the same
 floorplan and cell spread as 2.1.
 
+The grade's configuration
+-------------------------
+
+A scratch copy of the sign-off configuration, with a design file that sets
+``clk_core`` to 6.25 ns, the grade's constraints, a goal of ``period_ns`` at
+most 6.25 and the power goal of 58.9 mW, passed ``signoff validate``. On the
+clean build of ``8e14d20``, ``signoff run ... --only lock,design,bench`` then
+passed in 86 s, with all twelve bench runs at ``+period_ns=6.25`` through the
+sign-off command:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        18 of 18 items passed, 86 s
+   figures: bench_lane_msps=140.79 bench_workload_end_ns=2.128e+05 bench_loss_flag_cycles=21 ...
+
+Under its own name (``traunsee_cor_160``) the lock check made only its
+``files`` item, because no locked limits file has that name. With ``name =
+"traunsee_cor"`` it also made the ``limits`` item (``0 locked limits files of
+this name are not included``), so the plan names the grade's configuration
+that way.
+
 The 133 MHz build
 -----------------
 
