@@ -450,6 +450,10 @@ survivors (1, 3, 11, 12, 28 and 100) and readings as on ``6978453``. It was
 not tuned on. The bench's new step for a hand-off with the host paused did
 not change it.
 
+CI from a clean clone of ``0ab2c1a`` with an empty ``HOME`` passed all 18
+steps in 16 minutes 35 seconds (the sign-off command's function checks 412 s,
+the restart simulation's planted faults 182 s).
+
 The README had given +0.688 ns as the setup figure of 2.1, which is the worst
 ``clk_core`` end, while ``runs/signoff.csv`` gives sign-off's
 ``setup_slack_ns`` of +0.665 ns at ``hresp``. The README now gives both with
