@@ -766,18 +766,18 @@ Hold at the fast corner is met on every class, the worst at +0.075 ns (an
 SRAM write-data pin), and reset removal at +0.241 ns. The ``clk_core`` ports
 keep at least +1.485 ns (``scan_in[1]``, against its 3.0 ns budget) and
 ``por_n`` +3.970 ns. The bank grant's worst path runs from
-``u_arbiter_b.pending_bank[0]`` to ``u_arbiter_b.grant[2]``. At 133 MHz the final
-layout read within 0.1 ns of these global-route figures on the SRAM read and
+``u_arbiter_b.pending_bank[0]`` to ``u_arbiter_b.grant[2]``. At 133 MHz the
+final layout read within 0.1 ns of these global-route figures on the SRAM read and
 the lag correlator, and 0.1 ns worse on the gates.
 
-The five failing ends are lane 2's pending-model gates and tick gate. Every
-other clock gate, including the bank gates whose enables hold the regional
-reset term, keeps more than 0.6 ns. Their
+The five failing ends are lane 2's pending-model gates and tick gate. Their
 enables run from the lane's delay register through about 24 levels, but the
 loss is in the clock: the gate's clock pin is reached at 1.25 ns and the
 enable's launching flop at 3.14 ns, because each gated tree is padded below
 its gate to arrive with the other trees. The gate's setup check loses that
-1.9 ns. The SRAM read comes next. The macro's clock-to-output is 5.62 ns at
+1.9 ns. Every gate other than the pending-model and tick gates of the three
+lanes, including the bank gates whose enables hold the regional reset term,
+keeps more than 0.6 ns. The SRAM read comes next. The macro's clock-to-output is 5.62 ns at
 the slow corner with the derate, which leaves 6.25 - 5.62 - 0.225 - 0.34 =
 0.065 ns when the macro and its registers are clocked on one edge. In the trial
 the macro is reached 0.29 ns after its registers at the late and early
@@ -908,8 +908,8 @@ Cycle figures
      - 160 MHz
    * - Sample clock loss flagged (``loss_flag_cycles``)
      - 24 core cycles, 180 ns at 133 MHz and 150 ns at 160 MHz
-     - 142 ns worst by the chain above, 18.9 cycles
-     - 142 ns, 22.7 cycles
+     - 142 ns from the alive toggle's flop (the chain above), 18.9 cycles
+     - 146.6 ns from the pin with the grade's bounds (below), 23.5 cycles
    * - Clock stop acknowledged (``stop_ack_cycles``)
      - 16 core cycles
      - 10 cycles, 75 ns
