@@ -1,11 +1,10 @@
-// Lockstep testbench of the gated RTL against release 1.1
+// Lockstep testbench of the RTL against release 2.1
 
 `timescale 1ns/1ps
 
 module lockstep_tb;
 
     localparam int LANES = 3;
-    localparam realtime CORE_PERIOD = 7.5;
     localparam realtime HCLK_PERIOD = 20.0;
     localparam realtime SMP_A_PERIOD = 15.625;
     localparam realtime SMP_B_PERIOD = 15.619;
@@ -54,11 +53,21 @@ module lockstep_tb;
     int errors = 0;
     int compares = 0;
     int record_words = 0;
-    int late_joins = 0;
     int irq_rises = 0;
+    int ack_rises = 0;
 
-    // clocks
-    always #(CORE_PERIOD / 2) if (core_run) clk_core = ~clk_core;
+    // core period in ns, set by +period_ns
+    realtime core_period = 6.25;
+
+    // Stop the core clock low, after a falling edge.
+    task automatic drive_core_clock();
+        forever begin
+            #(core_period / 2);
+            if (core_run || clk_core) clk_core = ~clk_core;
+        end
+    endtask
+
+    // other clocks
     always #(HCLK_PERIOD / 2) hclk = ~hclk;
     always #(SMP_A_PERIOD / 2) if (smp_a_run) clk_smp_a = ~clk_smp_a;
     always #(SMP_B_PERIOD / 2) if (smp_b_run) clk_smp_b = ~clk_smp_b;
@@ -97,7 +106,7 @@ module lockstep_tb;
         .irq           (irq_new)
     );
 
-    r11_traunsee_cor #(.NUM_LANES(LANES)) release_1_1 (
+    r21_traunsee_cor #(.NUM_LANES(LANES)) release_2_1 (
         .clk_core      (clk_core),
         .por_n         (por_n),
         .core_epoch    (core_epoch),
@@ -141,35 +150,25 @@ module lockstep_tb;
 
     logic read_buffer = 1'b0;
 
-    // Release 1.1 writes a lane that joins at a tick ending the others' integration as a status-only
-    // record with SWITCH, where release 2.1 writes IDLE as specified (design review, fault F4). Accept
-    // exactly that header word in a buffer read: same lane and sequence, IDLE alone in 2.1, and in 1.1
-    // SWITCH without DATA or IDLE.
-    function automatic bit late_join(logic [31:0] word_new, logic [31:0] word_old);
-        return read_buffer && word_new[27:16] == 12'h100 && word_new[31:28] == word_old[31:28]
-            && word_new[15:0] == word_old[15:0] && word_old[23] && !word_old[16] && !word_old[24];
-    endfunction
-
     always @(negedge hclk) begin
         if (compare_on) begin
             compares++;
             if (readyout_new !== readyout_old || resp_new !== resp_old) begin
                 mismatch($sformatf("hreadyout %b/%b hresp %b/%b", readyout_new, readyout_old, resp_new, resp_old));
             end
-            if (rdata_new !== rdata_old && late_join(rdata_new, rdata_old)) begin
-                late_joins++;
-                $display("lockstep: late join at %0.1f ns: header %h, release 1.1 %h", $realtime, rdata_new, rdata_old);
-            end else if (rdata_new !== rdata_old) begin
-                mismatch($sformatf("hrdata %h, release 1.1 %h", rdata_new, rdata_old));
+            if (rdata_new !== rdata_old) begin
+                mismatch($sformatf("hrdata %h, release 2.1 %h", rdata_new, rdata_old));
             end
             if (irq_new !== irq_old) begin
-                mismatch($sformatf("irq %b, release 1.1 %b", irq_new, irq_old));
+                mismatch($sformatf("irq %b, release 2.1 %b", irq_new, irq_old));
             end
         end
     end
 
-    // Count the dump words read back and the interrupts, to show that the lanes ran.
+    // Count the dump words read back, the interrupts and the stop acknowledges, to show that the
+    // lanes ran and the core clock stopped.
     logic irq_last = 1'b0;
+    logic ack_last = 1'b0;
 
     always @(negedge hclk) begin
         if (read_buffer && readyout_new && !resp_new && rdata_new != '0) begin
@@ -184,6 +183,13 @@ module lockstep_tb;
         irq_last <= irq_new;
         if (irq_new && !irq_last) begin
             irq_rises++;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        ack_last <= ack_new;
+        if (ack_new && !ack_last) begin
+            ack_rises++;
         end
     end
 
@@ -241,10 +247,10 @@ module lockstep_tb;
     // one epoch tick on the core clock
     task automatic tick();
         @(posedge clk_core);
-        #1;
+        #(core_period / 4);
         core_epoch = 1'b1;
         @(posedge clk_core);
-        #1;
+        #(core_period / 4);
         core_epoch = 1'b0;
     endtask
 
@@ -265,6 +271,19 @@ module lockstep_tb;
         data = read_word;
     endtask
 
+    // Poll STATUS.CORE_READY before arming, because model and arm writes get ERROR until the core
+    // has left reset.
+    task automatic wait_core_ready();
+        logic [31:0] status;
+        for (int attempt = 0; attempt < 200; attempt++) begin
+            read(ADDR_STATUS, status);
+            if (status[2]) begin
+                return;
+            end
+        end
+        mismatch("STATUS.CORE_READY still 0 after 200 reads");
+    endtask
+
     // read the records of every buffer that the host owns, then release it
     task automatic drain();
         logic [31:0] status;
@@ -280,9 +299,59 @@ module lockstep_tb;
         end
     endtask
 
+    // a rare event, then the models armed again
+    task automatic rare_event(int kind);
+        case (kind)
+            0: stop_core();
+            1: begin
+                smp_a_run = 1'b0;
+                #($urandom_range(300, 2000) * 1ns);
+                smp_a_run = 1'b1;
+            end
+            2: begin
+                smp_b_run = 1'b0;
+                #($urandom_range(300, 2000) * 1ns);
+                smp_b_run = 1'b1;
+            end
+            3: begin
+                transfer(1'b1, ADDR_CTRL, 32'((1 << LANES) - 1) | 32'h100);
+                repeat (6) @(posedge hclk);
+                transfer(1'b1, ADDR_CTRL, 32'((1 << LANES) - 1));
+            end
+            4: begin
+                transfer(1'b1, ADDR_CTRL, 32'($urandom_range(0, (1 << LANES) - 1)));
+                transfer(1'b1, ADDR_CTRL, 32'((1 << LANES) - 1));
+            end
+            default: return;
+        endcase
+
+        // A lost sample clock ends the lanes a second time at its capture restart, about 1 us
+        // after the clock runs again, so the models are armed only after that.
+        if (kind == 1 || kind == 2) begin
+            #2us;
+        end
+        wait_core_ready();
+        for (int lane = 0; lane < LANES; lane++) begin
+            load_model(lane);
+        end
+    endtask
+
     // host activity between ticks: reads, releases, rewrites of models and their arms
-    task automatic host_round(int words);
-        for (int step = 0; step < words; step++) begin
+    logic round_ticked = 1'b0;
+
+    // Take the round's event between two host steps once its time has come, and go on at a slower
+    // pace after the burst until the round's tick, so that the records of the round's later
+    // integrations are read too.
+    task automatic host_round(int words, int kind, realtime event_time);
+        bit event_done = 1'b0;
+        for (int step = 0; step < words || !round_ticked || !event_done; step++) begin
+            if (!event_done && $realtime >= event_time) begin
+                rare_event(kind);
+                event_done = 1'b1;
+            end
+            if (step >= words) begin
+                repeat ($urandom_range(0, 40)) @(posedge hclk);
+            end
             case ($urandom_range(0, 9))
                 0, 1: drain();
                 2: transfer(1'b0, ADDR_BUFFERS + 13'($urandom_range(0, 511) * 4), '0);
@@ -297,15 +366,54 @@ module lockstep_tb;
         end
     endtask
 
-    initial begin
+    // Accept a period in ns of digits and at most one point, between 1 and 100 ns.
+    function automatic bit period_valid(string text);
+        int points = 0;
+        int digits = 0;
+        for (int index = 0; index < text.len(); index++) begin
+            if (text[index] == ".") begin
+                points++;
+            end else if (text[index] >= "0" && text[index] <= "9") begin
+                digits++;
+            end else begin
+                return 1'b0;
+            end
+        end
+        return points <= 1 && digits > 0 && text.atoreal() >= 1.0 && text.atoreal() <= 100.0;
+    endfunction
+
+    string event_names[6] = '{"clock stop", "sample clock A lost", "sample clock B lost", "soft reset",
+                              "lanes off and on", "no event"};
+
+    initial begin : stimulus
         int seed;
         int rounds;
+        int kind;
+        int tick_cycles;
+        realtime event_time;
+        string period_text;
+
+        // Take the core period. A bad one ends the run with its closing line before the core clock
+        // starts.
+        if ($value$plusargs("period_ns=%s", period_text)) begin
+            if (!period_valid(period_text)) begin
+                $display("lockstep: ERROR: +period_ns=%s is not a period between 1 and 100 ns", period_text);
+                $display("BENCH FAIL");
+                $finish;
+                disable stimulus;
+            end
+            core_period = period_text.atoreal();
+        end
+        fork
+            drive_core_clock();
+        join_none
+
         if ($value$plusargs("seed=%d", seed)) begin
             void'($urandom(seed));
         end
         rounds = 24;
         void'($value$plusargs("rounds=%d", rounds));
-        $display("lockstep: %0d lanes, %0d rounds", LANES, rounds);
+        $display("lockstep: %0d lanes, %0d rounds, clk_core period %0.3f ns", LANES, rounds, core_period);
 
         // power-on reset
         #($urandom_range(100, 140) * 1ns);
@@ -317,55 +425,45 @@ module lockstep_tb;
         transfer(1'b1, ADDR_INTEG_LEN, 32'd4096 + 32'($urandom_range(0, 3) * 1024));
         transfer(1'b1, ADDR_THRESHOLD, 32'h0000_0E02);
         transfer(1'b1, ADDR_IRQ_ENABLE, 32'h1F);
+        wait_core_ready();
         for (int lane = 0; lane < LANES; lane++) begin
             load_model(lane);
         end
         transfer(1'b1, ADDR_CTRL, 32'((1 << LANES) - 1));
 
+        // Space the ticks by 62.25 us, so that integrations of up to 7,168 samples end by their
+        // length at any core period, and by no fewer than 8,300 core cycles, because a tick closer
+        // than 8,192 cycles to the last one is ignored.
+        tick_cycles = int'($ceil(62250.0 / core_period));
+        if (tick_cycles < 8300) begin
+            tick_cycles = 8300;
+        end
+
+        // Take a rare event in every second round, each kind once in the first ten rounds and then
+        // at random: a clock stop, a lost sample clock, a soft reset, a lane off and on. The round
+        // between lets an integration of up to 7,168 samples end by its length. An event falls
+        // between 10% and 65% of its round, so that a soft reset mostly leaves the 16 us before the
+        // next tick that avoid an OVERRUN.
         for (int round = 0; round < rounds; round++) begin
+            kind = round % 2 == 0 ? 5 : round < 10 ? round / 2 : $urandom_range(0, 7);
+            event_time = $realtime + tick_cycles * core_period * $urandom_range(10, 65) / 100.0;
+            round_ticked = 1'b0;
             fork
                 begin
-                    repeat (8300) @(posedge clk_core);
+                    repeat (tick_cycles) @(posedge clk_core);
                     tick();
+                    round_ticked = 1'b1;
                 end
-                host_round($urandom_range(20, 60));
+                host_round($urandom_range(20, 60), kind, event_time);
             join
-            $display("lockstep: round %0d at %0.1f us, %0d compares, %0d errors", round, $realtime / 1000.0,
-                     compares, errors);
-
-            // rare events: a clock stop, a lost sample clock, a soft reset, a lane off and on
-            case ($urandom_range(0, 7))
-                0: stop_core();
-                1: begin
-                    smp_a_run = 1'b0;
-                    #($urandom_range(300, 2000) * 1ns);
-                    smp_a_run = 1'b1;
-                end
-                2: begin
-                    smp_b_run = 1'b0;
-                    #($urandom_range(300, 2000) * 1ns);
-                    smp_b_run = 1'b1;
-                end
-                3: begin
-                    transfer(1'b1, ADDR_CTRL, 32'((1 << LANES) - 1) | 32'h100);
-                    repeat (6) @(posedge hclk);
-                    transfer(1'b1, ADDR_CTRL, 32'((1 << LANES) - 1));
-                    for (int lane = 0; lane < LANES; lane++) begin
-                        load_model(lane);
-                    end
-                end
-                4: begin
-                    transfer(1'b1, ADDR_CTRL, 32'($urandom_range(0, (1 << LANES) - 1)));
-                    transfer(1'b1, ADDR_CTRL, 32'((1 << LANES) - 1));
-                end
-                default: ;
-            endcase
+            $display("lockstep: round %0d at %0.1f us, %0d compares, %0d errors, %s", round, $realtime / 1000.0,
+                     compares, errors, event_names[kind < 5 ? kind : 5]);
         end
 
         repeat (20) @(posedge hclk);
-        $display("lockstep: %0d compares, %0d errors, %0d nonzero dump words read, %0d interrupts, %0d late joins",
-                 compares, errors, record_words, irq_rises, late_joins);
-        if (errors == 0 && compares > 1000 && record_words > 100) begin
+        $display("lockstep: %0d compares, %0d errors, %0d nonzero dump words read, %0d interrupts, %0d stop acknowledges",
+                 compares, errors, record_words, irq_rises, ack_rises);
+        if (errors == 0 && compares > 1000 && record_words > 100 && ack_rises > 0) begin
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL");

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# Planted enable faults for the lockstep run
+# Planted faults for the lockstep run
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${LOCKSTEP_PLANT_BUILD:-$root/build/lockstep_plants}
+period=${LOCKSTEP_PERIOD_NS:-6.25}
 
 # each plant: file, sed edit
 declare -A file edit
@@ -18,8 +19,15 @@ edit[capture_late]="s/.enable    (request || !rst_n),/.enable    (capture || !rs
 file[model_word]=cor_ahb_slave.sv
 edit[model_word]="s/.enable    (write_lane_reg\[lane\]\[offset\] || !rst_n),/.enable    (write_lane_reg[lane][3 - offset] || !rst_n),/"
 
+# The acknowledge rises one core cycle late through a register on the quiet input, and falls
+# as before.
+file[stop_ack_late]=cor_clock_reset.sv
+edit[stop_ack_late]="s/^    logic       core_ready_sync;$/&\n    logic       quiet_late;/
+s/core_stop_ack <= core_stop \& (core_stop_ack | core_quiet);/core_stop_ack <= core_stop \& (core_stop_ack | quiet_late);\n            quiet_late <= core_quiet;/"
+
+echo "plant: clk_core period $period ns, builds in $work"
 status=0
-for name in word_pointer header_every_step reference_again capture_late model_word; do
+for name in word_pointer header_every_step reference_again capture_late model_word stop_ack_late; do
     copy=$work/$name
     rm -rf "$copy"
     mkdir -p "$copy"
@@ -31,11 +39,19 @@ for name in word_pointer header_every_step reference_again capture_late model_wo
         continue
     fi
     echo "plant: $name in ${file[$name]}"
-    if LOCKSTEP_RTL_ROOT=$copy LOCKSTEP_BUILD=$copy/build LOCKSTEP_SEEDS=1 bash "$root/tests/lockstep/run.sh" > "$copy/run.log" 2>&1; then
+    diff "$root/rtl/${file[$name]}" "$copy/rtl/${file[$name]}" | grep '^[<>]' | sed "s/^/plant:   /"
+
+    # Count a plant as caught only by a mismatch at the ports, never by a failed build.
+    if LOCKSTEP_RTL_ROOT=$copy LOCKSTEP_BUILD=$copy/build LOCKSTEP_SEEDS=1 LOCKSTEP_PERIOD_NS=$period \
+        bash "$root/tests/lockstep/run.sh" > "$copy/run.log" 2>&1; then
         echo "plant: $name was not caught"
         status=1
+    elif ! grep -q '^lockstep: ERROR at' "$copy/run.log"; then
+        tail -n 5 "$copy/run.log" | sed "s/^/plant:   /"
+        echo "plant: $name failed without a mismatch, see $copy/run.log"
+        status=1
     else
-        grep -m 1 '^lockstep: ERROR' "$copy/run.log" | sed "s/^/plant: $name caught, /"
+        grep -m 1 '^lockstep: ERROR at' "$copy/run.log" | sed "s/^/plant: $name caught, /"
     fi
 done
 [[ $status -eq 0 ]] && echo "PLANTS CAUGHT" || echo "PLANTS FAIL"
