@@ -3,7 +3,6 @@
 
 module xprop_tb;
 
-    localparam realtime CORE_PERIOD = 7.5;
     localparam realtime HCLK_PERIOD = 20.0;
     localparam realtime SMP_A_PERIOD = 15.625;
     localparam realtime SMP_B_PERIOD = 15.5;
@@ -114,7 +113,31 @@ module xprop_tb;
         $display("xprop: inputs driven, por_n low at %0.1f ns", $realtime);
     end
 
-    always #(CORE_PERIOD / 2) if (por_n !== 1'bx) clk_core = ~clk_core;
+    // Take the core period from +period_ns before the first edge. A period that can put an
+    // edge 0.3 ns after a whole nanosecond is refused, because the outputs are sampled there.
+    realtime core_period = 6.25;
+    int      core_half_ps;
+
+    initial begin
+        bit clash;
+        void'($value$plusargs("period_ns=%f", core_period));
+        core_half_ps = int'(core_period * 500.0);
+        clash = 1'b0;
+        for (int step = 0; step < 1000; step++) begin
+            if ((step * core_half_ps) % 1000 == 300) begin
+                clash = 1'b1;
+            end
+        end
+        $display("xprop: clk_core period %0.3f ns", core_half_ps / 500.0);
+        if (core_half_ps < 500 || core_half_ps > 10000 || clash) begin
+            $display("xprop: FAIL clk_core period %0.3f ns, expected 1 to 20 ns with no edge on a sample",
+                     core_period);
+            $display("XPROP FAIL");
+            $finish;
+        end
+        forever #(core_half_ps / 1000.0) if (por_n !== 1'bx) clk_core = ~clk_core;
+    end
+
     always #(HCLK_PERIOD / 2) if (por_n !== 1'bx) hclk = ~hclk;
     always #(SMP_A_PERIOD / 2) if (por_n !== 1'bx) clk_smp_a = ~clk_smp_a;
     always #(SMP_B_PERIOD / 2) if (por_n !== 1'bx) clk_smp_b = ~clk_smp_b;
