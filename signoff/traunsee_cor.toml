@@ -9,18 +9,23 @@ synth = "build/synth/traunsee_cor.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
-# Release 2.0 is laid out afresh and keeps the block's ports, pins, pin order and outline of
-# release 1.1, whose final DEF make release-1.1 rebuilds from its release commit
+# The 160 MHz grade is laid out afresh and keeps the block's ports, pins, pin order and outline
+# of release 2.1, whose final DEF make release-2.1 rebuilds from its release commit
 [frozen]
-start = "build/release_1_1/build/flow/results/ihp-sg13g2/traunsee_cor/eco/6_final.def"
+start = "build/release_2_1/build/flow/results/ihp-sg13g2/traunsee_cor/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a drop-in for release 1.1: the chip floorplan does not change"
+reason = "a drop-in for release 2.1 at a faster core clock: the chip floorplan does not change"
 
-# Power on the workload, set from the breakdown of release 1.1 before the gated RTL (record
-# Power breakdown of release 1.1 under the workload, section Goal for the gated revision)
+# The core clock of the grade, so that a design file at 7.5 ns fails the run
+[[goal]]
+figure = "period_ns"
+max = 6.25
+
+# Power on the workload, set from release 2.1's breakdown with each group scaled by its own
+# clock's rate before the grade's first layout (plan, section Power goal)
 [[goal]]
 figure = "power_mw"
-max = 55.0
+max = 58.9
 
 [[mode]]
 name = "func"
@@ -51,18 +56,25 @@ reason = "the slave serves single transfers without wait states, so burst, prote
 workload = "test=workload"
 to_ns = "workload_end_ns"
 
-# The gated RTL in lockstep with release 1.1 on one stimulus, every output compared at every
-# edge, so that a fault in a gate's enable shows at the ports
+# The grade's RTL in lockstep with release 2.1 on one stimulus at 6.25 ns, every output compared
+# at every edge, so that a change for timing that shows at the ports fails
 [[extra_bench]]
 top = "lockstep_tb"
-files = ["tests/fixtures/release_1_1/r11_cor_sync.sv", "tests/fixtures/release_1_1/r11_cor_reset_sync.sv",
-         "tests/fixtures/release_1_1/r11_cor_clock_gate.sv", "tests/fixtures/release_1_1/r11_cor_sram_2p.sv",
-         "tests/fixtures/release_1_1/r11_cor_clock_reset.sv", "tests/fixtures/release_1_1/r11_cor_capture.sv",
-         "tests/fixtures/release_1_1/r11_cor_timebase.sv", "tests/fixtures/release_1_1/r11_cor_bank_arbiter.sv",
-         "tests/fixtures/release_1_1/r11_cor_read_xbar.sv", "tests/fixtures/release_1_1/r11_cor_lane_fetch.sv",
-         "tests/fixtures/release_1_1/r11_cor_lane_correlator.sv", "tests/fixtures/release_1_1/r11_cor_lane.sv",
-         "tests/fixtures/release_1_1/r11_cor_dump.sv", "tests/fixtures/release_1_1/r11_cor_ahb_slave.sv",
-         "tests/fixtures/release_1_1/r11_traunsee_cor.sv", "tests/lockstep/lockstep_tb.sv"]
+files = ["tests/fixtures/release_2_1/r21_cor_sync.sv",
+         "tests/fixtures/release_2_1/r21_cor_reset_sync.sv",
+         "tests/fixtures/release_2_1/r21_cor_clock_gate.sv",
+         "tests/fixtures/release_2_1/r21_cor_sram_2p.sv",
+         "tests/fixtures/release_2_1/r21_cor_clock_reset.sv",
+         "tests/fixtures/release_2_1/r21_cor_capture.sv",
+         "tests/fixtures/release_2_1/r21_cor_timebase.sv",
+         "tests/fixtures/release_2_1/r21_cor_bank_arbiter.sv",
+         "tests/fixtures/release_2_1/r21_cor_read_xbar.sv",
+         "tests/fixtures/release_2_1/r21_cor_lane_fetch.sv",
+         "tests/fixtures/release_2_1/r21_cor_lane_correlator.sv",
+         "tests/fixtures/release_2_1/r21_cor_lane.sv",
+         "tests/fixtures/release_2_1/r21_cor_dump.sv",
+         "tests/fixtures/release_2_1/r21_cor_ahb_slave.sv",
+         "tests/fixtures/release_2_1/r21_traunsee_cor.sv", "tests/lockstep/lockstep_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 timescale = "1ns/1ps"
 
