@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 7.5,
-      "target_ns": 7.5
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "hclk",

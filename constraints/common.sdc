@@ -138,3 +138,7 @@ foreach {launch capture} {
     # Drop hold across the crossing, because the two clocks have no fixed phase.
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
+
+# alive toggles into the loss monitors
+# Bound the alive toggle's crossing to 1.0 ns, because the loss flag's chain from the sample clock pin to irq must stay within 24 core cycles, 150 ns at 6.25 ns.
+set_max_delay 1.0 -ignore_clock_latency -from [get_cells {u_capture_a.alive* u_capture_b.alive*}] -to [get_cells u_clock_reset.g_antenna*.u_alive_sync.stage1*]

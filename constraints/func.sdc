@@ -1,5 +1,5 @@
 # Traunsee-COR functional mode
 
 set mode func
-set core_period 7.5
+set core_period 6.25
 source constraints/common.sdc
