@@ -32,6 +32,7 @@ proc fail {text} {
 # insertion and skew targets in ns
 set targets {clk_core {3.5 0.6} hclk {2.7 0.6} clk_smp_a {3.5 0.5} clk_smp_b {3.5 0.5}}
 set sram_skew 0.15
+set sram_lead {0.30 0.50}
 set fanout_limit 8
 
 proc pin_name {inst pin} {
@@ -102,13 +103,14 @@ dict for {clock target} $targets {
     }
 }
 
-# each ring SRAM's clock pin against its read-data registers
+# each ring SRAM's clock lead on its read-data registers, and their spread
 set srams 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || ![regexp {g_ring\\?\[(\d+)\\?\]\.u_bank_(a|b)} [$inst getName] -> bank antenna]} {
         continue
     }
-    set arrivals [list [late_arrival $inst B_CLK]]
+    set macro_arrival [late_arrival $inst B_CLK]
+    set arrivals {}
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
             continue
@@ -120,14 +122,19 @@ foreach inst [$block getInsts] {
             }
         }
     }
+    if {[llength $arrivals] != 32} {
+        fail "[$inst getName] feeds [llength $arrivals] read registers straight, not 32"
+        continue
+    }
     set arrivals [lsort -real $arrivals]
     set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
-    puts [format "clock check: %s with %d read registers, local skew %.3f ns" [$inst getName] [expr {[llength $arrivals] - 1}] $spread]
-    if {[llength $arrivals] != 33} {
-        fail "[$inst getName] feeds [expr {[llength $arrivals] - 1}] read registers straight, not 32"
-    }
+    set lead [expr {[tcl::mathop::+ {*}$arrivals] / 32.0 - $macro_arrival}]
+    puts [format "clock check: %s clocked %.3f ns before its 32 read registers, which spread over %.3f ns" [$inst getName] $lead $spread]
     if {$spread > $sram_skew} {
-        fail "[$inst getName] has a local skew of [format %.3f $spread] ns, beyond $sram_skew"
+        fail "[$inst getName]'s read registers spread over [format %.3f $spread] ns, beyond $sram_skew"
+    }
+    if {$lead < [lindex $sram_lead 0] || $lead > [lindex $sram_lead 1]} {
+        fail "[$inst getName] is clocked [format %.3f $lead] ns before its read registers, outside $sram_lead ns"
     }
     incr srams
 }
