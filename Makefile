@@ -63,21 +63,19 @@ global-route: flow-global-route
 
 route: flow-route
 
-# Trial of the 160 MHz grade on the same RTL, floorplan and clock plan, through global route, in a
-# variant and build folders of its own.
-GRADE_SETTINGS = FLOW_VARIANT=grade160 SYNTH_DIR=build/synth_grade160 FUNC_SDC=constraints/func_160.sdc
+# Layout through global route with its path classes, picture and congestion map, on which a
+# change to the floorplan, the trees or the constraints is judged before detailed routing
+.PHONY: route-trial
 
-GRADE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/traunsee_cor/grade160
-GRADE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/traunsee_cor/grade160
+TRIAL_PICTURES = build/pictures_trial
 
-.PHONY: grade-trial
-grade-trial:
-	$(MAKE) --no-print-directory global-route $(GRADE_SETTINGS)
-	$(MAKE) --no-print-directory flow-run-path_classes STAGE=5_1_grt $(GRADE_SETTINGS)
-	$(MAKE) --no-print-directory flow-run-write_stage_def STAGE=5_1_grt $(GRADE_SETTINGS)
-	$(MAKE) --no-print-directory picture PICTURE_STAGE=5_1_grt PICTURES_DIR=build/pictures_grade160 $(GRADE_SETTINGS)
-	python3 flow/congestion_map.py $(GRADE_RESULTS)/5_1_grt.def \
-		$(GRADE_REPORTS)/congestion_post_recover_power.rpt build/pictures_grade160/congestion.png
+route-trial: global-route
+	$(MAKE) --no-print-directory flow-run-path_classes STAGE=5_1_grt
+	$(MAKE) --no-print-directory flow-run-write_stage_def STAGE=5_1_grt
+	$(MAKE) --no-print-directory picture PICTURE_STAGE=5_1_grt PICTURES_DIR=$(TRIAL_PICTURES)
+	python3 flow/congestion_map.py $(FLOW_RESULTS)/5_1_grt.def \
+		$(FLOW_WORK)/reports/ihp-sg13g2/traunsee_cor/$(FLOW_VARIANT)/congestion_post_recover_power.rpt \
+		$(TRIAL_PICTURES)/congestion.png
 
 final: flow-finish
 	$(MAKE) --no-print-directory flow-run-stage_report STAGE=6_final LOG_STEM=report_6_final
@@ -123,7 +121,13 @@ gds-check: $(FINAL_SOURCE)
 		--outline flow/outline.tcl --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 		$(foreach lef,$(GDS_CHECK_LEFS),--lef $(lef))
 
-layout-checks: backend-checks clock-corners gds-check
+layout-checks: backend-checks clock-corners gds-check loss-chain
+
+# loss flag chain of each antenna on the final database
+.PHONY: loss-chain
+
+loss-chain: $(FINAL_SOURCE)
+	$(FINAL_RUN) flow-run-check_loss_chain
 
 # the final netlist against the RTL
 equivalence-final: $(FINAL_SOURCE)
@@ -183,7 +187,7 @@ picture:
 	@echo "picture: $(PICTURES_DIR)/layout.png, the README's copy is doc/images/layout.png"
 
 # the whole flow, then every sign-off check, after release 1.1 is rebuilt for the frozen check
-signoff: release-1.1 final backend-checks layout-checks scan-sim xprop-sim restart-sim views-check equivalence-final
+signoff: release-1.1 release-2.1 final backend-checks layout-checks scan-sim xprop-sim restart-sim views-check equivalence-final
 	signoff run signoff/traunsee_cor.toml --out build/signoff/full
 
 # Release 1.1 rebuilt from its release commit, in a folder of its own, exactly as that commit's
@@ -215,6 +219,32 @@ $(RELEASE_1_1_DIR)/def.md5:
 		|| { echo "release-1.1: the release 1.1 DEF differs from the released one"; exit 1; }
 	mv $@.new $@
 	@echo "release-1.1: releases 1.0 and 1.1 rebuilt from $(RELEASE_1_1_COMMIT) with their released DEFs"
+
+# Release 2.1 rebuilt from its release commit in the same way: its flow at the release run's 8
+# threads, and its final DEF checked against the released one. The grade's frozen check starts
+# from that DEF.
+.PHONY: release-2.1
+
+RELEASE_2_1_COMMIT = 6978453
+RELEASE_2_1_DIR = build/release_2_1
+RELEASE_2_1_RESULTS = $(RELEASE_2_1_DIR)/build/flow/results/ihp-sg13g2/traunsee_cor
+RELEASE_2_1_THREADS = 8
+RELEASE_2_1_DEF_MD5 = 76ae39a84de4fac39bcb51f9f51b9334
+
+release-2.1: $(RELEASE_2_1_DIR)/def.md5
+
+$(RELEASE_2_1_DIR)/def.md5:
+	rm -rf $(RELEASE_2_1_DIR)
+	mkdir -p $(RELEASE_2_1_DIR)
+	git archive $(RELEASE_2_1_COMMIT) | tar -x -C $(RELEASE_2_1_DIR)
+	$(MAKE) --no-print-directory -C $(RELEASE_2_1_DIR) final NUM_CORES=$(RELEASE_2_1_THREADS) \
+		> $(RELEASE_2_1_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_2_1_DIR)/make.log; exit 1; }
+	cd $(RELEASE_2_1_RESULTS) && md5sum base/6_final.def > $(CURDIR)/$@.new
+	cat $@.new
+	echo "$(RELEASE_2_1_DEF_MD5)  base/6_final.def" | cmp - $@.new \
+		|| { echo "release-2.1: the release 2.1 DEF differs from the released one"; exit 1; }
+	mv $@.new $@
+	@echo "release-2.1: release 2.1 rebuilt from $(RELEASE_2_1_COMMIT) with its released DEF"
 
 # scan shift of the final netlist, unknown outputs after reset in the RTL and the netlist, and
 # the clock restarts with and without planted faults
