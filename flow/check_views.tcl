@@ -518,7 +518,9 @@ write_text [file join $work plan] $plan
 
 # Write the view's constraints without the port delays and the board drivers, because the
 # timing model was written without the drivers and both sides time each port on its own. Leave
-# out the design name too, because the wrapper of the Liberty view has a top of its own.
+# out the design name too, because the wrapper of the Liberty view has a top of its own, and
+# exceptions between the block's own cells, which the timing model cannot name and no port path
+# crosses.
 set kept {}
 set command ""
 foreach line [split [read_text $views/${design}_$mode.sdc] "\n"] {
@@ -526,7 +528,9 @@ foreach line [split [read_text $views/${design}_$mode.sdc] "\n"] {
     if {[string index $line end] eq "\\" || ![info complete $command]} {
         continue
     }
-    if {![regexp {^\s*(set_input_delay|set_output_delay|set_driving_cell|current_design)\M} $command]} {
+    set internal [expr {[regexp {^\s*(set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\M} $command] &&
+        [regexp {\mget_(cells|pins)\M} $command]}]
+    if {!$internal && ![regexp {^\s*(set_input_delay|set_output_delay|set_driving_cell|current_design)\M} $command]} {
         append kept $command
     }
     set command ""
