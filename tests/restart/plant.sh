@@ -6,7 +6,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 plants=${RESTART_PLANT_BUILD:-$root/build/restart_plants}
 export RESTART_SEEDS=${RESTART_SEEDS:-1}
 export RESTART_COUNT=${RESTART_COUNT:-10}
-export RESTART_BUILD_JOBS=${RESTART_BUILD_JOBS:-3}
+export RESTART_BUILD_JOBS=${RESTART_BUILD_JOBS:-1}
+export RESTART_PERIOD_NS=${RESTART_PERIOD_NS:-6.25}
 parallel=${RESTART_PLANT_JOBS:-4}
 seed=${RESTART_SEEDS%% *}
 resume_limit=64
@@ -20,6 +21,8 @@ fail() {
 [[ $RESTART_SEEDS == "$seed" ]] || fail "give one seed in RESTART_SEEDS, found: $RESTART_SEEDS"
 [[ $parallel =~ ^[1-4]$ ]] || fail "RESTART_PLANT_JOBS must be 1 to 4, found: $parallel"
 [[ $RESTART_BUILD_JOBS =~ ^[1-4]$ ]] || fail "RESTART_BUILD_JOBS must be 1 to 4, found: $RESTART_BUILD_JOBS"
+((RESTART_BUILD_JOBS * parallel <= 4)) ||
+    fail "RESTART_BUILD_JOBS times RESTART_PLANT_JOBS must be 4 or less, found: $RESTART_BUILD_JOBS x $parallel"
 for source in "$root"/rtl/*.sv "$root/tests/restart/run.sh" "$root/tests/restart/restart_tb.sv"; do
     [[ -f $source ]] || fail "missing $source"
 done
@@ -29,7 +32,7 @@ done
 # scoreboard ("check NAME"). Both antennas use the capture unit, so a fault planted there
 # must count on both sample rows.
 all_faults=(control lost duplicated corrupted resume rewrite repeat dump_twice dump_short
-    dump_pause dump_read handoff release crossbar stop_ack quiet single_stop)
+    dump_pause dump_read handoff release drop_free crossbar stop_ack quiet single_stop)
 declare -A file where evidence
 
 file[lost]=rtl/cor_capture.sv
@@ -79,6 +82,10 @@ evidence[handoff]="check dump hand-off"
 file[release]=rtl/cor_dump.sv
 where[release]="core end: release seen on a rising toggle only"
 evidence[release]="check dump release"
+
+file[drop_free]=rtl/cor_dump.sv
+where[drop_free]="buffer choice: drop when the last buffer is held"
+evidence[drop_free]="check dropped integrations"
 
 file[crossbar]=rtl/cor_read_xbar.sv
 where[crossbar]="read crossbar: data of every valid bank"
@@ -159,6 +166,10 @@ plant_handoff() {
 
 plant_release() {
     sed -i 's/end else if (release_sync\[buffer\] != release_seen\[buffer\]) begin/end else if (release_sync[buffer] \&\& !release_seen[buffer]) begin/' "$1"
+}
+
+plant_drop_free() {
+    sed -i 's/if (core_owns\[!last_buffer\]) begin/if (core_owns[last_buffer]) begin/' "$1"
 }
 
 plant_crossbar() {
@@ -277,10 +288,10 @@ judge() {
     done
 }
 
-# Run one copy and note its exit code and time.
+# Run one copy in its own build folder and note its exit code and time.
 run_copy() {
     local fault=$1 copy=$plants/$1 start=$SECONDS code
-    bash "$copy/tests/restart/run.sh" > "$copy/run.log" 2>&1
+    RESTART_BUILD=$copy/build/restart bash "$copy/tests/restart/run.sh" > "$copy/run.log" 2>&1
     code=$?
     echo "$code $((SECONDS - start))" > "$copy/finished"
     echo "plant: $fault: finished after $((SECONDS - start)) s with exit code $code"
@@ -297,7 +308,7 @@ else
     done
 fi
 
-echo "plant: copies in $plants, seed $seed, $RESTART_COUNT restarts of each clock, $parallel runs at once"
+echo "plant: copies in $plants, seed $seed, $RESTART_COUNT restarts of each clock, clk_core at $RESTART_PERIOD_NS ns, $parallel runs at once"
 mkdir -p "$plants" || fail "cannot make $plants"
 status=0
 declare -A seen result seconds

@@ -19,6 +19,8 @@ module restart_tb;
     localparam int MAX_MODELS = 1024;
     localparam int READ_DEPTH = 8;
     localparam int RELEASE_LIMIT = 32;
+    localparam int CROSSING_LIMIT = 5;
+    localparam int HCLK_PERIOD_PS = 20_000;
     localparam realtime HANDOFF_LIMIT = 20_000.0;
 
     // register map
@@ -96,6 +98,10 @@ module restart_tb;
     logic clk_smp_b = 1'b0;
     bit   clock_run [3] = '{1'b1, 1'b1, 1'b1};
 
+    // clk_core period, set by +period_ns before the first edge
+    realtime core_period = 6.25;
+    int      core_period_ps = 6250;
+
     initial begin
         #(3.1);
         forever begin
@@ -103,13 +109,20 @@ module restart_tb;
         end
     end
 
+    // Split an odd period in picoseconds into two unequal halves to keep it exact.
     initial begin
         #(1.7);
         forever begin
             if (!clock_run[CORE]) begin
                 wait (clock_run[CORE]);
             end
-            #(3.75) clk_core = ~clk_core;
+            delay_ps(core_period_ps / 2);
+            clk_core = ~clk_core;
+            if (!clock_run[CORE]) begin
+                wait (clock_run[CORE]);
+            end
+            delay_ps(core_period_ps - core_period_ps / 2);
+            clk_core = ~clk_core;
         end
     end
 
@@ -738,14 +751,24 @@ module restart_tb;
         end
     endtask
 
-    // epoch ticks, at least 8,192 core cycles apart
+    // Space the epoch ticks 66 to 73.5 us apart, a little over one integration, at any core
+    // period. They stay at least 8,800 core cycles apart, above the 8,192 that the core ignores.
     int     ticks_issued = 0;
     bit     ticks_on = 1'b0;
 
     initial begin
+        int tick_shortest;
+        int tick_longest;
         wait (ticks_on);
+        tick_shortest = (66_000_000 + core_period_ps - 1) / core_period_ps;
+        tick_longest = 73_500_000 / core_period_ps;
+        if (tick_shortest < 8800) begin
+            tick_shortest = 8800;
+            tick_longest = 9800;
+        end
+        $display("epoch ticks %0d to %0d core cycles apart", tick_shortest, tick_longest);
         forever begin
-            repeat (random_range(8800, 9800)) @(posedge clk_core);
+            repeat (random_range(tick_shortest, tick_longest)) @(posedge clk_core);
             @(negedge clk_core);
             core_epoch = 1'b1;
             ticks_issued++;
@@ -813,11 +836,45 @@ module restart_tb;
     bit      host_on = 1'b0;
     bit      host_idle = 1'b1;
 
+    // port view of hand-offs, releases and drops, in clk_core edges counted by the bench
+    int      integration_buffer [int];
+    int      integration_handoff_floor [int];
+    int      integration_release_cycle [int];
+    int      handoff_floor [2];
+    int      irq_low_floor = 0;
+    int      drop_read_count [$];
+    int      drop_read_floor [$];
+    int      drops_expected = 0;
+    int      drops_unexpected = 0;
+    bit      drops_checked = 1'b0;
+
+    // An event in the core reaches the hclk registers and irq within CROSSING_LIMIT hclk
+    // cycles. An event not yet seen there therefore lies at or after the core edge returned here.
+    function automatic int crossing_floor();
+        return core_cycle - (CROSSING_LIMIT * HCLK_PERIOD_PS + core_period_ps - 1) / core_period_ps - 1;
+    endfunction
+
+    // With only READY enabled, irq low means that no hand-off is waiting.
+    always @(negedge hclk) begin
+        if (!irq) begin
+            irq_low_floor = crossing_floor();
+        end
+    end
+
+    task automatic read_drop_count();
+        logic [31:0] data;
+        ahb_read(REG_DROP_COUNT, data, "drop count");
+        drop_count = int'(data[15:0]);
+        drop_read_count.push_back(drop_count);
+        drop_read_floor.push_back(crossing_floor());
+    endtask
+
     task automatic read_buffer(int buffer);
         logic [31:0] words [NUM_LANES * RECORD_WORDS];
         logic [31:0] data;
         logic [15:0] sequence_number;
         int          jump;
+        int          release_cycle;
 
         host_owns[buffer] = 1'b1;
         if (!handoff_pending[buffer]) begin
@@ -844,8 +901,7 @@ module restart_tb;
                         $sformatf("%08h at word %0d", words[address], address));
             end
         end
-        ahb_read(REG_DROP_COUNT, data, "drop count");
-        drop_count = int'(data[15:0]);
+        read_drop_count();
         ahb_read(REG_SHORT_COUNT, data, "short count");
         short_count = int'(data[15:0]);
 
@@ -855,12 +911,14 @@ module restart_tb;
         end
         host_owns[buffer] = 1'b0;
         ahb_write(REG_RELEASE, 32'(1) << buffer, "release");
+        release_cycle = core_cycle;
         release_pending[buffer] = 1'b1;
         release_cycles[buffer] = 0;
         releases++;
 
         // sequence number of the integration
         sequence_number = words[0][15:0];
+        jump = 1;
         if (sequence_unwrapped < 0) begin
             sequence_unwrapped = int'(sequence_number);
         end else begin
@@ -871,6 +929,11 @@ module restart_tb;
             end else begin
                 sequence_unwrapped += jump;
             end
+        end
+        if (jump != 0 && jump < 32768) begin
+            integration_buffer[sequence_unwrapped] = buffer;
+            integration_handoff_floor[sequence_unwrapped] = handoff_floor[buffer];
+            integration_release_cycle[sequence_unwrapped] = release_cycle;
         end
         if (sequence_unwrapped > integrations_read + drop_count + short_count) begin
             failure("record sequence", $sformatf("at most %0d with %0d read, %0d dropped, %0d short",
@@ -939,13 +1002,20 @@ module restart_tb;
     initial begin
         logic [31:0] irq_status;
         logic [31:0] first_word [2];
+        int          floor_seen;
         wait (host_on);
         forever begin
             host_idle = 1'b1;
             @(negedge hclk);
             if (irq && host_on) begin
                 host_idle = 1'b0;
+                floor_seen = irq_low_floor;
                 ahb_read(REG_IRQ_STATUS, irq_status, "irq status");
+                for (int buffer = 0; buffer < 2; buffer++) begin
+                    if (irq_status[2 + buffer]) begin
+                        handoff_floor[buffer] = floor_seen;
+                    end
+                end
                 if (irq_status[3:2] == 2'b11) begin
                     // both ready: the older integration first
                     host_owns[0] = 1'b1;
@@ -1057,7 +1127,7 @@ module restart_tb;
     // Stop the clock at a random phase, restart it, then drop the request.
     task automatic pause_core_clock(int stopped_ps, output realtime stop_time);
         repeat (random_range(0, 6)) @(negedge clk_core);
-        delay_ps(random_range(0, 7499));
+        delay_ps(random_range(0, core_period_ps - 1));
         clock_run[CORE] = 1'b0;
         stop_time = $realtime;
         delay_ps(stopped_ps);
@@ -1219,6 +1289,90 @@ module restart_tb;
         end
     endfunction
 
+    // Judge each drop by the integrations that the two buffers held before it. The drop is
+    // expected only if the core cannot have had either buffer back when it opened the dropped
+    // integration, which happens after the hand-off of the one before it and after the last
+    // DROP_COUNT read that did not count it yet. Sequence numbers are unwrapped.
+    function automatic void check_drops();
+        int dropped [$];
+        int last_written = -1;
+
+        if (drops_checked) begin
+            return;
+        end
+        drops_checked = 1'b1;
+
+        // missing sequence numbers, then drops after the last integration read
+        foreach (integration_buffer[number]) begin
+            last_written = number;
+        end
+        for (int number = 0; number <= last_written; number++) begin
+            if (!integration_buffer.exists(number)) begin
+                dropped.push_back(number);
+            end
+        end
+        if (dropped.size() > drop_count) begin
+            failure("drop accounting", $sformatf("%0d missing sequence numbers, as DROP_COUNT", drop_count),
+                    $sformatf("%0d", dropped.size()));
+        end
+        for (int number = last_written + 1; dropped.size() < drop_count; number++) begin
+            dropped.push_back(number);
+        end
+
+        foreach (dropped[rank]) begin
+            int    number = dropped[rank];
+            int    held [2] = '{-1, -1};
+            int    previous = -1;
+            int    open_floor = 0;
+            bit    buffer_free = 1'b0;
+            string buffers = "";
+
+            // latest integration in each buffer before the drop
+            for (int earlier = number - 1; earlier >= 0 && (held[0] < 0 || held[1] < 0); earlier--) begin
+                if (integration_buffer.exists(earlier)) begin
+                    if (previous < 0) begin
+                        previous = earlier;
+                    end
+                    if (held[integration_buffer[earlier]] < 0) begin
+                        held[integration_buffer[earlier]] = earlier;
+                    end
+                end
+            end
+
+            // earliest core edge of the open
+            if (previous >= 0) begin
+                open_floor = integration_handoff_floor[previous] + 1;
+            end
+            foreach (drop_read_count[read]) begin
+                if (drop_read_count[read] <= rank && drop_read_floor[read] > open_floor) begin
+                    open_floor = drop_read_floor[read];
+                end
+            end
+
+            // A released buffer is back with the core RELEASE_LIMIT core cycles after the write.
+            for (int buffer = 0; buffer < 2; buffer++) begin
+                if (held[buffer] < 0) begin
+                    buffer_free = 1'b1;
+                    buffers = {buffers, $sformatf(", buffer %0d with the core since reset", buffer)};
+                end else begin
+                    int back = integration_release_cycle[held[buffer]] + RELEASE_LIMIT;
+                    buffer_free |= open_floor >= back;
+                    buffers = {buffers, $sformatf(", buffer %0d held integration %0d until core cycle %0d at the latest",
+                                                  buffer, held[buffer], back)};
+                end
+            end
+            if (buffer_free) begin
+                drops_unexpected++;
+                failure("dropped integrations", "both buffers held by the host at the open",
+                        $sformatf("integration %0d opened at core cycle %0d or later%s", number, open_floor, buffers));
+            end else begin
+                drops_expected++;
+                $display("drop of integration %0d expected: opened at core cycle %0d or later%s", number, open_floor,
+                         buffers);
+            end
+        end
+    endfunction
+
     // results
     function automatic string pad(string text, int width);
         string spaces = "";
@@ -1244,14 +1398,14 @@ module restart_tb;
                  integrations_read, records_with_data, records_status_only, drop_count, short_count);
         $display("dump hand-offs %0d, releases %0d, clock stops in a record with every lane quiet %0d",
                  handoffs, releases, stops_in_dump);
+        check_drops();
+        $display("dropped integrations: %0d counted, %0d expected with both buffers held by the host, %0d unexpected",
+                 drop_count, drops_expected, drops_unexpected);
         if (stops_in_dump == 0) begin
             failure("stop in dump", "a clock stop in a record with every lane quiet", "none");
         end
         $display("capture starts checked: A %0d, B %0d", capture_starts[0], capture_starts[1]);
         $display("lane requests checked in order: %0d", requests_ordered);
-        if (drop_count != 0) begin
-            failure("dropped integrations", "none with the buffers released at once", $sformatf("%0d", drop_count));
-        end
         foreach (failures_by_check[check]) begin
             $display("failed check %s %0d", pad(check, -40), failures_by_check[check]);
         end
@@ -1293,7 +1447,18 @@ module restart_tb;
             report();
             $finish;
         end
-        $display("restart simulation, seed %0d, %0d restarts of each clock", seed, restarts_per_clock);
+
+        void'($value$plusargs("period_ns=%f", core_period));
+        core_period_ps = int'(core_period * 1000.0);
+        $display("restart simulation, seed %0d, %0d restarts of each clock, clk_core period %0.3f ns",
+                 seed, restarts_per_clock, core_period_ps / 1000.0);
+
+        // Refuse a core period at which the lanes cannot keep up with 64 Msample/s on each antenna.
+        if (core_period_ps < 1000 || core_period_ps >= 7813) begin
+            failure("core period", "+period_ns from 1 to 7.812 ns", $sformatf("%0.3f ns", core_period));
+            report();
+            $finish;
+        end
 
         // power-on reset
         #1;
@@ -1361,8 +1526,7 @@ module restart_tb;
         wait (host_idle);
 
         // Read the counts again, because an integration dropped after the last read shows only here.
-        ahb_read(REG_DROP_COUNT, data, "drop count");
-        drop_count = int'(data[15:0]);
+        read_drop_count();
         ahb_read(REG_SHORT_COUNT, data, "short count");
         short_count = int'(data[15:0]);
         for (int buffer = 0; buffer < 2; buffer++) begin

@@ -3,11 +3,12 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/restart
+build=${RESTART_BUILD:-$root/build/restart}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 seeds=(${RESTART_SEEDS:-1 2})
 restarts=${RESTART_COUNT:-50}
 build_jobs=${RESTART_BUILD_JOBS:-4}
+period=${RESTART_PERIOD_NS:-6.25}
 
 fail() {
     echo "restart: $*"
@@ -17,6 +18,7 @@ fail() {
 
 # check the settings, the simulator and the sources
 [[ $build_jobs =~ ^[1-4]$ ]] || fail "RESTART_BUILD_JOBS must be 1 to 4, found: $build_jobs"
+[[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "RESTART_PERIOD_NS must be a period in ns, found: $period"
 version=$(verilator --version 2> /dev/null) || fail "verilator is not on PATH"
 [[ $version =~ ^Verilator\ 5\. ]] || fail "Verilator 5 needed, found: $version"
 
@@ -46,8 +48,9 @@ verilator --binary --timing --assert -j "$build_jobs" --unroll-count 1 \
 # assertion, so that the scoreboard still reports the rest.
 pids=()
 for seed in "${seeds[@]}"; do
-    echo "restart: running seed $seed, $restarts restarts of each clock, log in $build/seed$seed.log"
-    timeout 900 "$build/obj/restart_tb" +seed="$seed" +restarts="$restarts" +verilator+error+limit+100000 \
+    echo "restart: running seed $seed, $restarts restarts of each clock, clk_core at $period ns, log in $build/seed$seed.log"
+    timeout 900 "$build/obj/restart_tb" +seed="$seed" +restarts="$restarts" +period_ns="$period" \
+        +verilator+error+limit+100000 \
         > "$build/seed$seed.log" 2>&1 &
     pids+=($!)
 done
@@ -61,6 +64,10 @@ for index in "${!seeds[@]}"; do
     echo "restart: seed $seed finished with exit code $code"
     sed -n '/^clock  /,$p' "$log"
     if [[ $code -ne 0 ]] || ! grep -qx "RESTART PASS" "$log"; then
+        status=1
+    fi
+    if ! grep -q "^restart simulation, .*, clk_core period $(printf '%.3f' "$period") ns$" "$log"; then
+        echo "restart: seed $seed did not report a clk_core period of $period ns"
         status=1
     fi
     if grep -q -E "Assertion failed|^%Error" "$log"; then
