@@ -186,9 +186,30 @@ picture:
 	convert $(PICTURES_DIR)/traunsee_cor.png -resize 640x -colors 256 $(PICTURES_DIR)/layout.png
 	@echo "picture: $(PICTURES_DIR)/layout.png, the README's copy is doc/images/layout.png"
 
-# the whole flow, then every sign-off check, after release 1.1 is rebuilt for the frozen check
-signoff: release-1.1 release-2.1 final backend-checks layout-checks scan-sim xprop-sim restart-sim views-check equivalence-final
+# The kit's extra DRC rules on the final layout, by the sign-off command with a configuration of
+# its own, because their six single-threaded parts take up to two hours.
+.PHONY: drc-extra signoff-checks
+
+drc-extra: $(FINAL_SOURCE)
+	signoff run -j 6 signoff/traunsee_cor_drc.toml --only drc --out build/signoff/drc_extra
+
+# every own check and every sign-off check of the final layout
+signoff-checks: backend-checks layout-checks scan-sim xprop-sim restart-sim views-check equivalence-final
 	signoff run signoff/traunsee_cor.toml --out build/signoff/full
+
+# Rebuild releases 1.1 and 2.1 for the frozen check and the whole flow, then run the extra DRC
+# rules beside the other checks, because they take longer than all the rest. Both take the final
+# database as built, so that neither runs the flow's last stages again under the other.
+DRC_EXTRA_LOG = build/drc_extra.log
+
+signoff: release-1.1 release-2.1 final
+	$(MAKE) --no-print-directory drc-extra RESULTS_ONLY=1 > $(DRC_EXTRA_LOG) 2>&1 & drc=$$!; \
+	echo "signoff: extra DRC rules running, log in $(DRC_EXTRA_LOG)"; \
+	$(MAKE) --no-print-directory signoff-checks RESULTS_ONLY=1; checks=$$?; \
+	wait $$drc; extra=$$?; \
+	tail -n 4 $(DRC_EXTRA_LOG); \
+	echo "signoff: checks exit $$checks, extra DRC rules exit $$extra"; \
+	[ $$checks -eq 0 ] && [ $$extra -eq 0 ]
 
 # Release 1.1 rebuilt from its release commit, in a folder of its own, exactly as that commit's
 # make builds it: release 1.0's flow, then the functional ECO of 1.1 on its database. Both final
