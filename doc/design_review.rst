@@ -439,8 +439,9 @@ cover each row.
      - The alive toggles' crossing gets its own ``set_max_delay`` of 1.0 ns
        (0.48 ns in the trial). The chain becomes 146.6 ns, 23.5 cycles, and an
        own check reads it on the final layout and fails above 150 ns.
-     - The grade's loss-chain check. The bench's ``loss`` runs at 6.25 ns
-       (23 cycles) time the RTL only.
+     - The grade's loss-chain check (``make loss-chain``): 144.888 ns,
+       23.18 cycles, on the final layout of 3.0. The bench's ``loss`` runs at
+       6.25 ns time the RTL only.
    * - S2
      - serious
      - The read budget took the trial's 5.62 ns clock-to-output, against the
@@ -451,7 +452,10 @@ cover each row.
        point of the tree, which gives +0.285 ns at 5.85 ns. The address and
        enable keep about 0.70 ns. The two-cycle read is decided on the
        trial with the new tree, before detailed routing.
-     - The trial with both tree changes, then the grade's sign-off timing.
+     - The trial with both tree changes: +0.522 ns, +0.232 ns at 5.85 ns, so
+       no two-cycle read. On the final layout the lead is 0.34 to 0.45 ns
+       (0.40 sought, to keep the macros inside the spread, row S5) and the
+       read keeps +0.402 ns, the address and enable +0.343 ns.
    * - S3
      - minor
      - Both tree changes cut hold margins that the plan called unchanged. A
@@ -461,7 +465,8 @@ cover each row.
      - Each moved gate stays at least 0.15 ns before every flop of its
        enable. Gating hold and read-data hold at the fast corner are read
        as classes of their own on the trial with the new tree.
-     - ``flow/path_classes.tcl`` on that trial, then sign-off's hold checks.
+     - ``flow/path_classes.tcl`` on that trial: gating hold +0.540 ns,
+       read-data hold +1.592 ns. Final layout: +0.585 and +1.635 ns.
    * - S4
      - minor
      - The power goal (58.9 mW) stood 0.049 mW over its estimate, which left
@@ -472,14 +477,18 @@ cover each row.
        padding below them shrinks, so no ungated buffer is added. The plan
        gives 59.41 mW (scale 1.2) and 51.4 mW (only the truly clocked groups
        scaled) beside the goal.
-     - Sign-off's ``power`` check of the grade.
+     - Sign-off's ``power`` check of the grade: 56.82 mW. The macros' leads
+       did add 21 ungated buffers (row S5), and the moved gates shed 36 pads.
    * - S5
      - minor
      - The plan said the spread stays within 0.47 ns, while 2.1's final
        spread was 0.491 ns, and a trial sink sits at 3.14 ns.
      - The plan states 2.1's figure, keeps 0.47 ns as the target, pulls the
        latest sinks in and moves the macros to the early end of the range.
-     - ``make clock-corners`` on the grade's layout.
+     - ``make clock-corners`` on the grade's layout. Macros fed 0.45 ns
+       before registers that sit early in their tree gave 0.819 ns. With the
+       read registers delayed to the latest register the spread is
+       0.510 ns, under the 0.6 ns limit but over the 0.47 ns target.
    * - S6
      - minor
      - The catch-up after a dump was said to take a fifth of the time. The

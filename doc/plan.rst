@@ -6,8 +6,10 @@ It stores the sample streams of two co-located antennas in on-chip ring
 buffers and correlates them in ``NUM_LANES`` target lanes, each with its own
 delay and fringe model, so that the chip can track a lunar relay orbiter, its
 landers and calibrator quasars in one beam. The block is one flat level,
-``traunsee_cor``, in IHP SG13G2 with ten of the kit's two-port 256 x 32 SRAMs,
-and runs at 133 MHz (7.5 ns) on ``clk_core``.
+``traunsee_cor``, in IHP SG13G2 with ten of the kit's two-port 256 x 32 SRAMs.
+Release 3.0 runs at 160 MHz (6.25 ns) on ``clk_core``. Releases up to 2.1
+ran at 133 MHz (7.5 ns), at which the sections below derive the block, and
+section *160 MHz grade* gives what changes at the faster clock.
 
 ``interface.rst`` gives the ports, registers, formats and rules that you need
 to drive or verify the block. This page explains how it is built and derives
@@ -258,16 +260,21 @@ flag chain from the last sample clock edge is:
      - Worst case
    * - Toggle flop after the last edge
      - 0.5 ns
-   * - First synchronizer stage samples it, one cycle late if metastable
-     - 40 ns
+   * - First synchronizer stage samples it
+     - 20 ns
    * - Second stage
      - 20 ns
-   * - Four ``hclk`` cycles without a change
+   * - Change detected against ``alive_last``
+     - 20 ns
+   * - Four ``hclk`` cycles without a change, into the status register
      - 80 ns
    * - Status register and ``irq`` output
      - 1.5 ns
    * - Total
      - 142 ns, 18.9 core cycles
+
+A metastable first sample that settles to the old value stands for a sample
+just missed, so it costs no cycle beyond the first stage's.
 
 This is within the 24 core cycles (180 ns) that the specification allows.
 
@@ -616,8 +623,10 @@ its pin into a register tree and a gate tree (section *Clock gating*). The gate
 cell has drive 1, so a buffer of drive 4 stands beside each gate's output and
 the gated tree hangs below it. After the trees are built, each regional, lane
 or gated tree that arrives more than 0.12 ns before the latest of its clock
-is padded at its root until they agree. Each SRAM's clock pin and its 32
-read-data registers hang on shared leaf buffers under one local driver. Each
+is padded at its root until they agree. Each ring SRAM's 32 read-data
+registers hang on shared leaf buffers under one local driver. Up to release
+2.1 the SRAM's clock pin hung on those leaves too, and the grade feeds it
+about 0.4 ns earlier by a buffer of its own (section *160 MHz grade*). Each
 sample clock enters a buffer of drive 16 beside its pin and its tree hangs
 below it, because the pins on the notch wall sit in the gap beside a bank and
 the input's own drive cannot carry a route round that bank within 150 ps. Each
@@ -677,93 +686,110 @@ breakdown of release 1.1 and after the review of its plan.
 160 MHz grade
 -------------
 
-The next grade of the block runs ``clk_core`` at 160 MHz (6.25 ns) with the
-pins, pin order and outline of release 2.1, so that it drops into the same
-chip floorplan. ``hclk`` and the sample clocks keep the periods that the
-fabric and the digitizers set. This section plans that grade from a trial in
-which the RTL of release 2.1, unchanged, was synthesized and placed with
-``clk_core`` at 6.25 ns on 2.1's floorplan and clock plan, with scan flops,
-clock gates, 5% OCV and the setup uncertainty, and taken through global
-route (record *Trial of the 160 MHz grade*). ``make grade-trial`` runs it in a
-flow variant and build folders of its own.
+Release 3.0 runs ``clk_core`` at 160 MHz (6.25 ns) with the RTL, pins, pin
+order and outline of release 2.1, so that it drops into the same chip
+floorplan. ``hclk`` and the sample clocks keep the periods that the fabric and
+the digitizers set. The sections above derive the block at 7.5 ns, and this
+section gives what changes at 6.25 ns. It was planned from a trial in which
+the RTL of 2.1 was placed on 2.1's floorplan and clock plan with ``clk_core``
+at 6.25 ns and taken through global route (record *Trial of the 160 MHz
+grade*), and built after a second trial with the two tree changes below
+(record *Clock tree of the 160 MHz grade*). ``make route-trial`` takes the
+layout through global route with its path classes, picture and congestion
+map.
 
-The trial's constraints are ``constraints/func_160.sdc`` and
-``constraints/shift_160.sdc``, which set ``core_period`` ahead of
-``common.sdc``. The setup uncertainty of ``clk_core`` stays at 0.225 ns, which
-is 3.6% of the new period, because the limits hold it at that figure or more.
-Every crossing and ``por_n`` is bounded by one new core period, 6.25 ns. In
-shift mode every clock stays at 40 ns with 1.2 ns of uncertainty.
+``constraints/func.sdc`` and ``constraints/shift.sdc`` set ``core_period`` to
+6.25 ns ahead of ``common.sdc``. The setup uncertainty of ``clk_core`` stays at
+0.225 ns, which is 3.6% of the new period, because the limits hold it at that
+figure or more. Every crossing and ``por_n`` is bounded by one core period,
+6.25 ns, and the alive toggles' crossing by 1.0 ns (section *Cycle figures*).
+In shift mode every clock stays at 40 ns with 1.2 ns of uncertainty.
 
 Trial paths
 ~~~~~~~~~~~
 
 The table gives the worst setup slack of each path class at the slow corner
-with global-route parasitics, with the number of ends under 0.3 ns. The
-133 MHz column is the same script on the global-route database of the 2.1
-layout (clean build of ``6978453``).
+with global-route parasitics, and the number of ends failing and under 0.3 ns
+in the first trial. The 133 MHz column is the same script on the global-route
+database of the 2.1 layout (clean build of ``6978453``), and the last column is
+the second trial, with the tree changes of section *Clock plan*.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - 133 MHz (ns)
-     - 160 MHz (ns)
+     - 160 MHz, first trial (ns)
      - Ends failing, under 0.3 ns
+     - 160 MHz, second trial (ns)
    * - Clock gate enable
      - +0.784
      - -0.141
      - 5, 15
+     - +0.440
    * - SRAM read data
      - +1.352
      - +0.039
      - 0, 256
+     - +0.522
    * - Lane model and control
      - +0.894
      - +0.255
      - 0, 2
+     - +0.472
    * - Lag correlator
      - +0.792
      - +0.295
      - 0, 1
+     - +0.421
    * - Lane fetch
      - +0.918
      - +0.306
      - 0, 0
+     - +0.441
    * - AHB ports (``hwdata`` to ``hreadyout``, on ``hclk``)
      - +0.537
      - +0.535
      - 0, 0
+     - +0.350
    * - Time base
      - +1.395
      - +0.755
      - 0, 0
+     - +0.957
    * - Bank grant
      - +0.879
      - +0.871
      - 0, 0
+     - +1.612
    * - Clock crossings, bounded by one core period
      - +1.698
      - +1.059
      - 0, 0
+     - +0.191, the alive toggles at 1.0 ns
    * - Dump
      - +1.522
      - +1.074
      - 0, 0
+     - +0.839
    * - Core reset recovery
      - +1.521
      - +0.982
      - 0, 0
+     - +0.751
    * - SRAM address and enable
      - +1.781
      - +1.149
      - 0, 0
+     - +1.196
    * - Read crossbar
      - +3.526
      - +2.560
      - 0, 0
+     - +2.643
 
-Hold at the fast corner is met on every class, the worst at +0.075 ns (an
-SRAM write-data pin), and reset removal at +0.241 ns. The ``clk_core`` ports
+In the first trial hold at the fast corner is met on every class, the worst at
++0.075 ns (an SRAM write-data pin), and reset removal at +0.241 ns. The ``clk_core`` ports
 keep at least +1.485 ns (``scan_in[1]``, against its 3.0 ns budget) and
 ``por_n`` +3.970 ns. The bank grant's worst path runs from
 ``u_arbiter_b.pending_bank[0]`` to ``u_arbiter_b.grant[2]``. At 133 MHz the
@@ -797,104 +823,112 @@ Remedies by class
 
    * - Class
      - Remedy
-     - At the ports
+     - Outcome
    * - Clock gate enable
-     - Clock tree. The 15 gates whose enables keep under 0.6 ns in the trial
-       (the four pending-model gates and the tick gate of each lane) are fed
-       from their lane's tree, about 0.5 ns before the lane's registers, in
-       place of the region's gate group beside the trunk (1.65 ns before them
-       on 2.1). The padding below each of these gates shrinks by the same
-       amount, so no buffer is added on an ungated branch. This gives the
-       enables about 1.1 ns. Each gate stays at least 0.15 ns before the
-       earliest flop that launches its enable. If a gate still misses, its
-       enable is formed one cycle ahead from registered terms of the same
-       state, so the bank loads on the same edge.
-     - Nothing
+     - Clock tree. The pending-model and tick gates leave their region's gate
+       group and take their clock from a later point of the ungated trees
+       (section *Clock plan*). If a gate still missed, its enable would be
+       formed one cycle ahead from registered terms of the same state, so
+       that the bank loads on the same edge.
+     - Built. The final layout keeps +0.311 ns at these gates, so no enable
+       is formed ahead.
    * - SRAM read data
-     - Clock tree. Each ring macro is clocked 0.45 ns before its 32 read-data
-       registers in place of with them. Its clock pin leaves the shared leaf
-       buffer and is fed by a buffer of its own from a point of the tree
-       0.45 ns ahead, and the registers stay on their leaf. Against the
-       worst clock-to-output of
-       5.85 ns the read then keeps 6.25 - 5.85 - 0.225 - 0.34 + 0.45 =
-       +0.285 ns, and +0.51 ns at the trial's 5.62 ns. The registers stay
-       beside the pins, where the tree script already moves any that
-       placement leaves more than 40 um away. A two-cycle read with the
-       crossbar's register taken out is the fallback, decided on the trial
-       with the new tree at global route, before any detailed routing. It
-       keeps five cycles to the lane, but a bank can then start a read only
-       every second cycle.
-     - Nothing
+     - Clock tree. Each ring macro is clocked about 0.4 ns before its 32
+       read-data registers (section *Clock plan*). A two-cycle read with the
+       crossbar's register taken out was the fallback, to be decided on the
+       second trial at global route. It would keep five cycles to the lane,
+       but a bank could then start a read only every second cycle.
+     - Built. The second trial kept +0.522 ns with the macro's 5.56 ns, and
+       +0.232 ns against the worst clock-to-output of 5.85 ns, so the
+       one-cycle read stands. The final layout keeps +0.402 ns.
    * - Lane model, lane fetch
-     - Synthesis and repair first. If the routed layout misses, the 45-bit
-       delay step is split at the binary point, because only the integer
-       part selects the B sample. The fraction then runs one step ahead
-       (``frac + rate`` and its carry are registered for the next step), so
-       that each integer add takes the carry of its own step.
-     - Nothing, if the records stay equal in the top-level bench and in
-       lockstep with 2.1
+     - Synthesis and repair first. If the routed layout missed, the 45-bit
+       delay step would be split at the binary point, because only the
+       integer part selects the B sample.
+     - Not needed. The final layout keeps more than +0.3 ns.
    * - Lag correlator
      - Placement keeps each lane's correlator in its strip. If the routed
-       layout misses, each 24-bit accumulator is split into two halves with
-       a registered carry, added in one cycle at the end of the integration
-       before the dump reads it.
-     - Nothing, if the records stay equal
+       layout missed, each 24-bit accumulator would be split into two halves
+       with a registered carry.
+     - Not needed.
    * - AHB ports
      - None. The paths run on ``hclk``, whose period does not change.
-     - Nothing
+     - +0.456 ns at ``hreadyout`` on the final layout.
    * - Other classes
-     - None. Each keeps more than 0.7 ns.
-     - Nothing
+     - None. Each kept more than 0.7 ns in the first trial.
+     - Met.
 
-No class needs a pipeline stage, so the grade changes no cycle count that the
-specification states.
+No class needed a pipeline stage or any other change of the RTL, so the grade
+changes no cycle count that the specification states, and its RTL is that of
+2.1.
 
 Bank grant and the read to the lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The arbiter still grants and drives the SRAM address in the cycle in which it
-decides. In the trial the grant has +0.871 ns and the address and enable at
-the macro +1.149 ns. The macro's earlier clock takes 0.45 ns from the address
-and enable, which leaves about 0.70 ns, and gives the macro's hold checks the
-same. It also takes 0.45 ns from the read data's hold at the fast corner,
-which had +1.815 ns. The five cycles from request to lane keep their
-stages, and each has at 6.25 ns: the lane's request register +0.306 ns (lane
-fetch), the grant and address +0.871 ns, the read into the register beside the
-macro +0.039 ns (+0.285 ns at the worst clock-to-output with the new tree), the
-crossbar +2.560 ns and the lane's word buffer. The RTL assertion that holds every
-granted read to five cycles stays as it is.
+decides. The macro's earlier clock takes its lead from the address and enable
+and gives it to the macro's hold checks and to the read data. On the final
+layout at the slow corner the five cycles from request to lane keep these
+slacks: the lane's request register +0.442 ns (lane fetch), the grant
++1.140 ns, the address and enable at the macro +0.343 ns, the read into the
+register beside the macro +0.402 ns and the crossbar +0.713 ns (its word gate).
+The read-data hold at the fast corner keeps +1.635 ns. The RTL assertion that
+holds every granted read to five cycles stays as it is.
 
 Core reset release
 ~~~~~~~~~~~~~~~~~~
 
 The core reset leaves its synchronizer, passes one registered stage per
 region (elbow, east arm, north arm) and reaches every lane accumulator's
-reset pin within one cycle. In the trial, recovery at the slow corner has
-+0.982 ns in 6.25 ns (the north arm's stage to the B arbiter) and removal at
-the fast corner +0.241 ns (the synchronizer to the elbow's stage). Removal
+reset pin within one cycle. In the first trial, recovery at the slow corner
+had +0.982 ns in 6.25 ns (the north arm's stage to the B arbiter) and removal
+at the fast corner +0.241 ns (the synchronizer to the elbow's stage). Removal
 does not depend on the period. The final 2.1 layout had +1.987 ns of recovery
-at 7.5 ns and +0.213 ns of removal. The three stages therefore stay. If
-recovery on the routed layout falls under 0.3 ns, the B arbiter and crossbar
-get a fourth stage of their own beside the B banks.
+at 7.5 ns and +0.213 ns of removal. A fourth stage for the B arbiter and
+crossbar was held ready for recovery under 0.3 ns on the routed layout. The
+final layout of the grade keeps +1.059 ns of recovery at the slow corner (the
+north arm's stage to lane 1) and +0.301 ns of core reset removal at the fast
+corner (the east arm's stage to the A arbiter), so the three stages stay.
 
 Clock plan
 ~~~~~~~~~~
 
-The clock plan of 2.1 stands with the two changes above: the pending-model and
-tick gates are fed from their lanes' trees, and each ring macro is clocked
-0.45 ns before its read-data registers. The targets are unchanged. Every
-``clk_core`` sink is to be reached within 3.35 ns at the slow corner (the
-limit is 3.5 ns), with a spread of at most 0.47 ns (the limit is 0.6 ns), and
-every clock-pin transition within 150 ps. The final 2.1 layout missed the
-plan's spread by 0.021 ns (2.50 to 2.99 ns, 0.491 ns). The macros count as
-sinks of the spread. They were reached at about 2.95 ns (late arrival) at
-2.1's global route and move to about 2.50 ns, the early end of that range,
-while their registers stay where they are. The latest sinks of the trial
-(lane 2 at 3.14 ns at global route) are pulled in so that the spread keeps its
-target. The moved gates are reached later, so the gating hold check loses up
-to 1.15 ns. Each of them therefore stays at least 0.15 ns before every flop
-that launches its enable, and gating hold at the fast corner is read as a
-class of its own. The ``hclk`` and sample-clock trees do not change.
+The clock plan of 2.1 stands with two changes, which the tree script makes
+after the tree builder and the first balance (record *Clock tree of the
+160 MHz grade*). The targets are unchanged: every ``clk_core`` sink within
+3.35 ns at the slow corner (the limit is 3.5 ns), a spread of at most 0.47 ns
+with the macros counted as sinks (the limit is 0.6 ns), and every clock-pin
+transition within 150 ps.
+
+* The pending-model and tick gates leave their region's gate group, where the
+  gate's clock came 1.9 ns before the lane registers that launch its enable.
+  Once every tree is balanced, each of these gates loses the pads of its own
+  tree and hangs on the latest ungated ``clk_core`` net within 200 um, with a
+  free load under the fanout limit of 8, from which its unpadded tree still
+  reaches its registers by the latest mean arrival of the clock. Its tree is
+  then padded again on its own. No regional root is padded after a gate has
+  moved, because a pad there would move the gate too. Twelve of the 15 gates
+  move, from about 1.45 ns to between 1.57 and 2.37 ns, and three of lane 1
+  find no later net and stay in their group.
+* The read-data registers of each ring macro are delayed above their leaves
+  to the latest register arrival of the clock, and the macro's clock pin
+  leaves the shared leaf for a buffer of its own on the latest net above them
+  that leads by at least 0.40 ns. A pad at the pin takes back a lead beyond
+  0.45 ns. The leads come out at 0.34 to 0.45 ns, so the macros lie at the
+  early end of the spread and their registers at the late end. A lead taken
+  from the regional tree instead put a macro 0.82 ns before the latest
+  register. The clock check holds each lead to 0.30 to 0.50 ns: at 0.165 ns
+  the read keeps nothing against the worst clock-to-output of 5.85 ns
+  (6.25 - 5.85 - 0.225 - 0.34 + 0.165 = 0), and at 0.50 ns the registers
+  keep 0.1 ns of the 0.6 ns spread.
+
+On the final layout ``clk_core`` reaches its sinks from 2.436 to 2.946 ns at
+the slow corner, a spread of 0.510 ns with the macros, which misses the plan's
+0.47 ns but meets the limit. Gating hold at the fast corner, read as a class
+of its own, keeps +0.585 ns at ``g_lane[1].u_lane.g_pending_gate[2]``. The
+worst clock-pin transition is 144 ps at the slow corner, at the clock pin of
+that gate, against the 150 ps limit. The ``hclk`` and sample-clock trees do
+not change.
 
 Cycle figures
 ~~~~~~~~~~~~~
@@ -909,7 +943,8 @@ Cycle figures
    * - Sample clock loss flagged (``loss_flag_cycles``)
      - 24 core cycles, 180 ns at 133 MHz and 150 ns at 160 MHz
      - 142 ns from the alive toggle's flop (the chain above), 18.9 cycles
-     - 146.6 ns from the pin with the grade's bounds (below), 23.5 cycles
+     - 146.6 ns from the pin with the grade's bounds (below), 23.5 cycles;
+       144.888 ns on the final layout, 23.18 cycles
    * - Clock stop acknowledged (``stop_ack_cycles``)
      - 16 core cycles
      - 10 cycles, 75 ns
@@ -936,9 +971,15 @@ the path from the status register to the ``irq`` pin. The crossing of the
 alive toggle is bounded only by the general 6.25 ns, although it took
 0.48 ns in the trial. At those bounds the chain reaches 151.9 ns, 24.3 cycles.
 The grade therefore bounds the alive toggles' crossing by its own
-``set_max_delay`` of 1.0 ns, and its own check reads the chain's delays on
-the final layout and fails above 150 ns. With 1.5 ns from the status register
-to ``irq`` the chain is 3.5 + 1.0 + 140 + 0.6 + 1.5 = 146.6 ns, 23.5 cycles.
+``set_max_delay`` of 1.0 ns, and its own check (``make loss-chain``) reads the
+chain's delays on the final layout at the slow corner and fails above 24 core
+cycles of the constraints' period. With 1.5 ns from the status register to
+``irq`` the chain is 3.5 + 1.0 + 140 + 0.6 + 1.5 = 146.6 ns, 23.5 cycles. The
+check counts the crossing with the first stage's setup and the ``hclk`` skew
+as the status register's late arrival less the first stage's early one, less
+their shared tree's pessimism. On the final layout it reads 144.278 ns for
+antenna A (1.875 ns of insertion, 0.755 ns of crossing, 0.103 ns of skew and
+1.544 ns to ``irq``) and 144.888 ns for antenna B, 23.18 core cycles.
 The monitor keeps its four cycles without a change, the fewest that a running
 64 MHz clock can never show with one metastable sample, and no register may
 be added between the detector and ``irq``. The clock-stop figures count core
@@ -952,11 +993,12 @@ The goal is set from 2.1's breakdown on the workload (record *Release 2.1*,
 section *Power by group*), with each group scaled by the rate of its own
 clock. The ``clk_core`` groups scale by 7.5 / 6.25 = 1.2. Logic and SRAMs are
 scaled as ``clk_core`` groups too, because the breakdown does not split their
-``hclk`` and sample-clock shares. The tree changes add no buffer on an
-ungated branch, because the moved gates take their clock from existing lane
-branches. Moving the padding above all 80 bank gates instead would add 431
-buffers that toggle on every edge, about 2.9 mW at 6.8 uW each (2.1's
-ungated padding buffers draw 5.7 uW at 133 MHz).
+``hclk`` and sample-clock shares. The moved gates take their clock from
+existing ungated nets and shed 36 of the pads below them, and the ring macros
+add 21 buffers on ungated branches (a feed buffer each, 7 delay buffers above
+the read registers and 6 pads). Moving the padding above all 80 bank gates
+instead would have added 431 buffers that toggle on every edge, about 2.9 mW
+at 6.8 uW each (2.1's ungated padding buffers draw 5.7 uW at 133 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -1000,33 +1042,29 @@ change.
 Sign-off of the grade
 ~~~~~~~~~~~~~~~~~~~~~
 
-* The grade has its own sign-off configuration,
-  ``signoff/traunsee_cor_160.toml``, and design file, ``design_160.json``, in
-  which ``clk_core`` is the first clock at 6.25 ns. The configuration includes
-  the locked ``signoff/traunsee_cor.limits.toml`` and names
-  ``constraints/func_160.sdc`` and ``constraints/shift_160.sdc`` for its
-  modes. Under a name of its own the lock check holds no locked limits file
-  to it, so the configuration sets ``name = "traunsee_cor"``, with which the
-  check also confirms that the locked limits are included, and each of its
-  runs gets an ``--out`` of its own.
+Main builds one layout, the grade's, and ``make signoff`` and CI run the
+grade's configuration. Release 2.1's configuration stands at its commit.
+
+* ``signoff/traunsee_cor.toml`` includes the locked
+  ``signoff/traunsee_cor.limits.toml`` under the name that the lock check
+  holds to it, and ``design.json`` gives ``clk_core`` as the first clock at
+  6.25 ns. The sign-off command runs every bench run with ``+period_ns=6.25``.
 * A goal on ``period_ns`` (at most 6.25) fails the run if the design file
-  falls back to 7.5 ns. The sign-off command then runs every bench run with
-  ``+period_ns=6.25``, at which the top-level bench passes. A scratch
-  configuration of this form passed ``signoff validate`` and ``--only
-  lock,design,bench`` (record *Trial of the 160 MHz grade*).
+  falls back to 7.5 ns, and the power goal is 58.9 mW. Both were set before
+  the grade's first layout.
 * ``[frozen]`` holds the grade's ports, pins, pin order and outline to the
   final DEF of 2.1, which ``make release-2.1`` rebuilds from commit
-  ``6978453`` into ``build/release_2_1``, as ``make release-1.1`` does for 1.1.
-* 2.1 stays buildable from that commit, and the target checks its final DEF
-  against MD5 ``76ae39a8...``.
-* The power goal is 58.9 mW. Static IR drop grows with the current, from
-  2.1's 0.13% to about 0.16% against 3%.
-* The grade's ``make signoff`` runs every own check with the grade's
-  constraints: scan shift, the four-state simulation, clock insertion, skew
-  and slew at every corner and mode, the loss-flag chain of section *Cycle
-  figures* on the final layout, and the restart simulation with ``clk_core``
-  at 6.25 ns, whose resume is counted in core cycles.
-* Before any layout of the grade, the trial is run again with both tree
-  changes through global route. Its gating hold and read-data hold at the
-  fast corner, and its read-data setup against 5.85 ns, decide the two-cycle
-  read.
+  ``6978453`` into ``build/release_2_1`` and checks against MD5
+  ``76ae39a8...``, as ``make release-1.1`` does for 1.1.
+* The extra bench runs the grade's RTL in lockstep with the RTL of 2.1 (a
+  copy of ``6978453`` in ``tests/fixtures/release_2_1``) at 6.25 ns, every
+  output compared at every edge. It catches six planted faults, among them an
+  acknowledge of a clock stop one cycle late.
+* ``make signoff`` runs every own check with the grade's constraints: scan
+  shift, the four-state simulation, clock insertion, skew and slew at every
+  corner and mode, the macros' leads, the loss-flag chain on the final layout,
+  the hand-off views against the flat block, and the restart simulation with
+  ``clk_core`` at 6.25 ns, whose resume is counted in core cycles.
+* The two-cycle read was decided on the second trial at global route, with
+  the read-data setup against 5.85 ns and gating and read-data hold at the
+  fast corner, and is not built.

@@ -343,3 +343,43 @@ For the 2.1 layout (final DEF
      - 0
      - 0.716 mm2
      - 39,948
+   * - ``2026-12-26-grade-160-tree`` (the grade's tree changes, gates moved before the balance)
+     - scripts before ``d2f8401``
+     - clock trees, stopped: 1,468 pads in 24 rounds, arrivals to 5.98 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``2026-12-26-grade-160-tree`` (gates moved after the balance, macros fed 0.45 ns ahead)
+     - scripts before ``d2f8401``
+     - global route
+     - +0.42
+     - 0
+     - +0.10
+     - 323 cells over the adjusted capacity
+     - -
+     - 0.718 mm2
+     - 40,350
+   * - ``2026-12-26-grade-160-tree`` (the same through the final database)
+     - scripts before ``d2f8401``
+     - final; sign-off 30 of 31 (``record``); own clock check failed, spread 0.819 ns
+     - +0.346
+     - 0
+     - +0.036
+     - -
+     - 0
+     - 0.718 mm2
+     - 40,353
+   * - ``2026-12-26-grade-160-tree`` (read registers delayed, lead 0.40 ns)
+     - ``d2f8401``
+     - final; spread 0.510 ns, every own check passed
+     - +0.311
+     - 0
+     - +0.061
+     - -
+     - 0
+     - 0.714 mm2
+     - 39,958
