@@ -453,7 +453,7 @@ cover each row.
        enable keep about 0.70 ns. The two-cycle read is decided on the
        trial with the new tree, before detailed routing.
      - The trial with both tree changes: +0.522 ns, +0.232 ns at 5.85 ns, so
-       no two-cycle read. On the final layout the lead is 0.34 to 0.45 ns
+       no two-cycle read. On the final layout the lead is 0.32 to 0.45 ns
        (0.40 sought, to keep the macros inside the spread, row S5) and the
        read keeps +0.402 ns, the address and enable +0.343 ns.
    * - S3

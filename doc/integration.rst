@@ -8,13 +8,36 @@ it, test it and time it at the chip level. What the block does at its ports and
 registers is specified in *Traunsee-COR interface*, and how it is built in
 *Traunsee-COR design plan*.
 
+Release 3.0 is the 160 MHz grade of release 2.1. It runs ``clk_core`` at
+6.25 ns in place of 7.5 ns, with the RTL, outline, pins, pin order and
+behaviour at the ports of 2.1, so it drops into the same chip floorplan and
+nothing changes at the pins. What changes for the chip:
+
+* ``clk_core`` must be driven at 6.25 ns, with the uncertainty and the input
+  and output budgets of 2.1 (3.0 ns on the west-edge sideband). ``hclk`` and
+  the sample clocks keep their periods.
+* The layout is new, so take all of 3.0's views (GDS, LEF, Liberty, netlist,
+  SPEF, SDC). The Liberty views are written with the 6.25 ns constraints, and
+  their clock latencies and arcs differ from 2.1's by the figures below.
+* The loss flag's chain from the sample clock pin to ``irq`` takes up to
+  144.9 ns of the 150 ns that 24 core cycles allow at 6.25 ns (section
+  *Clocks*). The figure ends at the block's ``irq`` pin, so a register on
+  the chip's route from ``irq`` to the interrupt controller would spend the
+  rest and more.
+
+============ ============================= ====================================
+Release      Built from commit             Rebuilt by
+============ ============================= ====================================
+3.0          ``f2892d2``                   ``make final``
+2.1          ``6978453``                   ``make release-2.1``
+1.1, 1.0     ``fcf2595``                   ``make release-1.1``
+============ ============================= ====================================
+
 Release 2.1 is a drop-in for release 1.1. It gates the clocks of 31 register
 banks and draws less power, and its outline, pins, pin order and behaviour at
 the ports are those of release 1.1, except where 2.1 fixes a fault that 1.1
 has (section *Known faults of releases 1.0 to 2.0*). Build 2.0, the first
-gated layout, was never released. The layout of 2.1 is new, so take its views
-(GDS, LEF, Liberty, netlist, SPEF), whose clock latencies and arcs differ from
-1.1's by the figures below.
+gated layout, was never released.
 
 Outline
 -------
@@ -101,20 +124,19 @@ Power
 -----
 
 On the bench's workload (all three lanes correlating, the host reading every
-record) the block draws 49.51 mW at the typical corner (1.2 V, 25 C), as
-estimated by sign-off's power check of release 2.1 from a zero-delay run of
-the workload on the final netlist. In that run each clock gate opens exactly
-when its enable from the RTL says, without the glitches and skew of a timed
-run. Of the 49.51 mW, 14.3 mW are in the clock trees and gates, 20.5 mW in
-the registers, 6.7 mW in the logic and 8.0 mW in the SRAMs, and each of the
-three lanes takes 9.0 to 9.6 mW (record *Release 2.1*, section *Power by
-group*). Release 1.1 drew
-62.91 mW on the same workload, estimated the same way. The check uses the
-final layout's extracted parasitics and takes the SRAMs at their Liberty
-power. Idle lanes
-and an idle host draw less, because the gated banks then see no clock edge.
-Every clock gate is open in scan test (``test_mode`` at 1), so scan shift
-clocks every register.
+record) release 3.0 draws 56.82 mW at the typical corner (1.2 V, 25 C), as
+estimated by sign-off's power check from a zero-delay run of the workload on
+the final netlist. In that run each clock gate opens exactly when its enable
+from the RTL says, without the glitches and skew of a timed run. Of the
+56.82 mW, 15.7 mW are in the ``clk_core`` trees and the gates, 22.2 mW in the
+``clk_core`` registers, 7.8 mW in the logic, 8.3 mW in the SRAMs and 2.9 mW in
+the trees and registers of the other clocks (record *Release 3.0*, section
+*Power*). Release 2.1 drew 49.51 mW on the same workload at 133 MHz, and 1.1
+62.91 mW, estimated the same way. The check uses the final layout's extracted
+parasitics and takes the SRAMs at their Liberty power. Idle lanes and an idle
+host draw less, because the gated banks then see no clock edge. Every clock
+gate is open in scan test (``test_mode`` at 1), so scan shift clocks every
+register.
 
 Clocks
 ------
@@ -122,7 +144,7 @@ Clocks
 ================ ======== ================================== ==============================
 Clock            Period   Source and relation                Stops
 ================ ======== ================================== ==============================
-``clk_core``     7.5 ns   chip pad, main clock               by the power controller,
+``clk_core``     6.25 ns  chip pad, main clock               by the power controller,
                                                              after ``core_stop_ack``
 ``hclk``         20 ns    chip fabric, unrelated to the core never
 ``clk_smp_a``    15.625   forwarded by digitizer A,          when antenna A re-slews or its
@@ -137,23 +159,25 @@ as unrelated at the chip level too, and time nothing between them.
 
 The block's own trees add these insertion delays from each clock pin to its
 registers and SRAM clock pins (late arrivals, from ``make clock-corners`` on the
-release 2.1 layout; func and shift mode give the same). The clock gates are
-part of the trees, and a gated register counts with its gate's delay:
+release 3.0 layout; func and shift mode give the same). The clock gates are
+part of the trees, and a gated register counts with its gate's delay. The
+earliest ``clk_core`` sinks are the ring SRAMs, which are clocked about 0.4 ns
+before their read registers:
 
 ============ ============== ============== ==============
 Clock        Slow           Typical        Fast
 ============ ============== ============== ==============
-clk_core     2.50 to 2.99   1.56 to 1.86   1.05 to 1.24
-hclk         1.59 to 2.03   0.99 to 1.26   0.65 to 0.84
-clk_smp_a    2.21 to 2.56   1.37 to 1.58   0.90 to 1.04
-clk_smp_b    2.07 to 2.46   1.29 to 1.52   0.87 to 1.02
+clk_core     2.44 to 2.95   1.53 to 1.83   1.04 to 1.22
+hclk         1.90 to 2.23   1.17 to 1.40   0.77 to 0.95
+clk_smp_a    1.53 to 1.88   0.95 to 1.17   0.64 to 0.79
+clk_smp_b    2.17 to 2.53   1.35 to 1.57   0.91 to 1.06
 ============ ============== ============== ==============
 
 Times are in ns. The port budgets count from the mean arrival at the port
 registers, so the chip's tree should balance its other sinks of the same clock
-against those means: at the slow corner 2.76 ns for ``clk_core``, 1.90 ns for
-``hclk``, 2.44 ns for ``clk_smp_a`` and 2.33 ns for ``clk_smp_b`` (sign-off's
-port-skew figures, release 2.1). The Liberty views hold the same latencies in their arcs.
+against those means: at the slow corner 2.67 ns for ``clk_core``, 2.10 ns for
+``hclk``, 1.78 ns for ``clk_smp_a`` and 2.41 ns for ``clk_smp_b`` (sign-off's
+port-skew figures, release 3.0). The Liberty views hold the same latencies in their arcs.
 
 The power controller stops ``clk_core`` only with ``core_stop_req`` high and
 ``core_stop_ack`` high, and may stop it in any phase after the acknowledge. The
@@ -169,7 +193,8 @@ Release 2.1 needs no rule for the clock stop. Chips built from releases 1.0 or
 releases 1.0 to 2.0*.
 
 A sample clock may stop at any time. A loss monitor on ``hclk`` sees it within
-24 core cycles, raises ``STATUS.LOST_A`` or ``_B`` and ``irq`` (if enabled) and
+24 core cycles (144.9 ns from the sample clock pin to ``irq`` on the final
+layout of 3.0, against 150 ns), raises ``STATUS.LOST_A`` or ``_B`` and ``irq`` (if enabled) and
 holds that capture unit in reset. When the clock runs again the unit leaves
 reset by itself and stores again within 64 of its own cycles. The lanes end
 their integration with ``CLOCK`` and must be armed again. See *Traunsee-COR
@@ -297,16 +322,20 @@ Restart simulation
 ------------------
 
 The restart simulation (``tests/restart/run.sh``, also run by
-``make signoff`` on the RTL of each release) stops and restarts each sample
-clock and ``clk_core`` 50 times at random phase under sustained load on seeds
-1 and 2, and stops the core a second time inside a dump record after every
-other core stop. On release 2.1 it found no lost, duplicated or corrupted word
-in a running domain (572,407 and 572,431 sample words and 2,937,070 core words
+``make signoff``) stops and restarts each sample clock and ``clk_core`` 50
+times at random phase under sustained load on seeds 1 and 2, with ``clk_core``
+at 6.25 ns, and stops the core a second time inside a dump record after every
+other core stop. On release 3.0 it found no lost, duplicated or corrupted word
+in a running domain (589,484 and 589,572 sample words and 3,045,377 core words
 checked on seed 1), and the restarted domains resumed within 12 cycles (sample
-clocks) and 5 cycles (``clk_core``) against 64, as on release 1.1 and build
-2.0. The records *Restart simulation with planted
-faults* and *Restart simulation with planted faults in the dump and the clock
-stop* show each of its checks failing on a planted fault.
+clocks) and 5 cycles (``clk_core``) against 64, as on releases 1.1 and 2.1. On
+seed 1 one integration was dropped and counted in ``DROP_COUNT``, because a
+clock stop closed two integrations 0.6 us apart while the host still held
+both buffers, as *Traunsee-COR interface* allows. The bench accepts a drop
+only in that case. The records *Restart simulation with planted faults* and
+*Restart simulation with planted faults in the dump and the clock stop* show
+each of its checks failing on a planted fault, and a planted drop with a free
+buffer is caught too.
 
 Known faults of releases 1.0 to 2.0
 -----------------------------------

@@ -914,7 +914,7 @@ transition within 150 ps.
   to the latest register arrival of the clock, and the macro's clock pin
   leaves the shared leaf for a buffer of its own on the latest net above them
   that leads by at least 0.40 ns. A pad at the pin takes back a lead beyond
-  0.45 ns. The leads come out at 0.34 to 0.45 ns, so the macros lie at the
+  0.45 ns. The leads come out at 0.32 to 0.45 ns, so the macros lie at the
   early end of the spread and their registers at the late end. A lead taken
   from the regional tree instead put a macro 0.82 ns before the latest
   register. The clock check holds each lead to 0.30 to 0.50 ns: at 0.165 ns

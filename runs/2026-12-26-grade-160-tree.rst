@@ -137,9 +137,15 @@ it would lead by more than 0.45 ns.
      - latest register less 0.04 ns
      - 0.40 ns, pad above 0.45 ns
      - 0.510 ns
-     - 0.336 to 0.445 ns (final layout)
+     - 0.320 to 0.445 ns (final layout)
 
-Seven buffers delay the read registers and six macros take a pad. The clock
+Seven buffers delay the read registers and six macros take a pad. The
+smallest lead is 0.320 ns, at ``g_ring[3].u_bank_b``, and five of the eight
+macros lead by less than the 0.40 ns sought. They are among the six that took
+a pad, which delays the pin by about 0.11 ns where the rule only trims leads
+over 0.45 ns. The estimate after the tree gave the same leads within 0.02 ns.
+The message of commit ``d2f8401`` gives 0.336 ns as the smallest, from a
+cut-off listing. The clock
 check holds each lead to 0.30 to 0.50 ns: the read keeps a positive slack at
 the worst clock-to-output above 0.165 ns of lead (6.25 - 5.85 - 0.225 - 0.34 +
 0.165 = 0), and a lead of 0.50 ns leaves 0.1 ns of the 0.6 ns spread for the

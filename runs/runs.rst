@@ -383,3 +383,13 @@ For the 2.1 layout (final DEF
      - 0
      - 0.714 mm2
      - 39,958
+   * - ``2026-12-26-release-3-0`` (release, clean ``make signoff`` and ``--release``)
+     - ``f2892d2``
+     - clean ``make signoff`` SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +0.311
+     - 0
+     - +0.061
+     - -
+     - 0
+     - 0.714 mm2
+     - 39,958
