@@ -1063,8 +1063,10 @@ grade's configuration. Release 2.1's configuration stands at its commit.
 * ``make signoff`` runs every own check with the grade's constraints: scan
   shift, the four-state simulation, clock insertion, skew and slew at every
   corner and mode, the macros' leads, the loss-flag chain on the final layout,
-  the hand-off views against the flat block, and the restart simulation with
-  ``clk_core`` at 6.25 ns, whose resume is counted in core cycles.
+  the hand-off views against the flat block, the restart simulation with
+  ``clk_core`` at 6.25 ns, whose resume is counted in core cycles, and the
+  kit's extra DRC rules, which run beside the other checks with a sign-off
+  configuration of their own (``signoff/traunsee_cor_drc.toml``).
 * The two-cycle read was decided on the second trial at global route, with
   the read-data setup against 5.85 ns and gating and read-data hold at the
   fast corner, and is not built.
