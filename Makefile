@@ -267,6 +267,31 @@ $(RELEASE_2_1_DIR)/def.md5:
 	mv $@.new $@
 	@echo "release-2.1: release 2.1 rebuilt from $(RELEASE_2_1_COMMIT) with its released DEF"
 
+# Release 3.0, the 160 MHz grade without spare cells, rebuilt from its release commit in the same
+# way, its final DEF checked against the released one.
+.PHONY: release-3.0
+
+RELEASE_3_0_COMMIT = f2892d2
+RELEASE_3_0_DIR = build/release_3_0
+RELEASE_3_0_RESULTS = $(RELEASE_3_0_DIR)/build/flow/results/ihp-sg13g2/traunsee_cor
+RELEASE_3_0_THREADS = 8
+RELEASE_3_0_DEF_MD5 = a06044ff97e44777a95ed00215395b19
+
+release-3.0: $(RELEASE_3_0_DIR)/def.md5
+
+$(RELEASE_3_0_DIR)/def.md5:
+	rm -rf $(RELEASE_3_0_DIR)
+	mkdir -p $(RELEASE_3_0_DIR)
+	git archive $(RELEASE_3_0_COMMIT) | tar -x -C $(RELEASE_3_0_DIR)
+	$(MAKE) --no-print-directory -C $(RELEASE_3_0_DIR) final NUM_CORES=$(RELEASE_3_0_THREADS) \
+		> $(RELEASE_3_0_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_3_0_DIR)/make.log; exit 1; }
+	cd $(RELEASE_3_0_RESULTS) && md5sum base/6_final.def > $(CURDIR)/$@.new
+	cat $@.new
+	echo "$(RELEASE_3_0_DEF_MD5)  base/6_final.def" | cmp - $@.new \
+		|| { echo "release-3.0: the release 3.0 DEF differs from the released one"; exit 1; }
+	mv $@.new $@
+	@echo "release-3.0: release 3.0 rebuilt from $(RELEASE_3_0_COMMIT) with its released DEF"
+
 # scan shift of the final netlist, unknown outputs after reset in the RTL and the netlist, and
 # the clock restarts with and without planted faults
 .PHONY: scan-sim xprop-sim restart-sim restart-plants
