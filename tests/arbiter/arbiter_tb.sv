@@ -439,7 +439,27 @@ module arbiter_tb;
     bit   done[3];
     int   errors[3];
 
-    always #3.75 clk = !clk;
+    // clk_core period, set by +period_ns before the first edge
+    realtime core_period = 6.25;
+    int      core_period_ps;
+
+    // Split an odd period in picoseconds into two unequal halves to keep it exact.
+    initial begin
+        void'($value$plusargs("period_ns=%f", core_period));
+        core_period_ps = int'(core_period * 1000.0);
+        $display("arbiter: clk_core period %0.3f ns", core_period_ps / 1000.0);
+        if (core_period_ps < 1000 || core_period_ps > 20000) begin
+            $display("arbiter: FAIL clk_core period %0.3f ns, expected 1 to 20 ns", core_period);
+            $display("ARBITER FAIL");
+            $fatal(1);
+        end
+        forever begin
+            #(real'(core_period_ps / 2) / 1000.0);
+            clk = !clk;
+            #(real'(core_period_ps - core_period_ps / 2) / 1000.0);
+            clk = !clk;
+        end
+    end
 
     arbiter_bench #(.LANES(3)) u_three (.clk(clk), .done(done[0]), .errors(errors[0]));
     arbiter_bench #(.LANES(4)) u_four  (.clk(clk), .done(done[1]), .errors(errors[1]));

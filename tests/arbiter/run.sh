@@ -7,6 +7,7 @@ build=${ARBITER_BUILD_DIR:-$root/build/arbiter}
 arbiter=${ARBITER_RTL:-$root/rtl/cor_bank_arbiter.sv}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 seed=${1:-1}
+period=${ARBITER_PERIOD_NS:-6.25}
 
 sources=(
     "$root/tests/arbiter/arbiter_tb.sv"
@@ -22,7 +23,8 @@ fail() {
     exit 1
 }
 
-# check the sources and the simulator
+# check the settings, the sources and the simulator
+[[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "ARBITER_PERIOD_NS must be a period in ns, found: $period"
 command -v verilator > /dev/null || fail "verilator is not on PATH"
 for file in "${sources[@]}"; do
     [[ -f $file ]] || fail "missing $file"
@@ -41,10 +43,12 @@ verilator --binary --timing --assert -j 4 \
 }
 
 # run it; the pass line must be there and no failure
-echo "arbiter: running with seed $seed"
+echo "arbiter: running with seed $seed, clk_core at $period ns"
 log=$build/run.log
 status=0
-timeout 120 "$build/obj/Varbiter_tb" +verilator+seed+"$seed" 2>&1 | tee "$log" || status=$?
+timeout 120 "$build/obj/Varbiter_tb" +verilator+seed+"$seed" +period_ns="$period" 2>&1 | tee "$log" || status=$?
 [[ $status -eq 0 ]] || fail "simulation exited with $status, see $log"
 grep -q -E 'ARBITER FAIL|Assertion failed|%Error' "$log" && fail "failures in $log"
 grep -qx 'ARBITER PASS' "$log" || fail "no pass line in $log"
+grep -qx "arbiter: clk_core period $(printf '%.3f' "$period") ns" "$log" ||
+    fail "the bench did not run clk_core at $period ns, see $log"

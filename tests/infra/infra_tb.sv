@@ -134,16 +134,34 @@ module infra_tb #(
         $display("infra: ERROR at %0.1f ns: %s", $realtime, text);
     endtask
 
-    // clock generators
+    // clk_core period, set by +period_ns before the first edge
+    realtime core_period = 6.25;
+    int      core_period_ps;
+
+    // Split an odd period in picoseconds into two unequal halves to keep it exact.
     initial begin
+        void'($value$plusargs("period_ns=%f", core_period));
+        core_period_ps = int'(core_period * 1000.0);
+        $display("infra: clk_core period %0.3f ns", core_period_ps / 1000.0);
+        if (core_period_ps < 1000 || core_period_ps > 20000) begin
+            $display("infra: ERROR clk_core period %0.3f ns, expected 1 to 20 ns", core_period);
+            $display("INFRA UNIT FAIL");
+            $fatal(1, "clk_core period");
+        end
+        core_period = core_period_ps / 1000.0;
         forever begin
-            #3.75;
+            #(real'(core_period_ps / 2) / 1000.0);
+            if (core_run || clk_core) begin
+                clk_core = ~clk_core;
+            end
+            #(real'(core_period_ps - core_period_ps / 2) / 1000.0);
             if (core_run || clk_core) begin
                 clk_core = ~clk_core;
             end
         end
     end
 
+    // other clocks
     initial begin
         forever begin
             #10;
@@ -1089,6 +1107,8 @@ module infra_tb #(
     // ------------------------------------------------------------------
     // loss monitors
 
+    localparam int LOSS_CYCLES = 24;
+
     realtime worst_loss = 0;
     int      worst_restart = 0;
 
@@ -1129,8 +1149,9 @@ module infra_tb #(
         if (flag_time > worst_loss) begin
             worst_loss = flag_time;
         end
-        if (flag_time > 180.0) begin
-            fail($sformatf("loss of %s flagged %0.1f ns after the last edge", name, flag_time));
+        if (flag_time > LOSS_CYCLES * core_period) begin
+            fail($sformatf("loss of %s flagged %0.1f ns (%0.2f core cycles) after the last edge, limit %0d (%0.1f ns)",
+                           name, flag_time, flag_time / core_period, LOSS_CYCLES, LOSS_CYCLES * core_period));
         end
         if (!irq || irq_at != lost_at) begin
             fail($sformatf("irq not raised on the edge that sets LOST_%s", name));
@@ -1198,8 +1219,9 @@ module infra_tb #(
                 fail("irq stayed up after LOSS was cleared");
             end
         end
-        $display("infra: loss monitor, worst flag %0.1f ns (%0.1f core cycles) after the last edge",
-                 worst_loss, worst_loss / 7.5);
+        $display("infra: loss monitor, worst flag %0.1f ns (%0.2f core cycles of %0.3f ns) after the last edge",
+                 worst_loss, worst_loss / core_period, core_period);
+        $display("infra: loss monitor, limit %0d core cycles (%0.1f ns)", LOSS_CYCLES, LOSS_CYCLES * core_period);
         $display("infra: loss monitor, worst release %0d sample cycles after the restart", worst_restart);
 
         // loss with the core clock stopped

@@ -6,6 +6,13 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${INFRA_BUILD_DIR:-$root/build/infra}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 seed=${1:-1}
+period=${INFRA_PERIOD_NS:-6.25}
+
+if [[ ! $period =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+    echo "infra: INFRA_PERIOD_NS must be a period in ns, found: $period"
+    echo "INFRA UNIT FAIL"
+    exit 1
+fi
 
 sources=(
     "$root/tests/infra/infra_tb.sv"
@@ -51,9 +58,13 @@ for lanes in 4 5; do
     }
 
     # run it; the last line must be the pass line
-    echo "infra: running with $lanes lanes, seed $seed"
+    echo "infra: running with $lanes lanes, seed $seed, clk_core at $period ns"
     log=$obj/run.log
-    if ! timeout 300 "$obj/Vinfra_tb" +seed=$seed 2>&1 | tee "$log"; then
+    if ! timeout 300 "$obj/Vinfra_tb" +seed=$seed +period_ns="$period" 2>&1 | tee "$log"; then
+        status=1
+    fi
+    if ! grep -qx "infra: clk_core period $(printf '%.3f' "$period") ns" "$log"; then
+        echo "infra: the bench did not run clk_core at $period ns"
         status=1
     fi
     if [[ $(tail -n 1 "$log") != "INFRA UNIT PASS" ]] && ! grep -q "^INFRA UNIT PASS$" "$log"; then

@@ -10,6 +10,7 @@ module cor_lane_unit_tb;
     localparam int GUARD = 8;
     localparam int RING_WORDS = 1024;
     localparam real MIN_STEPS_PER_CYCLE = 0.97;
+    localparam int WORD_PERIOD_PS = 31250;
 
     localparam int FLAG_DATA     = 1 << 0;
     localparam int FLAG_OVERRUN  = 1 << 1;
@@ -51,7 +52,27 @@ module cor_lane_unit_tb;
     logic gate_open;
     logic lane_clk;
 
-    always #3.75 clk_core = !clk_core;
+    // clk_core period, set by +period_ns before the first edge
+    realtime core_period = 6.25;
+    int      core_period_ps;
+
+    // Refuse a period at which the lane cannot keep up with the writers. An odd period in
+    // picoseconds is split into two unequal halves to keep it exact.
+    initial begin
+        void'($value$plusargs("period_ns=%f", core_period));
+        core_period_ps = int'(core_period * 1000.0);
+        $display("clk_core period %0.3f ns", core_period_ps / 1000.0);
+        if (core_period_ps < 1000 || core_period_ps >= 7813) begin
+            $display("LANE UNIT FAIL: clk_core period %0.3f ns, expected 1 to 7.812 ns", core_period);
+            $finish;
+        end
+        forever begin
+            #(real'(core_period_ps / 2) / 1000.0);
+            clk_core = !clk_core;
+            #(real'(core_period_ps - core_period_ps / 2) / 1000.0);
+            clk_core = !clk_core;
+        end
+    end
 
     always_latch begin
         if (!clk_core) begin
@@ -168,7 +189,7 @@ module cor_lane_unit_tb;
         return word[8 * index[1:0] +: 8];
     endfunction
 
-    // writers, one word every 4.1667 core cycles (128 Msample/s)
+    // writers, one word every 31.25 ns (128 Msample/s)
     int unsigned written_a = 3000;
     int unsigned written_b = 3200;
     int          writer_phase = 0;
@@ -177,9 +198,9 @@ module cor_lane_unit_tb;
     int unsigned writer_jump = 0;
 
     always @(posedge clk_core) begin
-        writer_phase += 96;
-        if (writer_phase >= 400) begin
-            writer_phase -= 400;
+        writer_phase += core_period_ps;
+        if (writer_phase >= WORD_PERIOD_PS) begin
+            writer_phase -= WORD_PERIOD_PS;
             written_a++;
             written_b++;
         end
@@ -263,6 +284,33 @@ module cor_lane_unit_tb;
             word_valid_b <= 1'b1;
             word_data_b  <= ring_word(1, read.word);
         end
+    end
+
+    // Allow one waiting request per antenna. A request waits from its cycle up to and including
+    // the cycle of its grant, so the next one may come in the cycle after the grant at the soonest.
+    // The arbiter above also relies on this, because it can lose a second queued request.
+    int waiting_requests[2] = '{0, 0};
+    int requests_checked[2] = '{0, 0};
+
+    task automatic check_request(input int antenna, input logic valid, input logic [15:0] word,
+                                 input logic granted);
+        if (valid && waiting_requests[antenna] != 0) begin
+            $error("%s requested word %0d while its last request waits for a grant", antenna == 0 ? "A" : "B",
+                   word);
+            errors++;
+        end
+        if (granted) begin
+            waiting_requests[antenna]--;
+        end
+        if (valid) begin
+            waiting_requests[antenna]++;
+            requests_checked[antenna]++;
+        end
+    endtask
+
+    always @(posedge clk_core) begin
+        check_request(0, req_valid_a, req_word_a, grant_a);
+        check_request(1, req_valid_b, req_word_b, grant_b);
     end
 
     // reference arithmetic of the lane
@@ -740,6 +788,8 @@ module cor_lane_unit_tb;
             $error("%0d short discards, expected %0d", shorts_seen, shorts_expected);
             errors++;
         end
+        $display("%0d requests on A and %0d on B checked against their grants", requests_checked[0],
+                 requests_checked[1]);
         if (errors == 0) begin
             $display("%0d records checked", records_checked);
             $display("LANE UNIT PASS");

@@ -20,15 +20,35 @@ module path_tb;
     end
   endtask
 
-  // Run the clocks. The phases are chosen so that no two edges of
-  // different clocks ever coincide.
+  // Run the clocks. The sample clocks start off the core clock's edges, but
+  // they drift across it, so a sample edge can fall on a core edge.
   logic clk_core  = 1'b0;
   logic clk_smp_a = 1'b0;
   logic clk_smp_b = 1'b0;
   bit   run_a     = 1;
   bit   run_b     = 1;
 
-  always #3.75 clk_core = !clk_core;
+  // clk_core period, set by +period_ns before the first edge
+  realtime core_period = 6.25;
+  int      core_period_ps;
+
+  // Split an odd period in picoseconds into two unequal halves to keep it exact.
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_period_ps = int'(core_period * 1000.0);
+    $display("path: clk_core period %0.3f ns", core_period_ps / 1000.0);
+    if (core_period_ps < 1000 || core_period_ps > 20000) begin
+      $display("  FAIL clk_core period %0.3f ns, expected 1 to 20 ns", core_period);
+      $display("PATH UNIT FAIL");
+      $fatal(1);
+    end
+    forever begin
+      #(real'(core_period_ps / 2) / 1000.0);
+      clk_core = !clk_core;
+      #(real'(core_period_ps - core_period_ps / 2) / 1000.0);
+      clk_core = !clk_core;
+    end
+  end
 
   initial begin
     #0.3;
