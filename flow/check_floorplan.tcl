@@ -243,11 +243,14 @@ if {$::env(MIN_ROUTING_LAYER) ne "Metal2" || $::env(MAX_ROUTING_LAYER) ne "Metal
     fail "signals route on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not Metal2 to Metal5"
 }
 
-# scan flops
+# scan flops, the spare flops aside
 set flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential] || [string match *gcp* [$master getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
         continue
     }
     incr flops

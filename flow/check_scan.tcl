@@ -109,11 +109,16 @@ proc clock_port {net} {
     return ""
 }
 
-# scan flops
+# Scan flops. The spare flops stay off the chains, so a chain that reaches one fails below.
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isSequential] && ![$master isBlock] && ![string match *gcp* [$master getName]]} {
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+            continue
+        }
         if {![string match sg13g2_sdfrbpq_* [$master getName]]} {
             fail "[$inst getName] is a [$master getName], not a scan flop"
             continue
@@ -121,7 +126,7 @@ foreach inst [$block getInsts] {
         dict set flops [$inst getName] 0
     }
 }
-puts "scan check: [dict size $flops] scan flops"
+puts "scan check: [dict size $flops] scan flops and $spare_flops spare flops"
 
 # follow each chain from scan_in to scan_out
 set lengths {}

@@ -34,7 +34,8 @@ export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+# Stitch the scan chains, then add the spare cells, which stay off the chains.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 
 # clock trees, and repair once they are built
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl

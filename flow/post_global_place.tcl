@@ -1,0 +1,4 @@
+# Traunsee-COR after global placement
+
+source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+source $::env(PROJECT_DIR)/flow/spares.tcl
