@@ -99,6 +99,10 @@ proc net_driver {net} {
     return NULL
 }
 
+proc pin_name {iterm} {
+    return "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
 proc pin_arrival {inst pin} {
     get_property [get_pins "[string map {\\ ""} [$inst getName]]/$pin"] arrival_max_rise
 }
@@ -245,6 +249,13 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "clock balance: latest clk_core register at %.2f ns" $latest_register]
+
+# lead of a macro's clock pin before the mean of its read registers
+proc macro_lead {inst registers} {
+    set register_mean [expr {[tcl::mathop::+ {*}[lmap flop $registers {pin_arrival $flop CLK}]] / 32.0}]
+    expr {$register_mean - [pin_arrival $inst B_CLK]}
+}
+
 set sram_buffer_master [$db findMaster sg13g2_buf_8]
 set sram_buffers {}
 set delay_buffers 0
@@ -312,58 +323,108 @@ foreach inst [$block getInsts] {
         incr delay_buffers
     }
 
-    # macro feed
-    set best ""
-    set best_arrival 0.0
-    foreach ancestor [buffered_ancestors $leaves] {
-        lassign [net_point $ancestor] arrival x y loads
-        if {$loads < 8 && $arrival + $buffer_delay <= $register_mean - $lead && $arrival > $best_arrival} {
-            set best $ancestor
-            set best_arrival $arrival
-        }
-    }
-    if {$best eq ""} {
-        error "clock balance: no net above [$inst getName]'s read registers can take a load"
-    }
+    # Feed the macro from the latest net above its registers that gives a lead of 0.40 ns or
+    # more, as measured with the feed buffer in place.
     set macro_net [odb::dbNet_create $block "clk_core_sram_${antenna}${bank}_macro"]
     $macro_net setSigType CLOCK
     set buffer [odb::dbInst_create $block $sram_buffer_master "clk_core_sram_${antenna}${bank}_macro_buffer"]
     $buffer setLocation {*}$leaf_point
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $best
     [$buffer findITerm X] connect $macro_net
     $clock_pin connect $macro_net
+    set candidates {}
+    foreach ancestor [buffered_ancestors $leaves] {
+        lassign [net_point $ancestor] arrival x y loads
+        if {$loads < 8 && $arrival + $buffer_delay <= $register_mean - $lead + 0.05} {
+            lappend candidates [list $ancestor $arrival]
+        }
+    }
+    set feed ""
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        set ancestor [lindex $candidate 0]
+        set feed_pin [$buffer findITerm A]
+        if {[$feed_pin getNet] ne "NULL"} {
+            $feed_pin disconnect
+        }
+        $feed_pin connect $ancestor
+        estimate_parasitics -placement
+        if {[macro_lead $inst $registers] >= $lead} {
+            set feed $ancestor
+            break
+        }
+    }
+    if {$feed eq ""} {
+        error "clock balance: no net above [$inst getName]'s read registers gives a lead of $lead ns"
+    }
+
+    # Trim the lead by the feed buffer's drive, to the smallest lead of 0.40 ns or more whose
+    # edge at the macro keeps the tree's transition target.
+    set kept [[$buffer getMaster] getName]
+    set kept_lead [macro_lead $inst $registers]
+    foreach master {sg13g2_buf_4 sg13g2_buf_2} {
+        $buffer swapMaster [$db findMaster $master]
+        estimate_parasitics -placement
+        set trimmed [macro_lead $inst $registers]
+        set edge [get_property [get_pins [pin_name $clock_pin]] slew_max]
+        if {$trimmed >= $lead && $trimmed < $kept_lead && $edge <= 0.11} {
+            set kept $master
+            set kept_lead $trimmed
+        }
+    }
+    $buffer swapMaster [$db findMaster $kept]
     lappend ::pad_cells $buffer
-    lappend sram_buffers [list $inst $registers [$best getName]]
+    lappend sram_buffers [list $inst $registers [$feed getName]]
 }
 
-# Delay a macro that leads by more than 0.45 ns by a buffer of drive 4 at its pin.
-estimate_parasitics -placement
+# Take back a lead beyond the plan's window by the buffer at the macro's pin that leaves the
+# smallest lead of 0.40 ns or more, because a lead beyond 0.43 ns widens the clock's spread past
+# 0.47 ns once the read registers sit at its late end.
+set lead_high 0.43
 set macro_pads 0
 foreach entry $sram_buffers {
     lassign $entry inst registers feed
-    set register_mean [expr {[tcl::mathop::+ {*}[lmap flop $registers {pin_arrival $flop CLK}]] / 32.0}]
-    if {$register_mean - [pin_arrival $inst B_CLK] > $lead + 0.05} {
-        set clock_pin [$inst findITerm B_CLK]
-        set macro_net [$clock_pin getNet]
-        set padded_net [odb::dbNet_create $block "[$macro_net getName]_pad"]
-        $padded_net setSigType CLOCK
-        set pad [odb::dbInst_create $block $::pad_master "[$macro_net getName]_pad_buffer"]
-        $pad setLocation {*}[[net_driver $macro_net] getLocation]
-        $pad setPlacementStatus PLACED
-        $clock_pin disconnect
-        [$pad findITerm A] connect $macro_net
-        [$pad findITerm X] connect $padded_net
-        $clock_pin connect $padded_net
-        lappend ::pad_cells $pad
-        incr macro_pads
+    estimate_parasitics -placement
+    if {[macro_lead $inst $registers] <= $lead_high} {
+        continue
     }
+    set clock_pin [$inst findITerm B_CLK]
+    set macro_net [$clock_pin getNet]
+    set padded_net [odb::dbNet_create $block "[$macro_net getName]_pad"]
+    $padded_net setSigType CLOCK
+    set pad [odb::dbInst_create $block $::pad_master "[$macro_net getName]_pad_buffer"]
+    $pad setLocation {*}[[net_driver $macro_net] getLocation]
+    $pad setPlacementStatus PLACED
+    $clock_pin disconnect
+    [$pad findITerm A] connect $macro_net
+    [$pad findITerm X] connect $padded_net
+    $clock_pin connect $padded_net
+    set kept ""
+    set kept_lead 1.0
+    foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {
+        $pad swapMaster [$db findMaster $master]
+        estimate_parasitics -placement
+        set padded_lead [macro_lead $inst $registers]
+        if {$padded_lead >= $lead && $padded_lead < $kept_lead} {
+            set kept $master
+            set kept_lead $padded_lead
+        }
+    }
+    if {$kept eq ""} {
+        $clock_pin disconnect
+        $clock_pin connect $macro_net
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $padded_net
+        continue
+    }
+    $pad swapMaster [$db findMaster $kept]
+    lappend ::pad_cells $pad
+    incr macro_pads
 }
 estimate_parasitics -placement
 foreach entry $sram_buffers {
     lassign $entry inst registers feed
     set register_mean [expr {[tcl::mathop::+ {*}[lmap flop $registers {pin_arrival $flop CLK}]] / 32.0}]
-    puts [format "clock balance: %s clocked at %.2f ns from %s, %.2f ns before its read registers at %.2f ns" \
+    puts [format "clock balance: %s clocked at %.2f ns from %s, %.3f ns before its read registers at %.2f ns" \
         [$inst getName] [pin_arrival $inst B_CLK] $feed [expr {$register_mean - [pin_arrival $inst B_CLK]}] $register_mean]
 }
 puts "clock balance: $macro_pads SRAM clock pins delayed"
@@ -411,6 +472,7 @@ if {[llength $late_gates] != 15} {
 }
 set late_roots {}
 set unpadded 0
+set gate_slew 0.11
 foreach gate $late_gates {
     set gate_driver [lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
     set root [[[$gate_driver findITerm X] getNet] getName]
@@ -427,22 +489,43 @@ foreach gate $late_gates root $late_roots {
     set box [$gate getBBox]
     set gate_x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
     set gate_y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-    set best ""
-    set best_arrival $gate_arrival
+    set candidates {}
     dict for {name point} $open_nets {
         lassign $point arrival x y loads
-        if {$arrival <= $target && $arrival > $best_arrival && abs($x - $gate_x) + abs($y - $gate_y) <= 200.0} {
-            set best $name
-            set best_arrival $arrival
+        if {$arrival <= $target && $arrival > $gate_arrival && abs($x - $gate_x) + abs($y - $gate_y) <= 200.0} {
+            lappend candidates [list $name $arrival]
         }
     }
+
+    # Take the latest net on which every clock pin keeps the tree's transition target, because
+    # a gate hung on a far net had a 224 ps edge at the slow corner.
+    set home [$clock_pin getNet]
+    set best ""
+    foreach candidate [lrange [lsort -real -decreasing -index 1 $candidates] 0 5] {
+        lassign $candidate name arrival
+        set net [$block findNet $name]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set edge 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set edge [expr {max($edge, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+            }
+        }
+        if {$edge <= $gate_slew} {
+            set best $name
+            set best_arrival $arrival
+            break
+        }
+        $clock_pin disconnect
+        $clock_pin connect $home
+    }
     if {$best eq ""} {
-        puts [format "clock balance: %s stays at %.2f ns, no later net within 200 um arrives by %.2f ns" \
-            [$gate getName] $gate_arrival $target]
+        puts [format "clock balance: %s stays at %.2f ns, no later net within 200 um arrives by %.2f ns within %.0f ps" \
+            [$gate getName] $gate_arrival $target [expr {$gate_slew * 1000}]]
         continue
     }
-    $clock_pin disconnect
-    $clock_pin connect [$block findNet $best]
     set loads [expr {[lindex [dict get $open_nets $best] 3] + 1}]
     if {$loads >= 8} {
         dict unset open_nets $best
@@ -455,6 +538,47 @@ foreach gate $late_gates root $late_roots {
 puts "clock balance: $unpadded pads taken off the moved gates' trees"
 estimate_parasitics -placement
 pad_trees $late_roots $core_roots
+
+# Size up each clock buffer whose net has an edge over the tree's transition target at a load,
+# because the tree builder sized a few long branches on the nominal wires, and one sample clock
+# branch of drive 2 over 290 um had a 161 ps edge on the slow corner's wires.
+set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set resized 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set slow_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [lsearch -exact [lrange $clock_sizes 0 end-1] [[$driver getMaster] getName]] < 0} {
+            continue
+        }
+        set edge 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set edge [expr {max($edge, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+            }
+        }
+        if {$edge > 0.11} {
+            lappend slow_nets $driver
+        }
+    }
+    if {![llength $slow_nets]} {
+        break
+    }
+    foreach driver $slow_nets {
+        set size [lsearch -exact $clock_sizes [[$driver getMaster] getName]]
+        set kept [$driver isDoNotTouch]
+        $driver setDoNotTouch 0
+        $driver swapMaster [$db findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+        $driver setDoNotTouch $kept
+        incr resized
+    }
+}
+puts "clock balance: $resized clock buffers sized up for their edges"
+
 foreach pad $::pad_cells {
     $pad setDoNotTouch 1
 }
