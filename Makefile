@@ -121,7 +121,30 @@ gds-check: $(FINAL_SOURCE)
 		--outline flow/outline.tcl --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 		$(foreach lef,$(GDS_CHECK_LEFS),--lef $(lef))
 
-layout-checks: backend-checks clock-corners gds-check loss-chain
+layout-checks: backend-checks clock-corners gds-check loss-chain spare-check
+
+# spare cells of the final database, and the check's planted faults, each of which must fail it
+.PHONY: spare-check spare-plants
+
+SPARE_PLANTS = float output chain domain missing
+
+spare-check: $(FINAL_SOURCE)
+	$(FINAL_RUN) flow-run-check_spares
+
+spare-plants: $(FINAL_SOURCE)
+	status=0; \
+	for plant in $(SPARE_PLANTS); do \
+		log=$(FLOW_WORK)/logs/ihp-sg13g2/traunsee_cor/$(FLOW_VARIANT)/check_spares_$$plant.log; \
+		if $(FINAL_RUN) flow-run-check_spares SPARE_PLANT=$$plant LOG_STEM=check_spares_$$plant \
+				> /dev/null 2>&1; then \
+			echo "spare plants: '$$plant' passed the check"; status=1; \
+		elif grep -q '^spare check: FAIL ' $$log; then \
+			grep -m 1 '^spare check: FAIL ' $$log | sed "s/^spare check: FAIL /spare plants: '$$plant' caught, /"; \
+		else \
+			echo "spare plants: '$$plant' stopped the check without a finding"; tail -n 3 $$log; status=1; \
+		fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "spare plants: every plant caught"
 
 # loss flag chain of each antenna on the final database
 .PHONY: loss-chain
@@ -194,7 +217,7 @@ drc-extra: $(FINAL_SOURCE)
 	signoff run -j 6 signoff/traunsee_cor_drc.toml --only drc --out build/signoff/drc_extra
 
 # every own check and every sign-off check of the final layout
-signoff-checks: backend-checks layout-checks scan-sim xprop-sim restart-sim views-check equivalence-final
+signoff-checks: backend-checks layout-checks spare-plants scan-sim xprop-sim restart-sim views-check equivalence-final
 	signoff run signoff/traunsee_cor.toml --out build/signoff/full
 
 # Rebuild releases 1.1 and 2.1 for the frozen check and the whole flow, then run the extra DRC
