@@ -9,7 +9,9 @@ landers and calibrator quasars in one beam. The block is one flat level,
 ``traunsee_cor``, in IHP SG13G2 with ten of the kit's two-port 256 x 32 SRAMs.
 Release 3.0 runs at 160 MHz (6.25 ns) on ``clk_core``. Releases up to 2.1
 ran at 133 MHz (7.5 ns), at which the sections below derive the block, and
-section *160 MHz grade* gives what changes at the faster clock.
+section *160 MHz grade* gives what changes at the faster clock. Release 3.1 is
+the 160 MHz grade with spare cells, so that a later fix can be made in the
+metal layers alone (section *Spare cells*).
 
 ``interface.rst`` gives the ports, registers, formats and rules that you need
 to drive or verify the block. This page explains how it is built and derives
@@ -1070,3 +1072,202 @@ grade's configuration. Release 2.1's configuration stands at its commit.
 * The two-cycle read was decided on the second trial at global route, with
   the read-data setup against 5.85 ns and gating and read-data hold at the
   fast corner, and is not built.
+
+Spare cells
+-----------
+
+Release 3.1 adds spare cells to the 160 MHz grade, with the RTL, pins, pin
+order, outline and clocks of release 3.0, so that a later change of function
+can be made in the metal and via masks alone. The spares are created after
+global placement by ``flow/spares.tcl`` (sourced by
+``flow/post_global_place.tcl`` after the scan stitch), found by query and
+placed by the legalizer with the rest. A fix then takes the nearest spares,
+cuts their tie connections and wires them in, and no cell moves.
+
+Mix
+~~~
+
+The mix follows the fixes that this RTL would most likely need. Most of its
+control is registered enables, flags and AHB register bits, with short cones
+in front of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cells that it takes
+   * - An enable inverted, or gated by another term
+     - an inverter, or a NAND2 or NOR2 with an inverter
+   * - A reset value changed from 0 to 1
+     - two inverters, around the register's D and Q
+   * - A term added to a register's next state
+     - an AND-OR-invert or OR-AND-invert, or a NAND2 pair
+   * - A flag held or masked
+     - a 2:1 mux on the register's feedback, or a NOR2 or NAND2
+   * - A parity or toggle term
+     - an XOR
+   * - A bit added to an AHB register and its read mux
+     - a flip-flop on ``hclk``, a 2:1 mux for the write enable, an
+       AND-OR-invert into the read mux
+   * - A load moved to a far register, or a constant
+     - a buffer of drive 2 or 8, a tie cell
+
+Every cluster holds the same gates, two tie cells with open outputs, and the
+tie-off cells that hold its spares' inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - In a cluster
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+   * - ``aoi21``
+     - ``sg13g2_a21oi_1``
+     - 1
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+     - 1
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+   * - ``buf2``, ``buf8``
+     - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - 1 each
+   * - ``tiehi``, ``tielo``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+   * - ``tieoff_lo``, ``tieoff_hi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - one for every eight tied pins
+   * - ``flop_core``, ``flop_hclk``, ``flop_smp_a``, ``flop_smp_b``
+     - ``sg13g2_sdfrbpq_1``
+     - 0 or 2 of each domain (below)
+
+The flip-flop is the design's own scan flop with asynchronous reset, so that a
+fix can also join a spare flop to a scan chain by cutting one chain link.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+Each spare flop hangs on a leaf of its domain's ungated tree from the start.
+Its clock pin is joined to the domain's clock net before the trees are built,
+so the tree builder counts it as a sink and balances it with the registers
+around it. A fix then wires only D, Q and the reset, and the tree, its skew
+and its transitions stay as signed off. The other choice, a clock pin tied
+off and joined to a leaf by the fix, would add a load to a leaf that was
+balanced without it. That load moves the leaf's arrival and slew, and a leaf
+already at the fanout limit of 8 cannot take it, so the fix would have to
+rebuild part of the tree in metal. It is not used.
+
+The spare flops cost each tree a few sinks (88 of about 5,200 on
+``clk_core``) and draw clock power on every edge. Their D, scan input and
+scan enable are tied low and their reset high, so they shift nothing and sit
+on no chain. The chains, their lengths and the scan shift simulation are
+unchanged. A fix that uses a spare flop leaves it off the chains, or joins it
+to a chain of its own domain between two neighbouring flops.
+
+The flops go only where a domain needs them. For each clock domain, the
+script gives a pair to the cluster that brings the most of that domain's
+registers within reach, and repeats until every register of the domain has a
+spare flop of its own domain within reach. Clusters far from a domain's
+registers get none of its flops, because a sink far from the rest would
+stretch that tree.
+
+Reach and count
+~~~~~~~~~~~~~~~
+
+A fix cuts a net and puts a spare into it, so the net's driver drives a wire
+to the spare and the spare drives a wire back. With the spare at distance
+``d`` (Manhattan) from the cut, both wires are about ``d`` long. At the slow
+corner an X1 gate's rising output slows by about 10 ps per fF (9.4 for
+``sg13g2_a21oi_1``, 10.9 for ``sg13g2_o21ai_1``), and a signal wire carries
+0.173 fF per um (the platform's estimate), so the fix costs about 3.5 ps per
+um of ``d`` on top of the spare's own 0.15 ns, and another 0.15 ns for the
+slower edge at the next input. A fix is allowed 1.0 ns of slack at the slow
+corner at 6.25 ns. In release 3.0's sign-off run (func, slow corner), 89% of
+the lane endpoints, 95% of the dump writer's, 79% of the arbiters' and
+crossbars' and every AHB, capture and time-base endpoint kept 1.0 ns or more.
+That gives ``d = (1.0 - 0.15 - 0.15) / 0.0035 = 200`` um. Every logic cell
+must therefore lie within 200 um of a complete cluster, and every register
+within 200 um of a spare flop of its own domain. A fix on a path with less
+slack takes the buffers, or moves the cut to where slack is.
+
+The script chooses the sites 30 um inside the reach (170 um, and 185 um for
+the flops), because legalization, repair and the trees move cells and add
+buffers after global placement. It bins the logic in 10 um squares, moving a
+cell that global placement left on a macro or in the notch to the nearest
+free side. It then takes the bin farthest from every site and puts the next
+site at the free point, on a 20 um grid and 15 um clear of the macros, that
+brings the most uncovered bins within reach of it. It stops when no bin lies
+beyond 170 um. The clusters therefore follow the logic over both legs of the
+L, into the SRAM channels and along the edges where the port cells sit, and
+leave the empty parts of the north arm bare.
+
+On the grade's placement this gives 68 clusters (record *Release 3.1*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Clusters, each with the whole gate mix
+     - 68
+   * - Gates and open tie cells
+     - 952
+   * - Tie-off cells
+     - 318
+   * - Spare flops (``clk_core``, ``hclk``, ``clk_smp_a``, ``clk_smp_b``)
+     - 88, 20, 10, 10 (in 44, 10, 5 and 5 clusters)
+   * - Spare cells in all
+     - 1,398, 3.9% of the 35,964 logic cells at global placement
+   * - Spare area
+     - 19,813 um2, 3.0% of the logic area and 0.64% of the L
+
+Ties and outputs
+~~~~~~~~~~~~~~~~
+
+Every input of a spare sits on a tie-off cell of its own cluster, so that a
+fix cuts exactly one connection to free it. The flops' resets are tied high,
+and every other input is tied low. A tie-off cell holds at most eight pins,
+because the library's default fanout limit of 8 applies to tie outputs too.
+Every output stays open. The gates and tie cells are ``dont_touch``, so that
+repair neither sizes nor removes them, and the flops are left free, because
+the tree builder cannot hang a ``dont_touch`` flop on a tree.
+
+Names
+~~~~~
+
+Every spare cell is named ``spare_cNNN_TYPE_K``, with the cluster's
+three-digit number, the type of the table above (a flop's type with its
+domain, ``flop_core_0``) and an index. Tie-off nets are
+``spare_cNNN_tieoff_lo_K_net`` and ``spare_cNNN_tieoff_hi_K_net``. A query
+for ``spare_*`` finds every one, and ``spare_c017_*`` finds one cluster.
+
+The spares are not in the RTL. Equivalence sees no path from them to a port
+or a register and proves the placed and final netlists against the RTL as
+before. Scan leaves them off the chains, and the scan check counts them
+apart. The power grid feeds them from the rails like every other cell. The
+trees take the spare flops as sinks and nothing else.
+
+Leakage and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells leak about 0.24 uW at the typical corner (the library's
+leakage of 68 gate sets, 128 flops and 318 tie-off cells). The spare flops
+draw clock power at their domain's rate, estimated at 4 to 6 uW each on
+``clk_core`` from the flop's clock-pin energy and its share of the leaves,
+about 0.6 mW in all, which leaves the 58.9 mW goal about 1.5 mW above release
+3.0's 56.82 mW. The placed utilization on the L grows from 52.5% to 53.1%,
+within the floorplan check's 52 +/- 3%, and the die is release 2.1's.

@@ -14,7 +14,7 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "build/release_2_1/build/flow/results/ihp-sg13g2/traunsee_cor/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a drop-in for release 2.1 at a faster core clock: the chip floorplan does not change"
+reason = "a drop-in for release 2.1 at a faster core clock and with spare cells: the chip floorplan does not change"
 
 # The core clock of the grade, so that a design file at 7.5 ns fails the run
 [[goal]]
