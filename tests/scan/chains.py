@@ -87,7 +87,8 @@ def main():
             sys.exit(f"chains: chain {chain} holds no flops")
         total += flops
         print(f"chain {chain} {flops} {parity}")
-    flops_in_netlist = sum(1 for pins in pins_of.values() if "SCD" in pins)
+    # The spare flops stay off the chains.
+    flops_in_netlist = sum(1 for name, pins in pins_of.items() if "SCD" in pins and not name.startswith("spare_"))
     if total != flops_in_netlist:
         sys.exit(f"chains: the chains hold {total} of {flops_in_netlist} scan flops")
 
