@@ -6,10 +6,19 @@ if {[info exists ::env(CHECK_DB)]} {
 }
 read_db $database
 puts "spare check: $database"
+source $::env(PROJECT_DIR)/flow/spare_distance.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
+set ::spare_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::spare_macros [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
 
 proc fail {text} {
     upvar #0 failures failures
@@ -27,6 +36,8 @@ set expected_clusters 68
 set expected_flops {core 88 hclk 20 smp_a 10 smp_b 10}
 set domain_ports {core clk_core hclk hclk smp_a clk_smp_a smp_b clk_smp_b}
 set reach 200.0
+set two_stage_reach 157.0
+set loop_reach 80.0
 set tie_fanout 8
 set mix_masters [dict create]
 foreach {type master count} $mix {
@@ -258,13 +269,19 @@ puts [format "spare check:   %-12s %5d" tieoff $tieoffs]
 puts "spare check: every spare flop has D, SCD and SCE tied low and Q open, so none is on a scan chain"
 
 # Distance from every logic cell to the nearest complete cluster, which holds the whole gate mix
-# and its tie cells, and from every register to a cluster with spare flops of its domain. Fill, decap, antenna diodes, the spares and the clock
+# and its tie cells, as wire round the SRAMs, and from every register to a cluster with spare
+# flops of its domain. Fill, decap, antenna diodes, the spares and the clock
 # trees' buffers and inverters are not logic that a fix changes.
 set worst 0.0
 set worst_cell ""
 set worst_register 0.0
 set worst_register_cell ""
 set logic 0
+set fewest 1000
+set reach_sum 0
+set within_two_stage 0
+set within_loop 0
+set register_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set master_name [$master getName]
@@ -282,17 +299,33 @@ foreach inst [$block getInsts] {
     incr logic
     lassign [centre_um $inst] x y
     set nearest 1e9
+    set wire 1e9
+    set in_reach 0
     foreach entry $complete {
         lassign $entry cluster cx cy
-        set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        set nearest [expr {min($nearest, $distance)}]
+        if {$distance <= $reach} {
+            incr in_reach
+        }
+        if {$distance < $wire} {
+            set wire [expr {min($wire, [spare_distance $x $y $cx $cy])}]
+        }
     }
-    if {$nearest > $worst} {
-        set worst $nearest
+    set fewest [expr {min($fewest, $in_reach)}]
+    incr reach_sum $in_reach
+    if {$wire <= $two_stage_reach} {
+        incr within_two_stage
+    }
+    if {$wire > $worst} {
+        set worst $wire
         set worst_cell $name
     }
-    if {$nearest > $reach} {
-        fail [format "%s lies %.1f um from the nearest complete cluster" $name $nearest]
+    if {$wire > $reach} {
+        fail [format "%s lies %.1f um of wire from the nearest complete cluster" $name $wire]
     }
+    set nearest $wire
+    set cluster_nearest $nearest
     if {[$master isSequential] && ![string match *gcp* $master_name] && [$inst findITerm CLK] ne "NULL"} {
         set port [clock_port [[$inst findITerm CLK] getNet]]
         set domain [lindex [dict keys [dict filter $domain_ports value $port]] 0]
@@ -303,23 +336,33 @@ foreach inst [$block getInsts] {
         set nearest 1e9
         foreach entry $complete {
             lassign $entry cluster cx cy domains
-            if {$domain in $domains} {
-                set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+            if {$domain in $domains && abs($x - $cx) + abs($y - $cy) < $nearest} {
+                set nearest [expr {min($nearest, [spare_distance $x $y $cx $cy])}]
             }
+        }
+        incr register_count
+        if {$cluster_nearest <= $loop_reach} {
+            incr within_loop
         }
         if {$nearest > $worst_register} {
             set worst_register $nearest
             set worst_register_cell $name
         }
         if {$nearest > $reach} {
-            fail [format "%s lies %.1f um from the nearest spare flop of %s" $name $nearest $port]
+            fail [format "%s lies %.1f um of wire from the nearest spare flop of %s" $name $nearest $port]
         }
     }
 }
-puts [format "spare check: %d logic cells, the farthest %.1f um from a complete cluster (%s), limit %.0f um" \
+puts [format "spare check: %d logic cells, the farthest %.1f um of wire from a complete cluster (%s), limit %.0f um" \
     $logic $worst $worst_cell $reach]
-puts [format "spare check: the farthest register %.1f um from a spare flop of its clock (%s)" \
+puts [format "spare check: the farthest register %.1f um of wire from a spare flop of its clock (%s)" \
     $worst_register $worst_register_cell]
+puts [format "spare check: %d to %.1f complete clusters (fewest to mean) within %.0f um of a logic cell" \
+    $fewest [expr {double($reach_sum) / $logic}] $reach]
+puts [format "spare check: %.1f%% of the logic cells within %.0f um of a complete cluster (two stages)" \
+    [expr {100.0 * $within_two_stage / $logic}] $two_stage_reach]
+puts [format "spare check: %.1f%% of the registers within %.0f um of a complete cluster (a reset value in a loop)" \
+    [expr {100.0 * $within_loop / $register_count}] $loop_reach]
 
 if {[llength $failures]} {
     puts "spare check: FAILED, [llength $failures] faults"
