@@ -1058,3 +1058,104 @@ block directly and is not kept either.
      - *Models*: the model belongs to the next tick.
      - Bench case: run ``ticks``, step ``arm_in_stamp_flight`` on active
        lanes 0 and 1 and on idle lane 0.
+
+Spare cells (release 3.1)
+-------------------------
+
+The spare plan (the plan, section *Spare cells*) was read by a reviewer
+without part in it, who had only the requirements and that section, and who
+worked fixes, domains, ties, trees, hold, scan and the plan's arithmetic
+through it. The reviewer recomputed the counts, the flop pairs, the area
+share, the power margin and the one-stage reach, and found them as stated.
+The rows below are the faults shown. The layout was not changed for them,
+because any change of the placement gave a different clock tree (row P1),
+so the fixes are to the plan's promises and to the check that holds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - The 200 um reach holds for one inserted gate. Gating an enable with a
+       NAND2 and an inverter takes two stages, 0.45 ns plus 3.5 ps per um,
+       so a cell 170 um from its only cluster costs 1.04 ns on a path of
+       1.0 ns slack. A reset-value change in a held register's loop puts two
+       inverters and four wires in the loop and reaches 80 um.
+     - The plan gives each fix its stages and reach: 200 um for one stage,
+       157 um for two and 80 um for a reset value in a loop. AND2 and OR2
+       in every cluster were tried and not kept, because that layout's
+       tree came out 0.44 ns later with +0.06 ns of setup.
+     - Spare check: share of logic cells within 157 um and of registers
+       within 80 um; record *Release 3.1*, the mix trial.
+   * - P2
+     - serious
+     - 21% of the arbiter and crossbar endpoints and 11% of the lane
+       endpoints keep less than 1.0 ns. A one-stage fix 170 um away needs
+       0.89 ns, and moving the cut does not help on the critical path
+       itself.
+     - The plan states the floor: no metal-only fix is promised on a path
+       under 0.37 ns, the cost of one stage at 15 um, which takes in the
+       bank grant, the SRAM read and the crossbar's word gate.
+     - Sign-off slack of release 3.1 by endpoint (record *Release 3.1*).
+   * - P3
+     - minor
+     - The budget leaves out sign-off's 5% derate, which cuts the one-stage
+       reach to about 186 um, and the flops' sites are only 15 um inside the
+       reach.
+     - The budget is given both ways: 1.0 ns before the derate and
+       1.05 ns after, with the share of release 3.0's endpoints that keep
+       1.05 ns. The flops' margin stays at 15 um, because registers move
+       little after global placement.
+     - Spare check: farthest register 191.0 um from a spare flop of its
+       domain, farthest logic cell 186.4 um from a complete cluster.
+   * - P4
+     - minor
+     - One cluster holds one mux, one XOR, one AND-OR-invert and one
+       OR-AND-invert, and the cover stops at one cluster in reach, so a
+       4-bit hold fix next to a lone cluster finds one mux.
+     - The plan states the fewest and the mean number of clusters in reach
+       and that a field next to a lone cluster takes one mux and one XOR
+       there.
+     - Spare check: 1 to 2.3 complete clusters within 200 um of a logic
+       cell.
+   * - P5
+     - minor
+     - A register added behind a lane or bank gate has no gated spare flop.
+     - The plan's fix table gives the fix: an ungated spare flop with the
+       cluster's mux on its feedback, selected by the gate's enable.
+     - Plan, section *Spare cells*, table of fixes.
+   * - P6
+     - minor
+     - Straight distance counts a site across an SRAM as near, while a wire
+       must go round the macro's end, up to 700 um more.
+     - The spare check measures wire distance round the SRAMs, north to
+       south, with the same rule as ``flow/spare_distance.tcl``.
+     - Spare check on the final layout.
+   * - P7
+     - minor
+     - Joining a spare flop to a chain takes four edits, not one, and the
+       new link's shift hold at the fast corner is not budgeted.
+     - The plan lists the four edits and puts the join's shift hold into
+       the fix's own sign-off.
+     - Sign-off of any later fix, shift mode at the fast corner.
+   * - P8
+     - minor
+     - A used spare flop needs its reset wired, up to about 0.3 ns of wire on
+       a reset leaf.
+     - The fix ties the reset to the reset net of the nearest register of
+       the flop's domain. Recovery keeps more than 1.0 ns at the slow
+       corner.
+     - Sign-off recovery slack of release 3.1.
+   * - P9
+     - minor
+     - A cut of one pin of a tie-off net can leave the pins beyond it open,
+       if the route passes through that pin to the next.
+     - A fix routes every net that it touches again, the tie-off net
+       included (integration notes, section *Spare cells*).
+     - DRC and LVS of the fix's own sign-off.

@@ -1096,21 +1096,36 @@ in front of them.
 
    * - Fix
      - Cells that it takes
-   * - An enable inverted, or gated by another term
-     - an inverter, or a NAND2 or NOR2 with an inverter
-   * - A reset value changed from 0 to 1
-     - two inverters, around the register's D and Q
+     - Stages
+   * - An enable inverted
+     - an inverter
+     - 1
+   * - An enable gated by another term
+     - a NAND2 or NOR2 where the polarity allows, or with an inverter
+     - 1 or 2
    * - A term added to a register's next state
      - an AND-OR-invert or OR-AND-invert, or a NAND2 pair
+     - 1 or 2
    * - A flag held or masked
      - a 2:1 mux on the register's feedback, or a NOR2 or NAND2
+     - 1
    * - A parity or toggle term
      - an XOR
+     - 1
+   * - A reset value changed from 0 to 1
+     - two inverters, around the register's D and Q
+     - 2, both in the loop of a held register
    * - A bit added to an AHB register and its read mux
      - a flip-flop on ``hclk``, a 2:1 mux for the write enable, an
        AND-OR-invert into the read mux
+     - 1 each
+   * - A register added behind a lane or bank clock gate
+     - a spare flop on the ungated tree and the 2:1 mux on its feedback,
+       selected by the gate's enable
+     - 1
    * - A load moved to a far register, or a constant
      - a buffer of drive 2 or 8, a tie cell
+     - 1
 
 Every cluster holds the same gates, two tie cells with open outputs, and the
 tie-off cells that hold its spares' inputs:
@@ -1155,8 +1170,14 @@ tie-off cells that hold its spares' inputs:
      - ``sg13g2_sdfrbpq_1``
      - 0 or 2 of each domain (below)
 
-The flip-flop is the design's own scan flop with asynchronous reset, so that a
-fix can also join a spare flop to a scan chain by cutting one chain link.
+A cluster is complete when it holds the whole gate mix and its tie-off cells.
+The flip-flop is the design's own scan flop with asynchronous reset. A
+non-inverting AND2 and OR2 would let the gating and term fixes take one
+stage. A trial with them and a second mux in every cluster moved the latest
+``clk_core`` register from 2.71 to 3.15 ns and left +0.06 ns of setup
+against +0.37 ns, because the tree builder answers any change of the
+placement with a different tree (record *Release 3.1*), so the mix stays as
+above and the two-stage fixes get a reach of their own (below).
 
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
@@ -1175,34 +1196,52 @@ The spare flops cost each tree a few sinks (88 of about 5,200 on
 ``clk_core``) and draw clock power on every edge. Their D, scan input and
 scan enable are tied low and their reset high, so they shift nothing and sit
 on no chain. The chains, their lengths and the scan shift simulation are
-unchanged. A fix that uses a spare flop leaves it off the chains, or joins it
-to a chain of its own domain between two neighbouring flops.
+unchanged. A fix that uses a spare flop ties its reset to the reset net of
+the nearest register of its domain. Recovery at the slow corner keeps more
+than 1.0 ns (section *Core reset release*), which covers the 0.3 ns of a
+200 um wire from a drive-1 reset leaf. The flop stays off the chains, or is
+joined to a chain of its own domain with four edits: the chain link cut, its
+scan input on the link, its scan enable on ``scan_en`` and its output on the
+next flop's scan input. The join's shift hold at the fast corner is then part
+of that fix's sign-off.
 
 The flops go only where a domain needs them. For each clock domain, the
 script gives a pair to the cluster that brings the most of that domain's
 registers within reach, and repeats until every register of the domain has a
 spare flop of its own domain within reach. Clusters far from a domain's
 registers get none of its flops, because a sink far from the rest would
-stretch that tree.
+stretch that tree. On the first layout with spare flops on every cluster,
+the ``clk_core`` tree came out 0.4 ns later, and one sample clock B branch
+of drive 2 over 290 um had a 161 ps edge at the slow corner (record
+*Release 3.1*).
 
 Reach and count
 ~~~~~~~~~~~~~~~
 
 A fix cuts a net and puts a spare into it, so the net's driver drives a wire
-to the spare and the spare drives a wire back. With the spare at distance
-``d`` (Manhattan) from the cut, both wires are about ``d`` long. At the slow
+to the spare and the spare drives a wire back. With the spare at a wire
+distance ``d`` from the cut, both wires are about ``d`` long. At the slow
 corner an X1 gate's rising output slows by about 10 ps per fF (9.4 for
 ``sg13g2_a21oi_1``, 10.9 for ``sg13g2_o21ai_1``), and a signal wire carries
 0.173 fF per um (the platform's estimate), so the fix costs about 3.5 ps per
 um of ``d`` on top of the spare's own 0.15 ns, and another 0.15 ns for the
-slower edge at the next input. A fix is allowed 1.0 ns of slack at the slow
-corner at 6.25 ns. In release 3.0's sign-off run (func, slow corner), 89% of
-the lane endpoints, 95% of the dump writer's, 79% of the arbiters' and
-crossbars' and every AHB, capture and time-base endpoint kept 1.0 ns or more.
-That gives ``d = (1.0 - 0.15 - 0.15) / 0.0035 = 200`` um. Every logic cell
-must therefore lie within 200 um of a complete cluster, and every register
-within 200 um of a spare flop of its own domain. A fix on a path with less
-slack takes the buffers, or moves the cut to where slack is.
+slower edge at the next input. A one-stage fix at 200 um therefore adds
+1.0 ns, and 1.05 ns with sign-off's 5% derate. In release 3.0's sign-off run
+(func, slow corner), 88% of the lane endpoints, 95% of the dump writer's,
+79% of the arbiters' and crossbars' and 99 to 100% of the AHB, capture and
+time-base endpoints kept 1.05 ns or more. The reach of a one-stage fix is
+therefore 200 um. Two stages (a NAND2 with an inverter) reach
+``(1.0 - 0.45) / 0.0035 = 157`` um, and the two inverters of a reset-value
+change in the loop of a held register, with four wires, reach
+``(1.0 - 0.45) / 0.0069 = 80`` um. The spare check gives the share of cells
+within each.
+
+No metal-only fix is promised on a path with less than 0.37 ns of slack, the
+derated cost of one stage at 15 um. Those are the bank grant to the SRAM
+address, the read into the register beside the macro and the crossbar's word
+gate (section *Bank grant and the read to the lane*), which hold datapath
+timing that a fix of control would not touch. A fix there moves the cut to a
+point of more slack or needs a new base layer.
 
 The script chooses the sites 30 um inside the reach (170 um, and 185 um for
 the flops), because legalization, repair and the trees move cells and add
@@ -1214,6 +1253,12 @@ brings the most uncovered bins within reach of it. It stops when no bin lies
 beyond 170 um. The clusters therefore follow the logic over both legs of the
 L, into the SRAM channels and along the edges where the port cells sit, and
 leave the empty parts of the north arm bare.
+
+The script measures straight (Manhattan) distance, and the spare check holds
+the final layout to the reach as wire: a path that crosses an SRAM north to
+south is taken round the nearer end of the macro, because the macros block
+Metal2 to Metal4 and a crossing needs a vertical layer
+(``flow/spare_distance.tcl``).
 
 On the grade's placement this gives 68 clusters (record *Release 3.1*).
 
@@ -1235,16 +1280,23 @@ On the grade's placement this gives 68 clusters (record *Release 3.1*).
    * - Spare area
      - 19,813 um2, 3.0% of the logic area and 0.64% of the L
 
+Every logic cell has at least one complete cluster within reach and 2.3 on
+average (spare check), so a fix of a field of several bits takes gates from
+the neighbouring clusters. Where only one cluster is in reach, a field takes
+at most one mux and one XOR there.
+
 Ties and outputs
 ~~~~~~~~~~~~~~~~
 
 Every input of a spare sits on a tie-off cell of its own cluster, so that a
-fix cuts exactly one connection to free it. The flops' resets are tied high,
+fix cuts one logical connection to free it. The flops' resets are tied high,
 and every other input is tied low. A tie-off cell holds at most eight pins,
 because the library's default fanout limit of 8 applies to tie outputs too.
 Every output stays open. The gates and tie cells are ``dont_touch``, so that
 repair neither sizes nor removes them, and the flops are left free, because
-the tree builder cannot hang a ``dont_touch`` flop on a tree.
+the tree builder cannot hang a ``dont_touch`` flop on a tree. A fix routes
+every net that it touches again, the tie-off net that loses a pin included,
+so that no pin beyond the cut is left floating by the route's topology.
 
 Names
 ~~~~~
@@ -1257,9 +1309,10 @@ for ``spare_*`` finds every one, and ``spare_c017_*`` finds one cluster.
 
 The spares are not in the RTL. Equivalence sees no path from them to a port
 or a register and proves the placed and final netlists against the RTL as
-before. Scan leaves them off the chains, and the scan check counts them
-apart. The power grid feeds them from the rails like every other cell. The
-trees take the spare flops as sinks and nothing else.
+before. Scan leaves them off the chains, and the scan check and the chain
+trace of the scan shift simulation count them apart. The power grid feeds
+them from the rails like every other cell. The trees take the spare flops as
+sinks and nothing else.
 
 Leakage and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
