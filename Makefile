@@ -209,6 +209,15 @@ picture:
 	convert $(PICTURES_DIR)/traunsee_cor.png -resize 640x -colors 256 $(PICTURES_DIR)/layout.png
 	@echo "picture: $(PICTURES_DIR)/layout.png, the README's copy is doc/images/layout.png"
 
+# map of the spare cells on the final layout, the integration notes' copy is doc/images/spares.png
+.PHONY: spare-map
+
+spare-map: $(FINAL_SOURCE)
+	mkdir -p $(PICTURES_DIR)
+	python3 flow/spare_map.py $(FLOW_RESULTS)/6_final.def $(PICTURES_DIR)/spares.ppm
+	convert $(PICTURES_DIR)/spares.ppm -colors 16 $(PICTURES_DIR)/spares.png
+	@echo "spare map: $(PICTURES_DIR)/spares.png"
+
 # The kit's extra DRC rules on the final layout, by the sign-off command with a configuration of
 # its own, because their six single-threaded parts take up to two hours.
 .PHONY: drc-extra signoff-checks

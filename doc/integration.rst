@@ -8,6 +8,12 @@ it, test it and time it at the chip level. What the block does at its ports and
 registers is specified in *Traunsee-COR interface*, and how it is built in
 *Traunsee-COR design plan*.
 
+Release 3.1 is release 3.0 with spare cells, so that a later fix can be made
+in the metal and via masks alone. Its RTL, outline, pins, pin order, clocks
+and behaviour at the ports are those of 3.0, and its layout is new, so take
+all of 3.1's views. Section *Spare cells* gives where the spares are and how a
+fix uses them.
+
 Release 3.0 is the 160 MHz grade of release 2.1. It runs ``clk_core`` at
 6.25 ns in place of 7.5 ns, with the RTL, outline, pins, pin order and
 behaviour at the ports of 2.1, so it drops into the same chip floorplan and
@@ -28,7 +34,8 @@ nothing changes at the pins. What changes for the chip:
 ============ ============================= ====================================
 Release      Built from commit             Rebuilt by
 ============ ============================= ====================================
-3.0          ``f2892d2``                   ``make final``
+3.1          ``a610cac``                   ``make final``
+3.0          ``f2892d2``                   ``make release-3.0``
 2.1          ``6978453``                   ``make release-2.1``
 1.1, 1.0     ``fcf2595``                   ``make release-1.1``
 ============ ============================= ====================================
@@ -317,6 +324,69 @@ boxes in DRC and LVS), metal fill and density (the layout has fill cells but
 no metal fill), the chip grid's feed points (the IR figure assumes ideal
 supplies at the block's pins), and scan capture mode (``test_mode`` at 1,
 ``scan_en`` at 0), which has neither constraints nor a timing model.
+
+Spare cells
+-----------
+
+Release 3.1 holds 68 clusters of spare cells, spread over both legs of the L
+where the logic lies, in the SRAM channels and along the edges where the port
+cells sit. The empty parts of the north arm have none. Every logic cell lies
+within 200 um of wire of a complete cluster, and every register within 200 um
+of a spare flop of its own clock (``make spare-check``).
+
+.. figure:: images/spares.png
+
+   Spare cells of release 3.1 (red, flops green) among the logic (grey) and
+   the SRAMs (blue), drawn from the final DEF by ``make spare-map``.
+
+======================= ==================== ===========================================
+Spare                   Cell                 In a cluster
+======================= ==================== ===========================================
+``nand2``, ``nor2``     ``sg13g2_nand2_1``,  2 each
+                        ``sg13g2_nor2_1``
+``aoi21``, ``oai21``    ``sg13g2_a21oi_1``,  1 each
+                        ``sg13g2_o21ai_1``
+``xor2``, ``mux2``      ``sg13g2_xor2_1``,   1 each
+                        ``sg13g2_mux2_1``
+``inv``                 ``sg13g2_inv_1``     2
+``buf2``, ``buf8``      ``sg13g2_buf_2``,    1 each
+                        ``sg13g2_buf_8``
+``tiehi``, ``tielo``    ``sg13g2_tiehi``,    1 each, outputs open
+                        ``sg13g2_tielo``
+``flop_DOMAIN``         ``sg13g2_sdfrbpq_1`` 0 or 2 of each clock: 88 on ``clk_core``, 20
+                                             on ``hclk``, 10 on each sample clock
+======================= ==================== ===========================================
+
+Each spare is named ``spare_cNNN_TYPE_K`` (``spare_c017_nand2_1``,
+``spare_c017_flop_core_0``), so ``spare_*`` finds every one and
+``spare_c017_*`` one cluster. Every input is held by a tie-off cell of its
+own cluster (``spare_cNNN_tieoff_lo_K`` and ``spare_cNNN_tieoff_hi_K``, at
+most eight pins each): the flops' resets high and every other input low.
+Every output is open. The gates and tie cells are ``dont_touch``. The spare
+flops' clock pins are on their clock's ungated tree, balanced with the
+registers around them, so a fix never touches a tree. They are on no scan
+chain.
+
+A metal-only fix is a script on the routed database of 3.1:
+
+#. Choose the spares of the complete cluster nearest the cut, by wire
+   distance round the SRAMs (``flow/spare_distance.tcl``).
+#. Disconnect each used input from its tie-off net and connect it to the
+   design net. Connect the spare's output. For a flop, connect D and Q and
+   tie its reset to the reset net of the nearest register of its clock,
+   and leave its clock pin as it is.
+#. Destroy the wires of every touched net, the tie-off nets included, and
+   route them again incrementally. No instance moves.
+#. Sign the fix off with a configuration of its own, with the limits, a
+   ``[frozen]`` table against 3.1's final DEF (placement included) and its
+   own goals. Run the spare check on the fixed database too. It names each
+   used spare as a fault, and every other spare must still pass.
+
+The plan (section *Spare cells*) gives each fix's reach: one gate within
+200 um of wire, two gates within 157 um and a reset value in a held
+register's loop within 80 um. No metal-only fix is promised on a path with
+less than 0.37 ns of slack, such as the bank grant, the SRAM read and the
+crossbar's word gate.
 
 Restart simulation
 ------------------
