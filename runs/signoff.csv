@@ -4,19 +4,19 @@ traunsee_cor,bench_lane_msps,140.79
 traunsee_cor,bench_loss_flag_cycles,21
 traunsee_cor,bench_stop_ack_cycles,3
 traunsee_cor,bench_workload_end_ns,212797
-traunsee_cor,cell_area_um2,714333
+traunsee_cor,cell_area_um2,730292
 traunsee_cor,core_area_um2,3.79487e+06
 traunsee_cor,die_area_um2,3.88149e+06
 traunsee_cor,excepted_endpoints,4292
 traunsee_cor,exceptions,7
-traunsee_cor,hold_slack_ns,0.060979
+traunsee_cor,hold_slack_ns,0.053029
 traunsee_cor,max_delays_ns,7.25
 traunsee_cor,period_ns,6.25
-traunsee_cor,power_mw,56.8167
-traunsee_cor,setup_slack_ns,0.218135
+traunsee_cor,power_mw,57.1216
+traunsee_cor,setup_slack_ns,0.19788
 traunsee_cor,synth_cells,30002
 traunsee_cor,timed_endpoints,30225
-traunsee_cor,wire_length_um,2.22405e+06
+traunsee_cor,wire_length_um,2.24647e+06
 traunsee_cor_eco,bench_ahb_stopped_cycles,2
 traunsee_cor_eco,bench_lane_msps,132.33
 traunsee_cor_eco,bench_loss_flag_cycles,18
