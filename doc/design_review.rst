@@ -1090,7 +1090,7 @@ so the fixes are to the plan's promises and to the check that holds them.
      - The plan gives each fix its stages and reach: 200 um for one stage,
        157 um for two and 80 um for a reset value in a loop. AND2 and OR2
        in every cluster were tried and not kept, because that layout's
-       tree came out 0.44 ns later with +0.06 ns of setup.
+       tree came out 0.45 ns later with +0.06 ns of setup.
      - Spare check: share of logic cells within 157 um and of registers
        within 80 um; record *Release 3.1*, the mix trial.
    * - P2

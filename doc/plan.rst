@@ -1174,7 +1174,7 @@ A cluster is complete when it holds the whole gate mix and its tie-off cells.
 The flip-flop is the design's own scan flop with asynchronous reset. A
 non-inverting AND2 and OR2 would let the gating and term fixes take one
 stage. A trial with them and a second mux in every cluster moved the latest
-``clk_core`` register from 2.71 to 3.15 ns and left +0.06 ns of setup
+``clk_core`` register from 2.70 to 3.15 ns and left +0.06 ns of setup
 against +0.37 ns, because the tree builder answers any change of the
 placement with a different tree (record *Release 3.1*), so the mix stays as
 above and the two-stage fixes get a reach of their own (below).
@@ -1313,6 +1313,31 @@ before. Scan leaves them off the chains, and the scan check and the chain
 trace of the scan shift simulation count them apart. The power grid feeds
 them from the rails like every other cell. The trees take the spare flops as
 sinks and nothing else.
+
+Clock trees with the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares change the placement, and the tree builder answers with a
+different tree, so the tree script of 3.0 was made to measure what it used to
+estimate. Each ring macro's feed is chosen with the feed buffer in place, and
+the lead is then trimmed by the feed buffer's drive (8, 4 or 2) to the
+smallest lead of 0.40 ns or more whose edge keeps 110 ps. A moved
+pending-model or tick gate keeps its new net only if every clock pin on that
+net keeps 110 ps, and every clock buffer whose net has a slower edge is sized
+up. On the final layout of 3.1 the leads are 0.402 to 0.459 ns, so the
+plan's lead of 0.40 ns is met.
+
+The plan's spread of 0.47 ns is not met. ``clk_core`` reaches its sinks from
+2.200 to 2.763 ns at the slow corner, 0.563 ns with the macros counted,
+within the 0.6 ns limit (record *Release 3.1*). The spread is the largest
+lead plus the distance of that macro's read registers from the latest
+register. The two bank-0 macros keep leads of 0.455 and 0.459 ns, because
+neither the next later net above them nor a smaller feed keeps 0.40 ns with
+a 110 ps edge, and their read registers sit about 0.1 ns before the latest
+register at the slow corner's wires. A lead trimmed to 0.40 ns would still
+leave about 0.50 ns. Seven of the 15 pending-model and tick gates moved, and
+the others found no later net within 200 um on which every pin kept 110 ps.
+Setup keeps +0.37 ns at the flow's final report with them in their groups.
 
 Leakage and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
