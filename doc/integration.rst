@@ -26,7 +26,7 @@ nothing changes at the pins. What changes for the chip:
   SPEF, SDC). The Liberty views are written with the 6.25 ns constraints, and
   their clock latencies and arcs differ from 2.1's by the figures below.
 * The loss flag's chain from the sample clock pin to ``irq`` takes up to
-  144.9 ns of the 150 ns that 24 core cycles allow at 6.25 ns (section
+  144.9 ns (143.9 ns on 3.1) of the 150 ns that 24 core cycles allow at 6.25 ns (section
   *Clocks*). The figure ends at the block's ``irq`` pin, so a register on
   the chip's route from ``irq`` to the interrupt controller would spend the
   rest and more.
@@ -34,7 +34,7 @@ nothing changes at the pins. What changes for the chip:
 ============ ============================= ====================================
 Release      Built from commit             Rebuilt by
 ============ ============================= ====================================
-3.1          ``a610cac``                   ``make final``
+3.1          ``990fdd0``                   ``make final``
 3.0          ``f2892d2``                   ``make release-3.0``
 2.1          ``6978453``                   ``make release-2.1``
 1.1, 1.0     ``fcf2595``                   ``make release-1.1``
@@ -131,14 +131,16 @@ Power
 -----
 
 On the bench's workload (all three lanes correlating, the host reading every
-record) release 3.0 draws 56.82 mW at the typical corner (1.2 V, 25 C), as
+record) release 3.1 draws 57.12 mW at the typical corner (1.2 V, 25 C), as
 estimated by sign-off's power check from a zero-delay run of the workload on
 the final netlist. In that run each clock gate opens exactly when its enable
 from the RTL says, without the glitches and skew of a timed run. Of the
-56.82 mW, 15.7 mW are in the ``clk_core`` trees and the gates, 22.2 mW in the
-``clk_core`` registers, 7.8 mW in the logic, 8.3 mW in the SRAMs and 2.9 mW in
-the trees and registers of the other clocks (record *Release 3.0*, section
-*Power*). Release 2.1 drew 49.51 mW on the same workload at 133 MHz, and 1.1
+57.12 mW, 15.3 mW are in the ``clk_core`` trees and the gates, 22.8 mW in the
+``clk_core`` registers (the spare flops included), 7.8 mW in the logic,
+8.3 mW in the SRAMs and 2.8 mW in the trees and registers of the other clocks
+(record *Release 3.1*, section *Power*). The spare cells draw 0.71 mW, almost
+all of it in the spare flops' clock pins. Release 3.0 drew 56.82 mW on the
+same workload. Release 2.1 drew 49.51 mW on the same workload at 133 MHz, and 1.1
 62.91 mW, estimated the same way. The check uses the final layout's extracted
 parasitics and takes the SRAMs at their Liberty power. Idle lanes and an idle
 host draw less, because the gated banks then see no clock edge. Every clock
@@ -166,7 +168,8 @@ as unrelated at the chip level too, and time nothing between them.
 
 The block's own trees add these insertion delays from each clock pin to its
 registers and SRAM clock pins (late arrivals, from ``make clock-corners`` on the
-release 3.0 layout; func and shift mode give the same). The clock gates are
+release 3.1 layout; func and shift mode give the same). The spare flops are
+sinks of these trees. The clock gates are
 part of the trees, and a gated register counts with its gate's delay. The
 earliest ``clk_core`` sinks are the ring SRAMs, which are clocked about 0.4 ns
 before their read registers:
@@ -174,17 +177,17 @@ before their read registers:
 ============ ============== ============== ==============
 Clock        Slow           Typical        Fast
 ============ ============== ============== ==============
-clk_core     2.44 to 2.95   1.53 to 1.83   1.04 to 1.22
-hclk         1.90 to 2.23   1.17 to 1.40   0.77 to 0.95
-clk_smp_a    1.53 to 1.88   0.95 to 1.17   0.64 to 0.79
-clk_smp_b    2.17 to 2.53   1.35 to 1.57   0.91 to 1.06
+clk_core     2.20 to 2.76   1.38 to 1.72   0.92 to 1.15
+hclk         1.00 to 1.41   0.62 to 0.88   0.42 to 0.59
+clk_smp_a    0.97 to 1.31   0.61 to 0.82   0.41 to 0.55
+clk_smp_b    1.23 to 1.61   0.76 to 0.98   0.49 to 0.64
 ============ ============== ============== ==============
 
 Times are in ns. The port budgets count from the mean arrival at the port
 registers, so the chip's tree should balance its other sinks of the same clock
-against those means: at the slow corner 2.67 ns for ``clk_core``, 2.10 ns for
-``hclk``, 1.78 ns for ``clk_smp_a`` and 2.41 ns for ``clk_smp_b`` (sign-off's
-port-skew figures, release 3.0). The Liberty views hold the same latencies in their arcs.
+against those means: at the slow corner 2.52 ns for ``clk_core``, 1.30 ns for
+``hclk``, 1.26 ns for ``clk_smp_a`` and 1.52 ns for ``clk_smp_b`` (sign-off's
+port-skew figures, release 3.1). The Liberty views hold the same latencies in their arcs.
 
 The power controller stops ``clk_core`` only with ``core_stop_req`` high and
 ``core_stop_ack`` high, and may stop it in any phase after the acknowledge. The
@@ -200,8 +203,8 @@ Release 2.1 needs no rule for the clock stop. Chips built from releases 1.0 or
 releases 1.0 to 2.0*.
 
 A sample clock may stop at any time. A loss monitor on ``hclk`` sees it within
-24 core cycles (144.9 ns from the sample clock pin to ``irq`` on the final
-layout of 3.0, against 150 ns), raises ``STATUS.LOST_A`` or ``_B`` and ``irq`` (if enabled) and
+24 core cycles (143.9 ns from the sample clock pin to ``irq`` on the final
+layout of 3.1, against 150 ns), raises ``STATUS.LOST_A`` or ``_B`` and ``irq`` (if enabled) and
 holds that capture unit in reset. When the clock runs again the unit leaves
 reset by itself and stores again within 64 of its own cycles. The lanes end
 their integration with ``CLOCK`` and must be armed again. See *Traunsee-COR
@@ -395,7 +398,7 @@ The restart simulation (``tests/restart/run.sh``, also run by
 ``make signoff``) stops and restarts each sample clock and ``clk_core`` 50
 times at random phase under sustained load on seeds 1 and 2, with ``clk_core``
 at 6.25 ns, and stops the core a second time inside a dump record after every
-other core stop. On release 3.0 it found no lost, duplicated or corrupted word
+other core stop. On releases 3.0 and 3.1, which share the RTL, it found no lost, duplicated or corrupted word
 in a running domain (589,484 and 589,572 sample words and 3,045,377 core words
 checked on seed 1), and the restarted domains resumed within 12 cycles (sample
 clocks) and 5 cycles (``clk_core``) against 64, as on releases 1.1 and 2.1. On
