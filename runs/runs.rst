@@ -393,3 +393,63 @@ For the 2.1 layout (final DEF
      - 0
      - 0.714 mm2
      - 39,958
+   * - ``2026-12-26-release-3-1`` (trial 1, two flops in every spare cluster)
+     - scripts before ``d249bc3``
+     - final; own clock corners failed, edges of 224 and 156 ps
+     - +0.03
+     - 0
+     - +0.10
+     - -
+     - -
+     - 0.746 mm2
+     - 42,484
+   * - ``2026-12-26-release-3-1`` (trial 2, flops only where a domain needs them)
+     - ``d249bc3``
+     - final; own clock corners failed, a ``clk_smp_b`` edge of 161 ps
+     - +0.37
+     - 0
+     - +0.08
+     - -
+     - -
+     - 0.730 mm2
+     - 40,977
+   * - ``2026-12-26-release-3-1`` (trial 3, leads trimmed, slow clock buffers sized up)
+     - ``d0bc856``
+     - final; every own check passed; sign-off with ``--record`` SIGNOFF PASS
+     - +0.37
+     - 0
+     - +0.08
+     - -
+     - 0
+     - 0.730 mm2
+     - 40,983
+   * - ``2026-12-26-release-3-1`` (trials 4 and 5, derated reach, AND2 and OR2, SRAM pins)
+     - scratch scripts on ``d0bc856``
+     - final; spare check failed (4), setup failed (5)
+     - +0.07, -0.15
+     - 0, -0.66
+     - +0.10
+     - -
+     - -
+     - 0.754, 0.771 mm2
+     - 43,414, 44,998
+   * - ``2026-12-26-release-3-1`` (trials 6 to 8, trial 3 with the larger mix)
+     - scratch scripts on ``d0bc856``
+     - final; spare check failed (6, 7), not kept (8)
+     - +0.25, +0.03, +0.06
+     - 0
+     - +0.09 to +0.10
+     - -
+     - -
+     - 0.745 to 0.755 mm2
+     - 42,333 to 43,529
+   * - ``2026-12-26-release-3-1`` (release, clean ``make signoff`` and ``--release``)
+     - ``990fdd0``
+     - clean ``make signoff`` SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +0.340 (sign-off)
+     - 0
+     - +0.053
+     - -
+     - 0
+     - 0.730 mm2
+     - 40,983
