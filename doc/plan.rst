@@ -1260,7 +1260,10 @@ south is taken round the nearer end of the macro, because the macros block
 Metal2 to Metal4 and a crossing needs a vertical layer
 (``flow/spare_distance.tcl``).
 
-On the grade's placement this gives 68 clusters (record *Release 3.1*).
+On the grade's placement this gives 68 clusters (record *Release 3.1*). The
+spare check holds the layout to the counts below, so a change that moves the
+placement changes them, and the table and the check are then changed
+together.
 
 .. list-table::
    :header-rows: 1
