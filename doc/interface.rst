@@ -201,7 +201,8 @@ previous one ended. It ends after ``N`` steps, or at the A index of the next
 accepted tick, whichever comes first. Every lane that is active therefore
 integrates over the same A indices. An integration that a tick ends after fewer
 than 1,024 steps is discarded: no record is written, and ``SHORT_COUNT``
-counts it once for that tick.
+counts it once for that tick. From release 3.2 the same event also sets
+``IRQ_STATUS.SHORT`` (see *Interrupts*).
 
 A lane leaves the active state, ends its integration with a status-only record
 and becomes idle on:
@@ -454,6 +455,39 @@ other size, an unmapped address, a write to a read-only register or to a dump
 buffer, a read of a buffer the host does not own, and the cases named in the
 register table. ``hburst`` and ``hprot`` are ignored.
 
+Interrupts
+----------
+
+Each ``IRQ_STATUS`` bit is set by its event on an ``hclk`` edge and stays set
+until the host writes 1 to it. ``irq`` is high while any bit is set in both
+``IRQ_STATUS`` and ``IRQ_ENABLE``, and follows them on the same edge.
+
+=========== ================================================================
+Bit         Set by
+=========== ================================================================
+``LOSS_A``  a loss of ``clk_smp_a``, on the edge that sets ``STATUS.LOST_A``
+``LOSS_B``  the same for ``clk_smp_b``
+``READY``   the hand-off of buffer 0 or 1 to the host
+``DROP``    a dropped integration, on the edge that counts it in
+            ``DROP_COUNT``
+``SHORT``   a discarded short integration, on the edge that counts it in
+            ``SHORT_COUNT`` (release 3.2)
+=========== ================================================================
+
+Release 3.1 has no ``SHORT`` bit. Its bit 5 of ``IRQ_STATUS`` and
+``IRQ_ENABLE`` reads 0 and ignores writes, and a discarded short integration
+shows only in ``SHORT_COUNT``. Release 3.2 adds the bit and changes nothing
+else, ``SHORT_COUNT`` included, so firmware that never sets ``IRQ_ENABLE[5]``
+sees no difference.
+
+``por_n`` clears both registers. A core soft reset (``CTRL.SOFT_RESET_CORE``)
+and a capture soft reset or clock loss leave ``SHORT`` and its enable as they
+were, as for ``READY`` and ``DROP``. No reset sets ``SHORT``: the core reset
+restarts both ends of the crossing that carries the event, so its end raises
+no event. A short integration discarded in the last 3 ``hclk`` cycles before a
+core reset starts can be lost to both ``SHORT_COUNT`` and ``SHORT``, because
+its event may still be in that crossing.
+
 Register map
 ------------
 
@@ -470,7 +504,8 @@ Address  Name            Access Fields
                                 ``[2]`` ``CORE_READY``, ``[5:4]``
                                 ``HOST_OWNS``, ``[12:8]`` ``ARMED`` per lane
 0x010    ``IRQ_STATUS``  W1C    ``[0]`` ``LOSS_A``, ``[1]`` ``LOSS_B``,
-                                ``[3:2]`` ``READY``, ``[4]`` ``DROP``
+                                ``[3:2]`` ``READY``, ``[4]`` ``DROP``,
+                                ``[5]`` ``SHORT`` (release 3.2)
 0x014    ``IRQ_ENABLE``  RW     as ``IRQ_STATUS``
 0x018    ``INTEG_LEN``   RW     ``[18:0]`` samples, 4,096 to 262,144; reset
                                 4,096
@@ -539,5 +574,15 @@ Requests that meet
        the third edge or later is served.
    * - Access in the first cycle after a soft reset bit clears
      - Served normally, for the core reset as in *The AHB slave at a reset*.
-   * - Two writes of ``IRQ_STATUS`` and a new event in one cycle
-     - The event wins: the bit is set.
+   * - A write of 1 to an ``IRQ_STATUS`` bit and a new event of that bit in
+       one cycle
+     - The event wins: the bit stays set. This holds for ``SHORT`` too.
+   * - A discarded short integration and a dropped integration in one cycle
+     - Both ``SHORT`` and ``DROP`` are set, and each count moves by 1.
+   * - A write of ``IRQ_ENABLE`` that sets bit 5 while ``SHORT`` is set
+     - ``irq`` rises on the edge that ends the write's data phase.
+   * - A write of 1 to ``SHORT`` with no other bit set and enabled
+     - ``irq`` falls on the edge that ends the write's data phase.
+   * - Read of ``IRQ_STATUS`` on the edge that sets ``SHORT``
+     - The read returns the bit set, as for the other bits: a register read
+       returns the value after that edge's updates.

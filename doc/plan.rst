@@ -1352,3 +1352,201 @@ draw clock power at their domain's rate, estimated at 4 to 6 uW each on
 about 0.6 mW in all, which leaves the 58.9 mW goal about 1.5 mW above release
 3.0's 56.82 mW. The placed utilization on the L grows from 52.5% to 53.1%,
 within the floorplan check's 52 +/- 3%, and the die is release 2.1's.
+
+Release 3.2: the SHORT interrupt
+--------------------------------
+
+Release 3.2 adds ``IRQ_STATUS.SHORT`` and its enable (*Traunsee-COR
+interface*, section *Interrupts*) as a metal-only change on release 3.1's
+final database. The front-end masks of 3.1 stay, so the new logic is built
+from 3.1's spare cells, joined by new wires and vias. No cell is added,
+moved, resized or removed, and no diode or fill changes. The RTL change
+(``eco/rtl.patch``) widens ``irq_status`` and ``irq_enable`` of
+``cor_ahb_slave`` to 6 bits, with ``short_event`` as bit 5. Everything else
+is 3.1's.
+
+The netlist change
+~~~~~~~~~~~~~~~~~~
+
+Bit 4 of both registers is already built, so bit 5 copies its structure.
+``flow/eco_short_irq.tcl`` finds every net below through bit 4's cells, by
+query, and stops if one of them is not shaped as expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net joined
+     - Found as
+     - Meaning
+   * - ``write_status``
+     - the other input of the NAND2 that clears bit 4 with ``hwdata[4]``
+     - write of ``IRQ_STATUS`` in its data phase
+   * - ``write_enable``
+     - the term paired with ``hwdata[4]`` in bit 4's enable AOI22
+     - write of ``IRQ_ENABLE`` in its data phase
+   * - ``select_status``, ``select_enable``
+     - the terms paired with bit 4's next values in the read AND terms
+     - address phase index 4 and 5 of the register page
+   * - ``read_old``
+     - the B1 input of the A21OI in front of ``read_data[5]``, where bit 4's
+       register terms enter bit 4's twin cell
+     - the OR of bit 5's register read terms
+   * - ``irq_old``
+     - the input of the ``irq`` output buffer
+     - the OR of bits 0 to 4
+   * - ``event_n``
+     - the XNOR of ``count_last[1]`` and its synchronizer
+     - ``short_event``, active low
+   * - ``data_bit5``
+     - the output of the ``hwdata[5]`` input buffer
+     - write data
+   * - ``register_reset``
+     - the reset pin of ``irq_status[4]`` and ``irq_enable[4]``
+     - the register file's reset from ``por_n``
+
+Two nets are opened: ``read_old`` leaves the A21OI's B1 pin, and ``irq_old``
+leaves the output buffer, and the new logic takes both places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+   * - ``IRQ_STATUS[5]`` next: ``(status AND NOT (write_status AND hwdata[5])) OR event``
+     - NAND2 (clear), NAND2 (hold), NAND2 with ``event_n`` (next), flop
+   * - ``IRQ_ENABLE[5]`` next: ``write_enable ? hwdata[5] : enable``
+     - MUX2, flop
+   * - read data bit 5: ``read_old OR (select_status AND status next) OR
+       (select_enable AND enable next)``
+     - A21OI, NAND2, NAND2
+   * - ``irq``: ``irq_old OR (status AND enable)``
+     - A21OI, inverter
+
+The read takes the next values, as bit 4 does, so a read returns the value
+after the updates of its own edge.
+
+Spares used
+~~~~~~~~~~~
+
+The script ranks the clusters whose spares are all unused by wire distance
+(``flow/spare_distance.tcl``) from the centre of the 13 cells that the
+change joins, at (1001, 217) um, and takes each cell from the nearest
+cluster that still has one of its kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Distance (um)
+     - Used as
+   * - ``spare_c021_flop_hclk_0``
+     - ``sg13g2_sdfrbpq_1``
+     - 133
+     - ``IRQ_STATUS[5]``
+   * - ``spare_c021_flop_hclk_1``
+     - ``sg13g2_sdfrbpq_1``
+     - 133
+     - ``IRQ_ENABLE[5]``
+   * - ``spare_c021_nand2_0``, ``_1``
+     - ``sg13g2_nand2_1``
+     - 133
+     - status clear, status hold
+   * - ``spare_c053_nand2_0``
+     - ``sg13g2_nand2_1``
+     - 165
+     - status next
+   * - ``spare_c021_mux2_0``
+     - ``sg13g2_mux2_1``
+     - 133
+     - enable next
+   * - ``spare_c021_aoi21_0``
+     - ``sg13g2_a21oi_1``
+     - 133
+     - read, enable term
+   * - ``spare_c053_nand2_1``
+     - ``sg13g2_nand2_1``
+     - 165
+     - read, status term
+   * - ``spare_c048_nand2_0``
+     - ``sg13g2_nand2_1``
+     - 212
+     - read, merge
+   * - ``spare_c053_aoi21_0``
+     - ``sg13g2_a21oi_1``
+     - 165
+     - ``irq`` term
+   * - ``spare_c021_inv_0``
+     - ``sg13g2_inv_1``
+     - 133
+     - ``irq``
+
+Eleven spares of three clusters are used: five NAND2, two A21OI, one MUX2,
+one inverter and two ``hclk`` flops. Their tied inputs leave the tie-off
+nets ``spare_c021_tieoff_lo_0`` to ``_3``, ``spare_c021_tieoff_hi_0``,
+``spare_c048_tieoff_lo_0`` and ``spare_c053_tieoff_lo_0`` and ``_1``, whose
+tie cells stay with the pins that remain. The used gates lose
+``dont_touch``. Clusters ``c021``, ``c048`` and ``c053`` are then no longer
+complete, and the spare check counts the reach of the other 65.
+
+Reset, scan and clock
+~~~~~~~~~~~~~~~~~~~~~
+
+Both flops take ``register_reset``, the net of ``irq_status[4]``, which is
+the register file's reset from ``por_n`` through the ``hclk`` synchronizer,
+held inactive by ``test_mode``. Their clock pins stay on the ``hclk`` tree
+that 3.1 built for them, so no tree changes.
+
+The two flops stay off the scan chains, with ``SCD`` and ``SCE`` tied low as
+before. Joining chain 5 would take four edits in the metal (open the chain
+between two flops, join the first new flop's ``SCD``, chain the second, and
+close the chain, with both ``SCE`` on the ``scan_en`` tree), would change the
+chain's length that the scan test expects, and would add shift paths whose
+hold at the fast corner only spare buffers could mend. Two functional flops
+and their nine gates are then not reached by scan. They are tested by the
+bench and by the equivalence proof.
+
+Timing
+~~~~~~
+
+Every new path is on ``hclk`` (20 ns, 0.6 ns setup uncertainty). The new
+cells add at most three gate stages and about 400 um of wire in front of a
+register, against paths that had over 10 ns of slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Stages added
+   * - ``hwdata[5]`` to ``IRQ_STATUS[5]`` and ``IRQ_ENABLE[5]``
+     - 9.0 ns input delay, 10.4 ns left
+     - 3 and 1
+   * - ``haddr`` to ``read_data[5]``
+     - 9.0 ns input delay, 10.4 ns left
+     - 2
+   * - ``irq`` output
+     - 8.0 ns output delay, 11.4 ns left
+     - 2
+   * - ``hrdata`` output
+     - 8.0 ns output delay
+     - none, because ``read_data[5]`` and the output mux are unchanged
+
+Hold at the fast corner is short only from ``hwdata[5]`` through one MUX2
+into ``IRQ_ENABLE[5]``. The input delay counts from the mean clock arrival
+at the registers, so the path holds if the spare flop's clock is not later
+than the mean by more than the MUX2 and wire delay less 50 ps. The sign-off
+run of 3.2 times every path at both corners in both modes.
+
+Routing and antennas
+~~~~~~~~~~~~~~~~~~~~
+
+The script records 3.1's routing (``global_route -start_incremental``),
+makes the joins, destroys the wires of every touched net (28, the tie-off
+nets and the nets that gained or lost a pin included), closes the
+incremental route and routes in detail. Antennas are cured by metal bridges
+alone (``detailed_route -bridge_antennas``, then ``repair_antennas
+-jumper_only`` if any is left), and the run stops if a violation remains or
+if any cell was added, moved or resized. The database is written as
+``6_1_fill.odb`` of the flow variant ``eco_3_2``, and the final report (with
+no repair hook) and the GDS follow.
