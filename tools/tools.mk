@@ -100,3 +100,33 @@ tool-equivalence:
 	echo "threads: $(NUM_CORES)" >> $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml; status=$$?; \
 		python3 $(CURDIR)/tools/equivalence_report.py report.json && exit $$status
+
+# Release 3.2: the metal-only change on release 3.1's final database, in a flow variant of its
+# own. The final report runs without the post-route repair hook, because no cell may change.
+ECO_VARIANT = eco_3_2
+ECO_DIR = build/eco_3_2
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/traunsee_cor/base
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/traunsee_cor/$(ECO_VARIANT)
+ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) PRE_FINAL_REPORT_TCL=
+
+# synthesis of the patched copy, which the equivalence checks of release 3.2 compare with
+$(ECO_SYNTH_DIR)/traunsee_cor.v: $(ECO_SOURCE)/design.json tools/synth.tcl $(FUNC_SDC) constraints/common.sdc
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl design=$(ECO_SOURCE)/design.json lanes=$(NUM_LANES) out=$(ECO_SYNTH_DIR) \
+		threads=$(NUM_CORES) sdc=$(FUNC_SDC) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+
+# the change on release 3.1's final database, then the final report and the GDS
+.PHONY: eco-layout
+
+eco-layout: flow/eco_short_irq.tcl flow/spare_distance.tcl flow/route_global.tcl
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_DIR)
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_short_irq.tcl RUN_LOG_NAME_STEM=6_eco_short_irq \
+		ECO_START_DB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_START_SDC=$(CURDIR)/$(BASE_RESULTS)/6_final.sdc \
+		ECO_REPORT=$(CURDIR)/$(ECO_DIR)/layout.txt ECO_OUT_DB=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ORFS_ECO) do-6_final.sdc do-6_report
+	$(ORFS_ECO) do-gds
