@@ -44,6 +44,11 @@ foreach {type master count} $mix {
     dict set mix_masters $type $master
 }
 
+# After a metal-only change the spares that it uses are named apart, and every other spare is
+# checked as before. The reach is then that of the clusters left complete.
+set allow_used [expr {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) eq "1"}]
+set used {}
+
 # Plant a fault for the check's own test, after the database is read.
 if {[info exists ::env(SPARE_PLANT)] && $::env(SPARE_PLANT) ne ""} {
     source $::env(PROJECT_DIR)/flow/spare_plants.tcl
@@ -108,6 +113,24 @@ foreach inst [$block getInsts] {
 }
 puts "spare check: $spare_count spare cells in [dict size $clusters] clusters"
 
+# A spare is used when an input other than a flop's clock has left its tie cells, or an output
+# drives a load.
+proc spare_used {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} {
+            continue
+        }
+        if {[$iterm isInputSignal] && ![string match spare_c*_tieoff_* [$net getName]]} {
+            return 1
+        }
+        if {[$iterm isOutputSignal] && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Check each cluster's contents, ties and open outputs.
 set complete {}
 set flop_totals [dict create]
@@ -148,6 +171,11 @@ dict for {cluster members} $clusters {
         lassign $member type inst
         set master [[$inst getMaster] getName]
         set name [$inst getName]
+        if {$allow_used && ![string match tieoff* $type] && [spare_used $inst]} {
+            lappend used [list $name $master]
+            set whole 0
+            continue
+        }
 
         # master and dont_touch
         if {[string match flop_* $type]} {
@@ -248,6 +276,14 @@ dict for {cluster members} $clusters {
     }
 }
 
+# spares in use, named apart
+if {$allow_used} {
+    puts "spare check: [llength $used] spares in use, [llength $complete] clusters left complete"
+    foreach entry [lsort -index 0 $used] {
+        puts [format "spare check:   used %-28s %s" {*}$entry]
+    }
+}
+
 # counts against the plan
 puts "spare check: [llength $complete] complete clusters, the plan gives $expected_clusters"
 if {[dict size $clusters] != $expected_clusters} {
@@ -266,7 +302,7 @@ dict for {domain count} $expected_flops {
 }
 set tieoffs [tcl::mathop::+ 0 {*}[lmap {type count} $type_totals {expr {[string match tieoff* $type] ? $count : 0}}]]
 puts [format "spare check:   %-12s %5d" tieoff $tieoffs]
-puts "spare check: every spare flop has D, SCD and SCE tied low and Q open, so none is on a scan chain"
+puts "spare check: every unused spare flop has D, SCD and SCE tied low and Q open, so none is on a scan chain"
 
 # Distance from every logic cell to the nearest complete cluster, which holds the whole gate mix
 # and its tie cells, as wire round the SRAMs, and from every register to a cluster with spare
@@ -282,6 +318,8 @@ set reach_sum 0
 set within_two_stage 0
 set within_loop 0
 set register_count 0
+set beyond 0
+set registers_beyond 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set master_name [$master getName]
@@ -322,7 +360,11 @@ foreach inst [$block getInsts] {
         set worst_cell $name
     }
     if {$wire > $reach} {
-        fail [format "%s lies %.1f um of wire from the nearest complete cluster" $name $wire]
+        if {$allow_used} {
+            incr beyond
+        } else {
+            fail [format "%s lies %.1f um of wire from the nearest complete cluster" $name $wire]
+        }
     }
     set nearest $wire
     set cluster_nearest $nearest
@@ -349,7 +391,11 @@ foreach inst [$block getInsts] {
             set worst_register_cell $name
         }
         if {$nearest > $reach} {
-            fail [format "%s lies %.1f um of wire from the nearest spare flop of %s" $name $nearest $port]
+            if {$allow_used} {
+                incr registers_beyond
+            } else {
+                fail [format "%s lies %.1f um of wire from the nearest spare flop of %s" $name $nearest $port]
+            }
         }
     }
 }
@@ -363,6 +409,10 @@ puts [format "spare check: %.1f%% of the logic cells within %.0f um of a complet
     [expr {100.0 * $within_two_stage / $logic}] $two_stage_reach]
 puts [format "spare check: %.1f%% of the registers within %.0f um of a complete cluster (a reset value in a loop)" \
     [expr {100.0 * $within_loop / $register_count}] $loop_reach]
+if {$allow_used} {
+    puts [format "spare check: with the used spares taken, %d logic cells and %d registers lie beyond %.0f um" \
+        $beyond $registers_beyond $reach]
+}
 
 if {[llength $failures]} {
     puts "spare check: FAILED, [llength $failures] faults"
