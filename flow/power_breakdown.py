@@ -301,6 +301,21 @@ def unit_of(name):
     return "top-level glue"
 
 
+def spare_group(name, design, cells):
+    """Spare cells form a group of their own: in use where an output drives a load, else unused.
+    The tie cells that hold the unused inputs count as unused."""
+    if not name.startswith("spare_c"):
+        return None
+    if re.match(r"spare_c\d+_tieoff_", name):
+        return "Spare cells, unused"
+    cell_name, pins = design.instances[name]
+    for pin in cells[cell_name].outputs:
+        for net in pins.get(pin, []):
+            if design.loads.get(design.net(net)):
+                return "Spare cells, in use"
+    return "Spare cells, unused"
+
+
 def bank_of(name):
     base = re.sub(r"\$_.*$", "", name)
     base = re.sub(r"(\[\d+\])+$", "", base)
@@ -392,7 +407,10 @@ def main():
         if cell_name not in cells:
             fail(f"no Liberty cell {cell_name} for {name}")
         kind = cells[cell_name].kind
-        if kind == "gate":
+        spare = spare_group(name, design, cells) if name in design.instances else None
+        if spare:
+            add(spare, total)
+        elif kind == "gate":
             add("Clock gates", total)
         elif name in tree:
             label = f"Clock tree, {tree[name]}"
@@ -410,7 +428,7 @@ def main():
         else:
             add("Combinational, logic gates", total)
     total_w = sum(groups.values())
-    ranks = ["Clock tree", "Clock gates", "Registers", "Combinational", "SRAM", "Fill"]
+    ranks = ["Clock tree", "Clock gates", "Registers", "Combinational", "Spare", "SRAM", "Fill"]
     rows = [[group, milliwatts(groups[group]), f"{100 * groups[group] / total_w:.1f}"]
             for group in sorted(order, key=lambda group: (next(index for index, rank in enumerate(ranks)
                                                                if group.startswith(rank)), group))]
@@ -421,7 +439,7 @@ def main():
           f"{figures.get('clock_power_mw', float('nan')):.3f} of the sign-off report.\n")
 
     # share the power out by unit: by name, else by the registers, macros and gates that a cell feeds
-    named = {name: unit_of(name) for name in design.instances}
+    named = {name: (spare_group(name, design, cells) or "").lower() or unit_of(name) for name in design.instances}
     endpoints = [name for name, unit in named.items() if unit and design.kind(name) in ("register", "gate", "macro")]
     endpoint_bit = {name: 1 << index for index, name in enumerate(endpoints)}
     unit_masks = defaultdict(int)
@@ -470,6 +488,10 @@ def main():
                   "Combinational")
         if column == "Physical":
             units["fill, tap and antenna cells"][column] += total
+            continue
+        spare = spare_group(name, design, cells) if name in design.instances else None
+        if spare:
+            units[spare.lower()][column] += total
             continue
         unit = named[name]
         if unit is not None and (column != "Clock tree"):
