@@ -229,19 +229,118 @@ drc-extra: $(FINAL_SOURCE)
 signoff-checks: backend-checks layout-checks spare-plants scan-sim xprop-sim restart-sim views-check equivalence-final
 	signoff run signoff/traunsee_cor.toml --out build/signoff/full
 
-# Rebuild releases 1.1 and 2.1 for the frozen check and the whole flow, then run the extra DRC
-# rules beside the other checks, because they take longer than all the rest. Both take the final
-# database as built, so that neither runs the flow's last stages again under the other.
-DRC_EXTRA_LOG = build/drc_extra.log
+# Release 3.1's final DEF must be the released one, because release 3.2 is a change on its
+# database. The thread count is the release run's, because the router's results depend on it.
+.PHONY: final-check
 
-signoff: release-1.1 release-2.1 final
+RELEASE_3_1_DEF_MD5 = ae07f2906c04b00cdd3d867efcab36eb
+
+final-check: $(FINAL_SOURCE)
+	echo "$(RELEASE_3_1_DEF_MD5)  $(FLOW_RESULTS)/6_final.def" | md5sum -c - \
+		|| { echo "final-check: the release 3.1 DEF differs from the released one"; exit 1; }
+
+# Rebuild release 2.1 for release 3.1's frozen check, release 3.1's flow with its released DEF,
+# and the change of release 3.2 on its database. Then run the extra DRC rules of both layouts
+# beside the other checks, because they take longer than all the rest. Every check takes the
+# final databases as built, so that none runs a flow stage again under another.
+DRC_EXTRA_LOG = build/drc_extra.log
+DRC_EXTRA_3_2_LOG = build/drc_extra_3_2.log
+
+signoff: release-2.1 final
+	$(MAKE) --no-print-directory final-check RESULTS_ONLY=1
+	$(MAKE) --no-print-directory eco RESULTS_ONLY=1
 	$(MAKE) --no-print-directory drc-extra RESULTS_ONLY=1 > $(DRC_EXTRA_LOG) 2>&1 & drc=$$!; \
-	echo "signoff: extra DRC rules running, log in $(DRC_EXTRA_LOG)"; \
+	$(MAKE) --no-print-directory drc-extra-3.2 > $(DRC_EXTRA_3_2_LOG) 2>&1 & drc_eco=$$!; \
+	echo "signoff: extra DRC rules running, logs in $(DRC_EXTRA_LOG) and $(DRC_EXTRA_3_2_LOG)"; \
 	$(MAKE) --no-print-directory signoff-checks RESULTS_ONLY=1; checks=$$?; \
+	$(MAKE) --no-print-directory eco-signoff-checks; eco_checks=$$?; \
 	wait $$drc; extra=$$?; \
-	tail -n 4 $(DRC_EXTRA_LOG); \
-	echo "signoff: checks exit $$checks, extra DRC rules exit $$extra"; \
-	[ $$checks -eq 0 ] && [ $$extra -eq 0 ]
+	wait $$drc_eco; extra_eco=$$?; \
+	tail -n 4 $(DRC_EXTRA_LOG) $(DRC_EXTRA_3_2_LOG); \
+	echo "signoff: release 3.1 checks exit $$checks, extra DRC rules exit $$extra"; \
+	echo "signoff: release 3.2 checks exit $$eco_checks, extra DRC rules exit $$extra_eco"; \
+	[ $$checks -eq 0 ] && [ $$extra -eq 0 ] && [ $$eco_checks -eq 0 ] && [ $$extra_eco -eq 0 ]
+
+# Release 3.2: the interrupt for a discarded short integration, a metal-only change on release
+# 3.1's final database with its spare cells. The RTL, bench and lockstep changes stand as
+# patches, applied to a copy, and the sign-off configuration reads that copy.
+.PHONY: eco eco-source eco-synth eco-signoff-checks eco-checks eco-paths drc-extra-3.2
+
+ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/lockstep.patch
+ECO_COPIED = design.json model rtl tb tests/lockstep tests/restart
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) RESULTS_ONLY=1
+
+eco-source: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/* model/* tests/lockstep/* tests/restart/*)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r design.json model rtl tb $(ECO_SOURCE)/
+	cp -r tests/lockstep tests/restart $(ECO_SOURCE)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	python3 flow/eco_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) > $@
+
+eco-synth: eco-source $(ECO_SYNTH_DIR)/traunsee_cor.v
+
+# release 3.1's final database, then the change on it
+eco: $(FINAL_SOURCE)
+	$(MAKE) --no-print-directory eco-layout
+	cat $(ECO_DIR)/layout.txt
+
+# own checks of release 3.2, as for release 3.1, then its sign-off run
+eco-signoff-checks: eco-checks eco-synth
+	signoff run signoff/traunsee_cor_3_2.toml --out build/signoff/eco_3_2
+
+eco-checks: eco-source eco-synth
+	status=0; \
+	$(ECO_MAKE) backend-checks clock-corners gds-check loss-chain || status=1; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
+	$(ECO_MAKE) spare-check SPARE_USED=1 || status=1; \
+	$(ECO_MAKE) views-check || status=1; \
+	$(ECO_MAKE) equivalence-final DESIGN_JSON=$(ECO_SOURCE)/design.json SYNTH_DIR=$(ECO_SYNTH_DIR) \
+		EQCHECK_DIR=$(realpath build)/eqcheck_3_2 || status=1; \
+	SCAN_BUILD=$(CURDIR)/build/scan_3_2 SCAN_NETLIST=$(CURDIR)/$(ECO_RESULTS)/6_final.v tests/scan/run.sh || status=1; \
+	XPROP_BUILD=$(CURDIR)/build/xprop_3_2 XPROP_DESIGN=$(CURDIR)/$(ECO_SOURCE)/design.json \
+		XPROP_NETLIST=$(CURDIR)/$(ECO_RESULTS)/6_final.v tests/xprop/run.sh || status=1; \
+	bash $(ECO_SOURCE)/tests/restart/run.sh || status=1; \
+	exit $$status
+
+# setup and hold of the SHORT interrupt's paths and ports at both corners, release 3.1 beside 3.2
+eco-paths:
+	for variant in base $(ECO_VARIANT); do \
+		for corner in slow fast; do \
+			$(MAKE) --no-print-directory FLOW_VARIANT=$$variant RESULTS_ONLY=1 \
+				-o $(FLOW_WORK)/results/ihp-sg13g2/traunsee_cor/$$variant/1_synth.odb \
+				flow-run-report_eco_paths PATH_CORNER=$$corner LOG_STEM=report_eco_paths_$$corner || exit 1; \
+		done; \
+	done
+
+drc-extra-3.2:
+	test -s $(ECO_RESULTS)/6_final.gds
+	signoff run -j 6 signoff/traunsee_cor_drc.toml -D results=$(ECO_RESULTS) --only drc --out build/signoff/drc_extra_3_2
+
+# Release 3.1 rebuilt from its release commit in the same way as the releases below.
+.PHONY: release-3.1
+
+RELEASE_3_1_COMMIT = 990fdd0
+RELEASE_3_1_DIR = build/release_3_1
+RELEASE_3_1_RESULTS = $(RELEASE_3_1_DIR)/build/flow/results/ihp-sg13g2/traunsee_cor
+RELEASE_3_1_THREADS = 8
+
+release-3.1: $(RELEASE_3_1_DIR)/def.md5
+
+$(RELEASE_3_1_DIR)/def.md5:
+	rm -rf $(RELEASE_3_1_DIR)
+	mkdir -p $(RELEASE_3_1_DIR)
+	git archive $(RELEASE_3_1_COMMIT) | tar -x -C $(RELEASE_3_1_DIR)
+	$(MAKE) --no-print-directory -C $(RELEASE_3_1_DIR) final NUM_CORES=$(RELEASE_3_1_THREADS) \
+		> $(RELEASE_3_1_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_3_1_DIR)/make.log; exit 1; }
+	cd $(RELEASE_3_1_RESULTS) && md5sum base/6_final.def > $(CURDIR)/$@.new
+	cat $@.new
+	echo "$(RELEASE_3_1_DEF_MD5)  base/6_final.def" | cmp - $@.new \
+		|| { echo "release-3.1: the release 3.1 DEF differs from the released one"; exit 1; }
+	mv $@.new $@
+	@echo "release-3.1: release 3.1 rebuilt from $(RELEASE_3_1_COMMIT) with its released DEF"
 
 # Release 1.1 rebuilt from its release commit, in a folder of its own, exactly as that commit's
 # make builds it: release 1.0's flow, then the functional ECO of 1.1 on its database. Both final
