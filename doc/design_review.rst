@@ -1159,3 +1159,65 @@ so the fixes are to the plan's promises and to the check that holds them.
      - A fix routes every net that it touches again, the tie-off net
        included (integration notes, section *Spare cells*).
      - DRC and LVS of the fix's own sign-off.
+
+The SHORT interrupt by metal change (release 3.2)
+-------------------------------------------------
+
+The plan of release 3.2 (the plan, section *Release 3.2: the SHORT
+interrupt*) was read by a reviewer without part in it, who had the
+requirements, the change and that plan, and who worked the next-state
+functions, the polarity of every joined net, each reset, scan in both modes,
+the budgets and the spare choice through it against the first layout that
+the script built. The logic was found correct: the event wins over a clear
+in the same cycle, a read on the edge of an event returns the bit set, and
+no reset raises ``SHORT``, because the core reset holds both ends of the
+event's crossing in reset until the core is ready. The rows below are the
+faults shown, and the plan and the script were fixed for each before the
+layout was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Both new flops took the reset net of ``irq_status[4]``, which
+       already had 8 loads, so its buffer drove 10 against the fanout limit
+       of 8 at every corner.
+     - The script takes the leaf of that reset tree with 6 loads or fewer
+       nearest both flops, and stops on any join that takes a net over 8.
+     - Sign-off ``electrical`` of release 3.2 at every corner (run record
+       *Release 3.2*, first trial failed, second passed).
+   * - S2
+     - minor
+     - The timing section left out the existing read paths into
+       ``read_data[5]``, which gain the A21OI and a NAND2 behind
+       ``read_old``, and gave the new wires as about 400 um where one read
+       term ran 840 um.
+     - The plan gives measured setup and hold of every group, 3.1 beside
+       3.2, from ``make eco-paths``, and the routed lengths.
+     - ``make eco-paths`` at both corners, in ``make signoff``.
+   * - S3
+     - minor
+     - Ranking whole clusters from one centre took the read-merge NAND2
+       from a cluster 212 um away, beyond the one-stage reach of 200 um,
+       and the ``irq`` inverter from the far cluster of its A21OI.
+     - Each cell is taken where its wire to the points that it joins is
+       shortest, and an O21AI with ``A2`` tied low serves as a NAND2
+       where a cluster has none left. Two clusters then serve all eleven
+       cells.
+     - ECO log (``spares:`` lines); spare check of release 3.2, which
+       names the used spares.
+   * - S4
+     - minor
+     - The plan said that each tie cell keeps the pins that remain, while
+       the tie-high cell of ``c021`` tied only the two flops' resets and is
+       left open.
+     - The plan names that tie cell as open. An open tie output is allowed
+       for spares.
+     - Spare check of release 3.2.

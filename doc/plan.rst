@@ -1401,7 +1401,8 @@ query, and stops if one of them is not shaped as expected.
      - the output of the ``hwdata[5]`` input buffer
      - write data
    * - ``register_reset``
-     - the reset pin of ``irq_status[4]`` and ``irq_enable[4]``
+     - a leaf of the buffer tree of ``irq_status[4]``'s reset, with room for
+       two pins (see *Reset, scan and clock*)
      - the register file's reset from ``por_n``
 
 Two nets are opened: ``read_old`` leaves the A21OI's B1 pin, and ``irq_old``
@@ -1428,74 +1429,73 @@ after the updates of its own edge.
 Spares used
 ~~~~~~~~~~~
 
-The script ranks the clusters whose spares are all unused by wire distance
-(``flow/spare_distance.tcl``) from the centre of the 13 cells that the
-change joins, at (1001, 217) um, and takes each cell from the nearest
-cluster that still has one of its kind.
+The clusters whose spares are all unused are the candidates. The script
+takes each cell from them where its wire to the points that it joins is
+shortest (``flow/spare_distance.tcl``, Manhattan or round an SRAM), the
+flops first from the centre of the 13 joined cells at (1001, 217) um, then
+each gate from the cells and nets that it joins. Where a cluster has no NAND2
+left, its O21AI serves as one, with ``A2`` left on its tie-low net, so that
+``Y = NAND(A1, B1)``.
 
 .. list-table::
    :header-rows: 1
 
    * - Spare
      - Cell
-     - Distance (um)
      - Used as
-   * - ``spare_c021_flop_hclk_0``
-     - ``sg13g2_sdfrbpq_1``
-     - 133
-     - ``IRQ_STATUS[5]``
    * - ``spare_c021_flop_hclk_1``
      - ``sg13g2_sdfrbpq_1``
-     - 133
+     - ``IRQ_STATUS[5]``
+   * - ``spare_c021_flop_hclk_0``
+     - ``sg13g2_sdfrbpq_1``
      - ``IRQ_ENABLE[5]``
-   * - ``spare_c021_nand2_0``, ``_1``
+   * - ``spare_c053_nand2_1``
      - ``sg13g2_nand2_1``
-     - 133
-     - status clear, status hold
+     - status clear
    * - ``spare_c053_nand2_0``
      - ``sg13g2_nand2_1``
-     - 165
+     - status hold
+   * - ``spare_c053_oai21_0``
+     - ``sg13g2_o21ai_1`` as a NAND2
      - status next
    * - ``spare_c021_mux2_0``
      - ``sg13g2_mux2_1``
-     - 133
      - enable next
    * - ``spare_c021_aoi21_0``
      - ``sg13g2_a21oi_1``
-     - 133
      - read, enable term
-   * - ``spare_c053_nand2_1``
+   * - ``spare_c021_nand2_0``
      - ``sg13g2_nand2_1``
-     - 165
      - read, status term
-   * - ``spare_c048_nand2_0``
+   * - ``spare_c021_nand2_1``
      - ``sg13g2_nand2_1``
-     - 212
      - read, merge
    * - ``spare_c053_aoi21_0``
      - ``sg13g2_a21oi_1``
-     - 165
      - ``irq`` term
-   * - ``spare_c021_inv_0``
+   * - ``spare_c053_inv_1``
      - ``sg13g2_inv_1``
-     - 133
      - ``irq``
 
-Eleven spares of three clusters are used: five NAND2, two A21OI, one MUX2,
-one inverter and two ``hclk`` flops. Their tied inputs leave the tie-off
-nets ``spare_c021_tieoff_lo_0`` to ``_3``, ``spare_c021_tieoff_hi_0``,
-``spare_c048_tieoff_lo_0`` and ``spare_c053_tieoff_lo_0`` and ``_1``, whose
-tie cells stay with the pins that remain. The used gates lose
-``dont_touch``. Clusters ``c021``, ``c048`` and ``c053`` are then no longer
-complete, and the spare check counts the reach of the other 65.
+Eleven spares of clusters ``c021`` (133 um from the centre) and ``c053``
+(165 um) are used. Their inputs leave the tie-off nets
+``spare_c021_tieoff_lo_0`` to ``_3``, ``spare_c021_tieoff_hi_0``,
+``spare_c053_tieoff_lo_0`` to ``_2``. Each tie cell keeps the pins that stay
+tied, and ``spare_c021_tieoff_hi_0``, whose two pins were the flops' resets,
+is left with an open output. The used gates lose ``dont_touch``. Both
+clusters are then no longer complete, and the spare check counts the reach
+of the other 66.
 
 Reset, scan and clock
 ~~~~~~~~~~~~~~~~~~~~~
 
-Both flops take ``register_reset``, the net of ``irq_status[4]``, which is
-the register file's reset from ``por_n`` through the ``hclk`` synchronizer,
-held inactive by ``test_mode``. Their clock pins stay on the ``hclk`` tree
-that 3.1 built for them, so no tree changes.
+Both flops take the register file's reset, which comes from ``por_n``
+through the ``hclk`` synchronizer and is held inactive by ``test_mode``. The
+net of ``irq_status[4]`` has 8 loads, the fanout limit, so the script walks
+that net's buffer tree from its root and takes the leaf with 6 loads or
+fewer that lies nearest both flops (``net7339``, 3 loads, on this layout).
+It stops on any join that takes a net over 8 loads. The flops' clock pins
+stay on the ``hclk`` leaves that 3.1 built for them, so no tree changes.
 
 The two flops stay off the scan chains, with ``SCD`` and ``SCE`` tied low as
 before. Joining chain 5 would take four edits in the metal (open the chain
@@ -1503,40 +1503,50 @@ between two flops, join the first new flop's ``SCD``, chain the second, and
 close the chain, with both ``SCE`` on the ``scan_en`` tree), would change the
 chain's length that the scan test expects, and would add shift paths whose
 hold at the fast corner only spare buffers could mend. Two functional flops
-and their nine gates are then not reached by scan. They are tested by the
-bench and by the equivalence proof.
+and their nine gates are then not reached by scan. In shift mode they
+capture functional data, which no chain reads. They are tested by the bench
+and by the equivalence proof.
 
 Timing
 ~~~~~~
 
-Every new path is on ``hclk`` (20 ns, 0.6 ns setup uncertainty). The new
-cells add at most three gate stages and about 400 um of wire in front of a
-register, against paths that had over 10 ns of slack.
+Every new path is on ``hclk`` (20 ns, 0.6 ns setup uncertainty), and the
+AHB ports have 9.0 ns of input and 8.0 ns of output delay from the mean
+clock arrival. The longest new wires are the status and enable outputs
+(150 and 145 um) and the status next value (172 um). The existing read paths
+into ``read_data[5]`` gain the A21OI and a NAND2 behind ``read_old``, and
+``irq`` gains the A21OI and the inverter. ``make eco-paths`` reports the
+worst path of each group at both corners in ``func`` mode on release 3.1 and
+3.2 (``flow/report_eco_paths.tcl``, with the kit's nominal extraction spread
+to each corner).
 
 .. list-table::
    :header-rows: 1
 
-   * - Path
-     - Budget
-     - Stages added
-   * - ``hwdata[5]`` to ``IRQ_STATUS[5]`` and ``IRQ_ENABLE[5]``
-     - 9.0 ns input delay, 10.4 ns left
-     - 3 and 1
-   * - ``haddr`` to ``read_data[5]``
-     - 9.0 ns input delay, 10.4 ns left
-     - 2
+   * - Paths
+     - Setup, slow, 3.1 / 3.2 (ns)
+     - Hold, fast, 3.1 / 3.2 (ns)
+   * - into ``read_data[5]``
+     - 5.330 / 5.243
+     - 0.260 / 0.259
    * - ``irq`` output
-     - 8.0 ns output delay, 11.4 ns left
-     - 2
-   * - ``hrdata`` output
-     - 8.0 ns output delay
-     - none, because ``read_data[5]`` and the output mux are unchanged
+     - 9.657 / 9.522
+     - 0.304 / 0.268
+   * - ``hrdata`` outputs
+     - 3.885 / 3.882
+     - 0.240 / 0.241
+   * - through the status logic
+     - 8.263
+     - 0.249
+   * - through the enable logic
+     - 8.495
+     - 0.164
 
-Hold at the fast corner is short only from ``hwdata[5]`` through one MUX2
-into ``IRQ_ENABLE[5]``. The input delay counts from the mean clock arrival
-at the registers, so the path holds if the spare flop's clock is not later
-than the mean by more than the MUX2 and wire delay less 50 ps. The sign-off
-run of 3.2 times every path at both corners in both modes.
+The ``hrdata`` paths do not change, because ``read_data[5]`` and the output
+mux stay as they are, and their figures move by the router's new neighbours
+alone. The shortest hold is from ``hwdata[5]`` through the MUX2 into
+``IRQ_ENABLE[5]``. The sign-off run of 3.2 times every path at both corners
+in both modes.
 
 Routing and antennas
 ~~~~~~~~~~~~~~~~~~~~
