@@ -315,6 +315,28 @@ eco-paths:
 		done; \
 	done
 
+# The patched bench on release 3.1's RTL, where its checks of the SHORT bit must fail and no
+# other check may.
+.PHONY: eco-bench-on-3.1
+
+ECO_BENCH_3_1 = $(ECO_DIR)/bench_on_3_1
+
+eco-bench-on-3.1:
+	rm -rf $(ECO_BENCH_3_1)
+	mkdir -p $(ECO_BENCH_3_1)
+	cp -r design.json model rtl tb $(ECO_BENCH_3_1)/
+	patch -p1 -d $(ECO_BENCH_3_1) < eco/tb.patch
+	cd $(ECO_BENCH_3_1) && tb/run.sh 6.25 > bench.log 2>&1; status=$$?; \
+	grep -E 'BENCH FAIL: [^0-9]' bench.log | sed 's/^ *//' > failures.txt; \
+	cat failures.txt; tail -n 1 bench.log; \
+	if [ $$status -eq 0 ] || [ ! -s failures.txt ]; then \
+		echo "eco bench on 3.1: the patched bench passed on release 3.1"; exit 1; \
+	fi; \
+	if grep -v -E 'SHORT|0x0000003f|0x00000020' failures.txt; then \
+		echo "eco bench on 3.1: a check without the SHORT bit failed"; exit 1; \
+	fi; \
+	echo "eco bench on 3.1: $$(wc -l < failures.txt) checks of the SHORT bit failed, as they must"
+
 drc-extra-3.2:
 	test -s $(ECO_RESULTS)/6_final.gds
 	signoff run -j 6 signoff/traunsee_cor_drc.toml -D results=$(ECO_RESULTS) --only drc --out build/signoff/drc_extra_3_2
