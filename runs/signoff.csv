@@ -17,6 +17,24 @@ traunsee_cor,setup_slack_ns,0.19788
 traunsee_cor,synth_cells,30002
 traunsee_cor,timed_endpoints,30225
 traunsee_cor,wire_length_um,2.24647e+06
+traunsee_cor_3_2,bench_ahb_stopped_cycles,2
+traunsee_cor_3_2,bench_lane_msps,140.79
+traunsee_cor_3_2,bench_loss_flag_cycles,21
+traunsee_cor_3_2,bench_stop_ack_cycles,3
+traunsee_cor_3_2,bench_workload_end_ns,212797
+traunsee_cor_3_2,cell_area_um2,730292
+traunsee_cor_3_2,core_area_um2,3.79487e+06
+traunsee_cor_3_2,die_area_um2,3.88149e+06
+traunsee_cor_3_2,excepted_endpoints,4292
+traunsee_cor_3_2,exceptions,7
+traunsee_cor_3_2,hold_slack_ns,0.053029
+traunsee_cor_3_2,max_delays_ns,7.25
+traunsee_cor_3_2,period_ns,6.25
+traunsee_cor_3_2,power_mw,57.122
+traunsee_cor_3_2,setup_slack_ns,0.19788
+traunsee_cor_3_2,synth_cells,30003
+traunsee_cor_3_2,timed_endpoints,30231
+traunsee_cor_3_2,wire_length_um,2.24836e+06
 traunsee_cor_eco,bench_ahb_stopped_cycles,2
 traunsee_cor_eco,bench_lane_msps,132.33
 traunsee_cor_eco,bench_loss_flag_cycles,18
