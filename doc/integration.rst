@@ -8,6 +8,22 @@ it, test it and time it at the chip level. What the block does at its ports and
 registers is specified in *Traunsee-COR interface*, and how it is built in
 *Traunsee-COR design plan*.
 
+Release 3.2 is release 3.1 with one change of function, made in the metal
+and via masks alone: ``IRQ_STATUS.SHORT`` and ``IRQ_ENABLE[5]`` raise
+``irq`` for a discarded short integration (*Traunsee-COR interface*, section
+*Interrupts*). Its front-end masks, outline, pins, pin order, clocks and every
+other register are 3.1's. What changes for the chip:
+
+* Firmware that enables bit 5 of ``IRQ_ENABLE`` is interrupted by each
+  discarded short integration and must clear ``IRQ_STATUS.SHORT`` by a write
+  of 1. ``SHORT_COUNT`` still counts every one. Firmware that leaves bit 5 at
+  0 sees no difference, because 3.1 reads the bit as 0 and 3.2 resets it to 0.
+* Take 3.2's GDS, netlist, SPEF and Liberty views. The metal and via layers
+  differ from 3.1's on 28 nets, and the ``irq`` arcs gain two gates (section
+  *Views*). The LEF's pins and outline are 3.1's.
+* The mask set shares every layer below the first metal with 3.1, so a wafer
+  lot can be held before metal and finished as either release.
+
 Release 3.1 is release 3.0 with spare cells, so that a later fix can be made
 in the metal and via masks alone. Its RTL, outline, pins, pin order, clocks
 and behaviour at the ports are those of 3.0, and its layout is new, so take
@@ -372,18 +388,24 @@ chain.
 
 A metal-only fix is a script on the routed database of 3.1:
 
-#. Choose the spares of the complete cluster nearest the cut, by wire
-   distance round the SRAMs (``flow/spare_distance.tcl``).
+#. Choose each spare from the complete clusters where its wire to the cells
+   and nets that it joins is shortest, round the SRAMs
+   (``flow/spare_distance.tcl``).
 #. Disconnect each used input from its tie-off net and connect it to the
-   design net. Connect the spare's output. For a flop, connect D and Q and
-   tie its reset to the reset net of the nearest register of its clock,
-   and leave its clock pin as it is.
+   design net. Connect the spare's output. For a flop, connect D and Q, take
+   its reset from a leaf of its clock's register reset tree that has room
+   under the fanout limit of 8, and leave its clock pin as it is.
 #. Destroy the wires of every touched net, the tie-off nets included, and
-   route them again incrementally. No instance moves.
+   route them again incrementally, with antenna bridges alone. No instance
+   is added, moves or changes size.
 #. Sign the fix off with a configuration of its own, with the limits, a
-   ``[frozen]`` table against 3.1's final DEF (placement included) and its
-   own goals. Run the spare check on the fixed database too. It names each
-   used spare as a fault, and every other spare must still pass.
+   ``[frozen]`` table against 3.1's final DEF (``base_layers`` included)
+   and its own goals. Run the spare check on the fixed database with the used
+   spares named apart (``SPARE_USED=1``). Every other spare must still pass.
+
+Release 3.2 is such a fix (``flow/eco_short_irq.tcl``, plan section
+*Release 3.2: the SHORT interrupt*). It uses eleven spares of clusters
+``c021`` and ``c053``, so 66 clusters stay complete.
 
 The plan (section *Spare cells*) gives each fix's reach: one gate within
 200 um of wire, two gates within 157 um and a reset value in a held
