@@ -219,11 +219,14 @@ spare-map: $(FINAL_SOURCE)
 	@echo "spare map: $(PICTURES_DIR)/spares.png"
 
 # The kit's extra DRC rules on the final layout, by the sign-off command with a configuration of
-# its own, because their six single-threaded parts take up to two hours.
+# its own, because their six single-threaded parts take up to two hours. Four run at a time, at
+# about 2.5 GB each, with the two longest among the first four, so that both layouts' runs and a
+# sign-off run beside them stay within the machine's memory.
+DRC_EXTRA_JOBS = 4
 .PHONY: drc-extra signoff-checks
 
 drc-extra: $(FINAL_SOURCE)
-	signoff run -j 6 signoff/traunsee_cor_drc.toml --only drc --out build/signoff/drc_extra
+	signoff run -j $(DRC_EXTRA_JOBS) signoff/traunsee_cor_drc.toml --only drc --out build/signoff/drc_extra
 
 # every own check and every sign-off check of the final layout
 signoff-checks: backend-checks layout-checks spare-plants scan-sim xprop-sim restart-sim views-check equivalence-final
@@ -339,7 +342,7 @@ eco-bench-on-3.1:
 
 drc-extra-3.2:
 	test -s $(ECO_RESULTS)/6_final.gds
-	signoff run -j 6 signoff/traunsee_cor_drc.toml -D results=$(ECO_RESULTS) --only drc --out build/signoff/drc_extra_3_2
+	signoff run -j $(DRC_EXTRA_JOBS) signoff/traunsee_cor_drc.toml -D results=$(ECO_RESULTS) --only drc --out build/signoff/drc_extra_3_2
 
 # Release 3.1 rebuilt from its release commit in the same way as the releases below.
 .PHONY: release-3.1
