@@ -19,7 +19,7 @@ other register are 3.1's. What changes for the chip:
   of 1. ``SHORT_COUNT`` still counts every one. Firmware that leaves bit 5 at
   0 sees no difference, because 3.1 reads the bit as 0 and 3.2 resets it to 0.
 * Take 3.2's GDS, netlist, SPEF and Liberty views. The metal and via layers
-  differ from 3.1's on 28 nets, and the ``irq`` arcs gain two gates (section
+  differ from 3.1's on 29 nets, and the ``irq`` arcs gain two gates (section
   *Views*). The LEF's pins and outline are 3.1's.
 * The mask set shares every layer below the first metal with 3.1, so a wafer
   lot can be held before metal and finished as either release.
@@ -42,7 +42,7 @@ nothing changes at the pins. What changes for the chip:
   SPEF, SDC). The Liberty views are written with the 6.25 ns constraints, and
   their clock latencies and arcs differ from 2.1's by the figures below.
 * The loss flag's chain from the sample clock pin to ``irq`` takes up to
-  144.9 ns (143.9 ns on 3.1) of the 150 ns that 24 core cycles allow at 6.25 ns (section
+  144.9 ns (143.9 ns on 3.1, 144.1 ns on 3.2) of the 150 ns that 24 core cycles allow at 6.25 ns (section
   *Clocks*). The figure ends at the block's ``irq`` pin, so a register on
   the chip's route from ``irq`` to the interrupt controller would spend the
   rest and more.
@@ -50,7 +50,8 @@ nothing changes at the pins. What changes for the chip:
 ============ ============================= ====================================
 Release      Built from commit             Rebuilt by
 ============ ============================= ====================================
-3.1          ``990fdd0``                   ``make final``
+3.2          ``60ed00a``                   ``make eco``, on 3.1's database
+3.1          ``990fdd0``                   ``make final``, ``make release-3.1``
 3.0          ``f2892d2``                   ``make release-3.0``
 2.1          ``6978453``                   ``make release-2.1``
 1.1, 1.0     ``fcf2595``                   ``make release-1.1``
@@ -292,7 +293,9 @@ each after exactly its length.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views``:
+``make views`` writes the hand-off views into ``build/views``, and ``make
+eco`` followed by ``make views FLOW_VARIANT=eco_3_2 RESULTS_ONLY=1`` those of
+release 3.2 into ``build/views_eco_3_2``:
 
 ===================================== ================================================
 View                                  Represents

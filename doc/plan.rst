@@ -1560,3 +1560,17 @@ alone (``detailed_route -bridge_antennas``, then ``repair_antennas
 if any cell was added, moved or resized. The database is written as
 ``6_1_fill.odb`` of the flow variant ``eco_3_2``, and the final report (with
 no repair hook) and the GDS follow.
+
+Sign-off of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/traunsee_cor_3_2.toml`` signs 3.2 off with the locked limits, the
+patched copy as its design at 6.25 ns, 3.1's goals (``period_ns`` of 6.25
+and ``power_mw`` of 58.9) and a ``[frozen]`` table against 3.1's final DEF
+that keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and
+``outline``. It needs no ``except``, because no cell changes. Its
+equivalence checks compare the final netlist with the synthesized patched
+copy and with the patched RTL, and the lockstep against release 2.1 runs
+with its one written mask. ``make signoff`` builds 3.1 with its released
+DEF, makes the change on it and runs every own check and the sign-off of
+both releases.

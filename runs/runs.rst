@@ -453,3 +453,43 @@ For the 2.1 layout (final DEF
      - 0
      - 0.730 mm2
      - 40,983
+   * - ``2026-12-27-release-3-2`` (trial 1, spares by cluster from one centre)
+     - working tree before ``abccd35``
+     - metal-only change routed; sign-off ``electrical`` failed (fanout 10 on a reset buffer)
+     - +0.198 (sign-off)
+     - 0
+     - +0.053
+     - -
+     - 0
+     - 0.730 mm2
+     - 40,983
+   * - ``2026-12-27-release-3-2`` (trial 2, development build, ``--record``)
+     - ``88fc373``
+     - metal-only change routed; SIGNOFF PASS
+     - +0.198 (sign-off)
+     - 0
+     - +0.053
+     - -
+     - 0
+     - 0.730 mm2
+     - 40,983
+   * - ``2026-12-27-release-3-2`` (first clean ``make signoff``)
+     - ``4ec979d``
+     - 3.1 SIGNOFF PASS; 3.2 SIGNOFF FAIL, ``rtl`` reader killed for memory; stopped before the extra DRC rules ended
+     - +0.198 (sign-off)
+     - 0
+     - +0.053
+     - -
+     - 0
+     - 0.730 mm2
+     - 40,983
+   * - ``2026-12-27-release-3-2`` (release, clean ``make signoff`` and ``--release``)
+     - ``60ed00a``
+     - clean ``make signoff``: 3.1 and 3.2 SIGNOFF PASS; ``--release`` of 3.2 SIGNOFF PASS
+     - +0.198 (sign-off)
+     - 0
+     - +0.053
+     - -
+     - 0
+     - 0.730 mm2
+     - 40,983
