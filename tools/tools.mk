@@ -130,3 +130,10 @@ eco-layout: flow/eco_short_irq.tcl flow/spare_distance.tcl flow/route_global.tcl
 	cp $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	$(ORFS_ECO) do-6_final.sdc do-6_report
 	$(ORFS_ECO) do-gds
+
+# equivalence of release 3.2's final netlist and its patched copy
+.PHONY: eco-equivalence
+
+eco-equivalence:
+	$(MAKE) --no-print-directory tool-equivalence FLOW_VARIANT=$(ECO_VARIANT) DESIGN_JSON=$(ECO_SOURCE)/design.json \
+		SYNTH_DIR=$(ECO_SYNTH_DIR) EQCHECK_DIR=$(realpath build)/eqcheck_3_2 EQUIVALENCE_NETLIST=$(ECO_RESULTS)/6_final.v
