@@ -300,8 +300,7 @@ eco-checks: eco-source eco-synth
 	$(MAKE) --no-print-directory eco-paths || status=1; \
 	$(ECO_MAKE) spare-check SPARE_USED=1 || status=1; \
 	$(ECO_MAKE) views-check || status=1; \
-	$(ECO_MAKE) equivalence-final DESIGN_JSON=$(ECO_SOURCE)/design.json SYNTH_DIR=$(ECO_SYNTH_DIR) \
-		EQCHECK_DIR=$(realpath build)/eqcheck_3_2 || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	SCAN_BUILD=$(CURDIR)/build/scan_3_2 SCAN_NETLIST=$(CURDIR)/$(ECO_RESULTS)/6_final.v tests/scan/run.sh || status=1; \
 	XPROP_BUILD=$(CURDIR)/build/xprop_3_2 XPROP_DESIGN=$(CURDIR)/$(ECO_SOURCE)/design.json \
 		XPROP_NETLIST=$(CURDIR)/$(ECO_RESULTS)/6_final.v tests/xprop/run.sh || status=1; \
