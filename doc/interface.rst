@@ -141,9 +141,11 @@ clears. A core reset also clears the spacing, so the first tick after it is
 accepted whatever came before. While a tick's stamps are in flight (at most 16 core
 cycles), every lane holds.
 
-The first accepted tick after the first lane is enabled, after every capture
-restart of either antenna and after every clock stop sets the reference:
-``BASE = T_B(e) - T_A(e)`` (mod 2^18). Later ticks do not change ``BASE``.
+The first accepted tick after ``LANE_ENABLE`` changes from 0 to a non-zero
+value, after every capture restart of either antenna and after every clock stop
+sets the reference: ``BASE = T_B(e) - T_A(e)`` (mod 2^18). Later ticks do not
+change ``BASE``. A write that replaces one set of enabled lanes by another keeps
+``BASE``.
 All lane positions are in antenna A's sample time.
 
 Lane operation
@@ -201,7 +203,11 @@ previous one ended. It ends after ``N`` steps, or at the A index of the next
 accepted tick, whichever comes first. Every lane that is active therefore
 integrates over the same A indices. An integration that a tick ends after fewer
 than 1,024 steps is discarded: no record is written, and ``SHORT_COUNT``
-counts it once for that tick. From release 3.2 the same event also sets
+counts it once for that tick. A discarded short integration counts as part of
+the next one: a lane that an event ends inside it, before or after the lane
+reaches the tick's index, gets its status-only record in the next integration's
+record set, and ``SHORT_COUNT`` counts the discarded integration once. A tick
+that comes after events have ended every lane discards nothing. From release 3.2 the same event also sets
 ``IRQ_STATUS.SHORT`` (see *Interrupts*).
 
 A lane leaves the active state, ends its integration with a status-only record

@@ -153,11 +153,27 @@ cycles are ignored for the same reason: every lane passes a tick's index before
 the next tick.
 
 Each tick is stamped in samples by both capture domains through a marker
-toggle synchronized into each. The first tick after the lanes are started sets
-the A-B offset for the pass at a resolution of one sample clock cycle per
+toggle synchronized into each. The first tick after ``LANE_ENABLE`` leaves 0
+sets the A-B offset for the pass at a resolution of one sample clock cycle per
 antenna. Later ticks only place the model switch in antenna A's time, so the
 A-B alignment never moves between epochs. The reference is set again after a
-capture restart or a clock stop.
+capture restart or a clock stop. The time base learns whether any lane is
+enabled from one register bit of its own (``lanes_on_q``), written with
+``LANE_ENABLE`` and synchronized to ``clk_core``. Each lane's enable bit
+crosses in its own synchronizer, so a write that swaps the enabled lanes could
+otherwise show the time base a core cycle without any lane, and the outcome
+would depend on the phase of ``hclk``.
+
+A tick inside the first 1,024 steps of an integration discards it. The lanes
+of that integration move their record start to the tick's index in the cycle
+the tick is accepted: a running lane by its own step count, a lane whose
+status-only record waits by comparing its start with the running lanes', and a
+lane that ended the previous integration by length when it starts the next.
+The dump moves a record set that it has opened in the same cycle. A status
+record of the discarded steps therefore lands in the next integration's set,
+whenever the event came. Each lane reports the discard once it reaches the
+index, or when an event ends it first, and the dump counts one discard for
+each tick index.
 
 Dump buffers and hand-off
 -------------------------
