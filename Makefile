@@ -242,106 +242,139 @@ final-check: $(FINAL_SOURCE)
 	echo "$(RELEASE_3_1_DEF_MD5)  $(FLOW_RESULTS)/6_final.def" | md5sum -c - \
 		|| { echo "final-check: the release 3.1 DEF differs from the released one"; exit 1; }
 
-# Rebuild release 2.1 for release 3.1's frozen check, release 3.1's flow with its released DEF,
-# and the change of release 3.2 on its database. Then run the extra DRC rules of both layouts
-# beside the other checks, because they take longer than all the rest. Every check takes the
-# final databases as built, so that none runs a flow stage again under another.
-DRC_EXTRA_LOG = build/drc_extra.log
-DRC_EXTRA_3_2_LOG = build/drc_extra_3_2.log
+# Release 3.3: release 3.1's RTL with the changes of releases 3.2 and 3.3, laid out afresh in a
+# flow variant of its own. The RTL, bench and lockstep changes stand as patches, applied in
+# order to a copy, and the sign-off configuration reads that copy.
+.PHONY: source-3.3 final-3.3 checks-3.3 views-3.3 signoff-3.3 drc-extra-3.3 bench-3.3-on-3.2
 
-signoff: release-2.1 final
-	$(MAKE) --no-print-directory final-check RESULTS_ONLY=1
-	$(MAKE) --no-print-directory eco RESULTS_ONLY=1
-	$(MAKE) --no-print-directory drc-extra RESULTS_ONLY=1 > $(DRC_EXTRA_LOG) 2>&1 & drc=$$!; \
-	$(MAKE) --no-print-directory drc-extra-3.2 > $(DRC_EXTRA_3_2_LOG) 2>&1 & drc_eco=$$!; \
-	echo "signoff: extra DRC rules running, logs in $(DRC_EXTRA_LOG) and $(DRC_EXTRA_3_2_LOG)"; \
-	$(MAKE) --no-print-directory signoff-checks RESULTS_ONLY=1; checks=$$?; \
-	$(MAKE) --no-print-directory eco-signoff-checks; eco_checks=$$?; \
-	wait $$drc; extra=$$?; \
-	wait $$drc_eco; extra_eco=$$?; \
-	tail -n 4 $(DRC_EXTRA_LOG) $(DRC_EXTRA_3_2_LOG); \
-	echo "signoff: release 3.1 checks exit $$checks, extra DRC rules exit $$extra"; \
-	echo "signoff: release 3.2 checks exit $$eco_checks, extra DRC rules exit $$extra_eco"; \
-	[ $$checks -eq 0 ] && [ $$extra -eq 0 ] && [ $$eco_checks -eq 0 ] && [ $$extra_eco -eq 0 ]
+PATCHES_3_3 = eco/rtl.patch eco/rtl_3_3.patch eco/tb.patch eco/tb_3_3.patch eco/lockstep.patch
+VARIANT_3_3 = v3_3
+DIR_3_3 = build/v3_3
+SOURCE_3_3 = $(DIR_3_3)/source
+RESULTS_3_3 = $(FLOW_WORK)/results/ihp-sg13g2/traunsee_cor/$(VARIANT_3_3)
+MAKE_3_3 = $(MAKE) --no-print-directory FLOW_VARIANT=$(VARIANT_3_3) DESIGN_JSON=$(SOURCE_3_3)/design.json \
+	SYNTH_DIR=$(DIR_3_3)/synth
+FINAL_3_3_DEF_MD5 = unset
 
-# Release 3.2: the interrupt for a discarded short integration, a metal-only change on release
-# 3.1's final database with its spare cells. The RTL, bench and lockstep changes stand as
-# patches, applied to a copy, and the sign-off configuration reads that copy.
-.PHONY: eco eco-source eco-synth eco-signoff-checks eco-checks eco-paths drc-extra-3.2
+source-3.3: $(DIR_3_3)/design.json
 
-ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/lockstep.patch
-ECO_COPIED = design.json model rtl tb tests/lockstep tests/restart
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) RESULTS_ONLY=1
+$(DIR_3_3)/design.json: $(PATCHES_3_3) design.json $(wildcard rtl/*.sv tb/* model/* tests/lockstep/* tests/restart/*)
+	rm -rf $(SOURCE_3_3)
+	mkdir -p $(SOURCE_3_3)/tests
+	cp -r design.json model rtl tb $(SOURCE_3_3)/
+	cp -r tests/lockstep tests/restart $(SOURCE_3_3)/tests/
+	for patch in $(PATCHES_3_3); do patch -p1 -d $(SOURCE_3_3) < $$patch || exit 1; done
+	python3 flow/eco_design.py $(SOURCE_3_3)/design.json $(SOURCE_3_3) > $@
 
-eco-source: $(ECO_DIR)/design.json
+# the layout, and its final DEF against the released one once that is recorded
+final-3.3: source-3.3
+	$(MAKE_3_3) final
+	md5sum $(RESULTS_3_3)/6_final.def
+	[ "$(FINAL_3_3_DEF_MD5)" = unset ] || echo "$(FINAL_3_3_DEF_MD5)  $(RESULTS_3_3)/6_final.def" | md5sum -c - \
+		|| { echo "final-3.3: the release 3.3 DEF differs from the released one"; exit 1; }
 
-$(ECO_DIR)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/* model/* tests/lockstep/* tests/restart/*)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r design.json model rtl tb $(ECO_SOURCE)/
-	cp -r tests/lockstep tests/restart $(ECO_SOURCE)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
-	python3 flow/eco_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) > $@
+views-3.3: source-3.3
+	$(MAKE_3_3) views-check RESULTS_ONLY=1
 
-eco-synth: eco-source $(ECO_SYNTH_DIR)/traunsee_cor.v
-
-# release 3.1's final database, then the change on it
-eco: $(FINAL_SOURCE)
-	$(MAKE) --no-print-directory eco-layout
-	cat $(ECO_DIR)/layout.txt
-
-# own checks of release 3.2, as for release 3.1, then its sign-off run
-eco-signoff-checks: eco-checks eco-synth
-	signoff run signoff/traunsee_cor_3_2.toml --out build/signoff/eco_3_2
-
-eco-checks: eco-source eco-synth
+# every own check of the final layout, each run before any fails
+checks-3.3: source-3.3
 	status=0; \
-	$(ECO_MAKE) backend-checks clock-corners gds-check loss-chain || status=1; \
-	$(MAKE) --no-print-directory eco-paths || status=1; \
-	$(ECO_MAKE) spare-check SPARE_USED=1 || status=1; \
-	$(ECO_MAKE) views-check || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence || status=1; \
-	SCAN_BUILD=$(CURDIR)/build/scan_3_2 SCAN_NETLIST=$(CURDIR)/$(ECO_RESULTS)/6_final.v tests/scan/run.sh || status=1; \
-	XPROP_BUILD=$(CURDIR)/build/xprop_3_2 XPROP_DESIGN=$(CURDIR)/$(ECO_SOURCE)/design.json \
-		XPROP_NETLIST=$(CURDIR)/$(ECO_RESULTS)/6_final.v tests/xprop/run.sh || status=1; \
-	bash $(ECO_SOURCE)/tests/restart/run.sh || status=1; \
+	$(MAKE_3_3) RESULTS_ONLY=1 backend-checks layout-checks || status=1; \
+	$(MAKE_3_3) RESULTS_ONLY=1 spare-plants || status=1; \
+	$(MAKE_3_3) RESULTS_ONLY=1 views-check || status=1; \
+	$(MAKE_3_3) RESULTS_ONLY=1 equivalence-final || status=1; \
+	SCAN_BUILD=$(CURDIR)/build/scan_3_3 SCAN_NETLIST=$(CURDIR)/$(RESULTS_3_3)/6_final.v tests/scan/run.sh || status=1; \
+	XPROP_BUILD=$(CURDIR)/build/xprop_3_3 XPROP_DESIGN=$(CURDIR)/$(SOURCE_3_3)/design.json \
+		XPROP_NETLIST=$(CURDIR)/$(RESULTS_3_3)/6_final.v tests/xprop/run.sh || status=1; \
+	bash $(SOURCE_3_3)/tests/restart/run.sh || status=1; \
 	exit $$status
 
-# setup and hold of the SHORT interrupt's paths and ports at both corners, release 3.1 beside 3.2
-eco-paths:
-	for variant in base $(ECO_VARIANT); do \
-		for corner in slow fast; do \
-			$(MAKE) --no-print-directory FLOW_VARIANT=$$variant RESULTS_ONLY=1 \
-				-o $(FLOW_WORK)/results/ihp-sg13g2/traunsee_cor/$$variant/1_synth.odb \
-				flow-run-report_eco_paths PATH_CORNER=$$corner LOG_STEM=report_eco_paths_$$corner || exit 1; \
-		done; \
-	done
+signoff-3.3: source-3.3
+	signoff run signoff/traunsee_cor_3_3.toml --out build/signoff/full_3_3
 
-# The patched bench on release 3.1's RTL, where its checks of the SHORT bit must fail and no
-# other check may.
-.PHONY: eco-bench-on-3.1
+# The kit's extra DRC rules on the final layout, by the sign-off command with a configuration of
+# its own, because their six single-threaded parts take up to two hours.
+drc-extra-3.3:
+	test -s $(RESULTS_3_3)/6_final.gds
+	signoff run -j $(DRC_EXTRA_JOBS) signoff/traunsee_cor_drc.toml -D results=$(RESULTS_3_3) --only drc \
+		--out build/signoff/drc_extra_3_3
 
-ECO_BENCH_3_1 = $(ECO_DIR)/bench_on_3_1
+# The bench of release 3.3 on release 3.2's RTL, where the checks of the three mended faults
+# must fail and no other check may.
+BENCH_ON_3_2 = $(DIR_3_3)/bench_on_3_2
 
-eco-bench-on-3.1:
-	rm -rf $(ECO_BENCH_3_1)
-	mkdir -p $(ECO_BENCH_3_1)
-	cp -r design.json model rtl tb $(ECO_BENCH_3_1)/
-	patch -p1 -d $(ECO_BENCH_3_1) < eco/tb.patch
-	cd $(ECO_BENCH_3_1) && tb/run.sh 6.25 > bench.log 2>&1; status=$$?; \
-	grep -E 'BENCH FAIL: [^0-9]' bench.log | sed 's/^ *//' > failures.txt; \
-	cat failures.txt; tail -n 1 bench.log; \
+bench-3.3-on-3.2:
+	rm -rf $(BENCH_ON_3_2)
+	mkdir -p $(BENCH_ON_3_2)
+	cp -r design.json model rtl tb $(BENCH_ON_3_2)/
+	for patch in eco/rtl.patch eco/tb.patch eco/tb_3_3.patch; do patch -p1 -d $(BENCH_ON_3_2) < $$patch || exit 1; done
+	cd $(BENCH_ON_3_2) && BENCH_BUILD=build/bench tb/run.sh 6.25 > bench.log 2>&1; status=$$?; \
+	grep -h 'BENCH FAIL: ' build/bench/logs_6.25ns/*.log | sed 's/^.*BENCH FAIL: //' > failures.txt; \
+	tail -n 1 bench.log; \
 	if [ $$status -eq 0 ] || [ ! -s failures.txt ]; then \
-		echo "eco bench on 3.1: the patched bench passed on release 3.1"; exit 1; \
+		echo "bench 3.3 on 3.2: the bench passed on release 3.2"; exit 1; \
 	fi; \
-	if grep -v -E 'SHORT|0x0000003f|0x00000020' failures.txt; then \
-		echo "eco bench on 3.1: a check without the SHORT bit failed"; exit 1; \
-	fi; \
-	echo "eco bench on 3.1: $$(wc -l < failures.txt) checks of the SHORT bit failed, as they must"
+	for tag in DISCARD LOST BASE; do \
+		grep -q "^$$tag" failures.txt || { echo "bench 3.3 on 3.2: no $$tag check failed"; exit 1; }; \
+		echo "bench 3.3 on 3.2: $$(grep -c "^$$tag" failures.txt) $$tag checks failed, as they must"; \
+	done; \
+	if grep -v -E '^(DISCARD|LOST|BASE)' failures.txt; then \
+		echo "bench 3.3 on 3.2: a check of another rule failed"; exit 1; \
+	fi
 
-drc-extra-3.2:
-	test -s $(ECO_RESULTS)/6_final.gds
-	signoff run -j $(DRC_EXTRA_JOBS) signoff/traunsee_cor_drc.toml -D results=$(ECO_RESULTS) --only drc --out build/signoff/drc_extra_3_2
+# Release 3.2 rebuilt from its release commit: release 3.1's flow, then the metal-only change on
+# its database, both final DEFs checked against the released ones. Its views are then written
+# again by this commit's scripts, on each corner's parasitics, and checked.
+.PHONY: release-3.2 views-3.2
+
+RELEASE_3_2_COMMIT = 60ed00a
+RELEASE_3_2_DIR = build/release_3_2
+RELEASE_3_2_RESULTS = $(RELEASE_3_2_DIR)/build/flow/results/ihp-sg13g2/traunsee_cor
+RELEASE_3_2_THREADS = 8
+RELEASE_3_2_DEF_MD5 = 8068498d5e361e1414fd63b35f879967
+RESULTS_3_2 = $(FLOW_WORK)/results/ihp-sg13g2/traunsee_cor/eco_3_2
+
+release-3.2: $(RELEASE_3_2_DIR)/def.md5
+
+$(RELEASE_3_2_DIR)/def.md5:
+	rm -rf $(RELEASE_3_2_DIR)
+	mkdir -p $(RELEASE_3_2_DIR)
+	git archive $(RELEASE_3_2_COMMIT) | tar -x -C $(RELEASE_3_2_DIR)
+	$(MAKE) --no-print-directory -C $(RELEASE_3_2_DIR) eco NUM_CORES=$(RELEASE_3_2_THREADS) \
+		> $(RELEASE_3_2_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_3_2_DIR)/make.log; exit 1; }
+	cd $(RELEASE_3_2_RESULTS) && md5sum base/6_final.def eco_3_2/6_final.def > $(CURDIR)/$@.new
+	cat $@.new
+	echo "$(RELEASE_3_1_DEF_MD5)  base/6_final.def" | cmp - <(sed -n 1p $@.new) \
+		|| { echo "release-3.2: the release 3.1 DEF differs from the released one"; exit 1; }
+	echo "$(RELEASE_3_2_DEF_MD5)  eco_3_2/6_final.def" | cmp - <(sed -n 2p $@.new) \
+		|| { echo "release-3.2: the release 3.2 DEF differs from the released one"; exit 1; }
+	mv $@.new $@
+	@echo "release-3.2: releases 3.1 and 3.2 rebuilt from $(RELEASE_3_2_COMMIT) with their released DEFs"
+
+views-3.2: release-3.2
+	rm -rf $(RESULTS_3_2)
+	mkdir -p $(RESULTS_3_2)
+	cp $(RELEASE_3_2_RESULTS)/eco_3_2/6_final.* $(RESULTS_3_2)/
+	$(MAKE) --no-print-directory FLOW_VARIANT=eco_3_2 RESULTS_ONLY=1 views-check
+
+# Release 3.3 and release 3.2's views, with release 3.2 rebuilt first for the frozen check and
+# its views. The extra DRC rules run beside the other checks, because they take longer than all
+# the rest. Every check takes the final databases as built, so that none runs a flow stage again
+# under another.
+DRC_EXTRA_LOG = build/drc_extra_3_3.log
+
+signoff: release-3.2 source-3.3
+	$(MAKE) --no-print-directory final-3.3
+	$(MAKE) --no-print-directory drc-extra-3.3 > $(DRC_EXTRA_LOG) 2>&1 & drc=$$!; \
+	echo "signoff: extra DRC rules running, log in $(DRC_EXTRA_LOG)"; \
+	$(MAKE) --no-print-directory views-3.2; views=$$?; \
+	$(MAKE) --no-print-directory checks-3.3; checks=$$?; \
+	$(MAKE) --no-print-directory signoff-3.3; signoff=$$?; \
+	wait $$drc; extra=$$?; \
+	tail -n 4 $(DRC_EXTRA_LOG); \
+	echo "signoff: release 3.2 views exit $$views"; \
+	echo "signoff: release 3.3 checks exit $$checks, sign-off exit $$signoff, extra DRC rules exit $$extra"; \
+	[ $$views -eq 0 ] && [ $$checks -eq 0 ] && [ $$signoff -eq 0 ] && [ $$extra -eq 0 ]
 
 # Release 3.1 rebuilt from its release commit in the same way as the releases below.
 .PHONY: release-3.1
