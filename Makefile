@@ -164,10 +164,24 @@ final-files:
 	done
 	@echo "final: database of $(FLOW_RESULTS), the flow is not run"
 
-# layout, abstract, timing views a mode and a corner a session, netlist, parasitics and
-# constraints a mode
+# Extract the parasitics as sign-off does, by OpenROAD on the final DEF with the kit's LEFs,
+# because the router's own extraction puts about 4% more capacitance on the wires.
+SIGNOFF_RC_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(GDS_CHECK_LEFS)
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/traunsee_cor/$(FLOW_VARIANT)
+
+# layout, abstract, parasitics a corner, timing views a mode and a corner a session on them,
+# netlist and constraints a mode. An earlier set's nominal traunsee_cor.spef is taken away,
+# because sign-off times no corner on it.
+VIEW_FILES = traunsee_cor.gds traunsee_cor.lef traunsee_cor.v \
+	$(foreach corner,slow typ fast,traunsee_cor_$(corner).spef traunsee_cor_$(corner).lib traunsee_cor_shift_$(corner).lib) \
+	traunsee_cor_func.sdc traunsee_cor_shift.sdc
+
 views: $(FINAL_SOURCE)
-	mkdir -p $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
+	rm -f $(VIEWS_DIR)/traunsee_cor.spef
+	SIGNOFF_RC_LEFS="$(SIGNOFF_RC_LEFS)" SIGNOFF_RC_DEF=$(FLOW_RESULTS)/6_final.def \
+		SIGNOFF_RC_STEM=$(VIEWS_DIR)/traunsee_cor SIGNOFF_RC_CORNERS="slow typ fast" \
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/signoff_rc.tcl 2>&1 | tee $(FLOW_LOGS)/views_spef.log
 	$(FINAL_RUN) flow-run-final_views VIEW=lef VIEWS_DIR=$(abspath $(VIEWS_DIR)) LOG_STEM=views_lef
 	for corner in slow typ fast; do \
 		$(FINAL_RUN) flow-run-final_views VIEW=liberty VIEW_MODE=func VIEW_CORNER=$$corner \
@@ -181,10 +195,10 @@ views: $(FINAL_SOURCE)
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/traunsee_cor.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/traunsee_cor.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/traunsee_cor.spef
-	ls -l $(VIEWS_DIR)
+	ls -l $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
 # hand-off views loaded as a chip team reads them, against the flat block at each mode and corner
+# on the parasitics that sign-off extracts
 .PHONY: views-check
 
 views-check: views

@@ -3,7 +3,7 @@
 set script [file normalize [info script]]
 
 # Stop on a missing setting as on a failed check, so that no run ends without a verdict.
-foreach name {DESIGN_NAME PROJECT_DIR RESULTS_DIR OBJECTS_DIR VIEWS_DIR VIEW_CORNER VIEW_MODE TECH_LEF SC_LEF
+foreach name {DESIGN_NAME PROJECT_DIR PDK_ROOT RESULTS_DIR OBJECTS_DIR VIEWS_DIR VIEW_CORNER VIEW_MODE TECH_LEF SC_LEF
         ADDITIONAL_LEFS ADDITIONAL_LIBS SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER
         MAX_ROUTING_LAYER} {
     if {![info exists ::env($name)]} {
@@ -53,7 +53,7 @@ proc ns {seconds} {
     sta::time_sta_ui $seconds
 }
 
-# the views' netlist with its parasitics at one corner
+# the views' netlist with sign-off's parasitics at one corner
 proc load_netlist {corner} {
     foreach lef [concat [list $::env(TECH_LEF) $::env(SC_LEF)] $::env(ADDITIONAL_LEFS)] {
         read_lef $lef
@@ -64,7 +64,7 @@ proc load_netlist {corner} {
     }
     read_verilog $::env(VIEWS_DIR)/$::env(DESIGN_NAME).v
     link_design $::env(DESIGN_NAME)
-    read_spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).spef
+    read_spef [file join $::work $::env(DESIGN_NAME)_$corner.spef]
 }
 
 proc top_ports {} {
@@ -180,6 +180,16 @@ if {[info exists ::env(CHECK_VIEWS_STEP)]} {
                 }
                 dict set result pins $pins
                 puts "views check: layout die [dict get $result die], notch [dict get $result notch], [dict size $pins] signal pins"
+            }
+            parasitics {
+                # Extract the final layout as sign-off does, so that the flat block is timed on the
+                # wires that it was signed off with and not on the views' own SPEF.
+                set ::env(SIGNOFF_RC_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+                set ::env(SIGNOFF_RC_DEF) $::env(RESULTS_DIR)/6_final.def
+                set ::env(SIGNOFF_RC_STEM) [file join $::work $::env(DESIGN_NAME)]
+                set ::env(SIGNOFF_RC_CORNERS) $::env(VIEW_CORNER)
+                source $::env(PROJECT_DIR)/flow/signoff_rc.tcl
+                dict set result spef [file join $::work $::env(DESIGN_NAME)_$::env(VIEW_CORNER).spef]
             }
             lef {
                 # technology, SRAM and block abstracts
@@ -413,10 +423,9 @@ if {[llength $failures]} {
 }
 
 # input files
-set view_files [list $views/$design.lef $views/[view_library $mode $corner].lib $views/$design.v $views/$design.spef \
+set view_files [list $views/$design.lef $views/[view_library $mode $corner].lib $views/$design.v \
     $views/${design}_func.sdc $views/${design}_shift.sdc]
-set layout_files [list $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.v \
-    $::env(RESULTS_DIR)/6_final.spef]
+set layout_files [list $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.def $::env(RESULTS_DIR)/6_final.v]
 set kit_files [concat [list $::env(TECH_LEF) $::env(SC_LEF)] $::env(ADDITIONAL_LEFS) [corner_libraries $corner]]
 foreach path [concat $view_files $layout_files $kit_files] {
     if {![file isfile $path] || [file size $path] == 0} {
@@ -429,8 +438,8 @@ if {[llength $failures]} {
 file delete -force $work
 file mkdir $work
 
-# Compare the netlist and parasitics with the layout's, because the views copy them unchanged
-# and a set from two layouts would pass every timing comparison below.
+# Compare the netlist with the layout's, because the views copy it unchanged and a set from two
+# layouts would pass every timing comparison below.
 proc same_content {first second} {
     if {[file size $first] != [file size $second]} {
         return 0
@@ -445,14 +454,11 @@ proc same_content {first second} {
     close $two
     return $same
 }
-foreach {view layout} [list $views/$design.v $::env(RESULTS_DIR)/6_final.v \
-        $views/$design.spef $::env(RESULTS_DIR)/6_final.spef] {
-    if {[same_content $view $layout]} {
-        puts "views check: [file tail $view] is the layout's [file tail $layout]"
-    } else {
-        fail "[file tail $view] differs from the layout's [file tail $layout]\
-            ([file size $view] against [file size $layout] bytes)"
-    }
+if {[same_content $views/$design.v $::env(RESULTS_DIR)/6_final.v]} {
+    puts "views check: $design.v is the layout's 6_final.v"
+} else {
+    fail "$design.v differs from the layout's 6_final.v\
+        ([file size $views/$design.v] against [file size $::env(RESULTS_DIR)/6_final.v] bytes)"
 }
 
 # port clocks of the mode
@@ -539,15 +545,17 @@ write_text [file join $work measuring.sdc] $kept
 puts "views check: [dict size [dict get $plan inputs]] inputs and [dict size [dict get $plan outputs]] outputs to compare"
 
 # Run a step in a session of its own and pass its output on. Fail it on any message that is not
-# expected, on a missing result and after the time limit in seconds.
+# expected, on a missing result and after the time limit in seconds. The parasitics step runs in
+# OpenROAD, which sign-off extracts with.
 set expected {}
 set step_limit 900
 proc run_step {step} {
     set log [file join $::work $step.log]
     set ::env(CHECK_VIEWS_STEP) $step
+    set executable [expr {$step eq "parasitics" ? "openroad" : [info nameofexecutable]}]
     puts "views check: step $step"
     set status [catch {
-        exec timeout $::step_limit [info nameofexecutable] -exit -no_init -no_splash \
+        exec timeout $::step_limit $executable -exit -no_init -no_splash \
             -threads [sta::thread_count] $::script >& $log
     } message options]
     unset ::env(CHECK_VIEWS_STEP)
@@ -587,6 +595,26 @@ proc run_step {step} {
 set layout [run_step layout]
 if {![dict size $layout]} {
     finish
+}
+
+# compare the views' parasitics with sign-off's at the corner
+# Go on to the timing after a fault here, because the flat block reads the check's own
+# extraction and the comparison shows what a set on other wires costs.
+set parasitics [run_step parasitics]
+if {![dict size $parasitics]} {
+    finish
+}
+set view_spef $views/${design}_$corner.spef
+if {![file isfile $view_spef] || [file size $view_spef] == 0} {
+    fail "$view_spef is missing or empty"
+} elseif {[same_content $view_spef [dict get $parasitics spef]]} {
+    puts "views check: [file tail $view_spef] holds sign-off's parasitics at the $corner corner"
+} else {
+    fail "[file tail $view_spef] differs from sign-off's parasitics at the $corner corner\
+        ([file size $view_spef] against [file size [dict get $parasitics spef]] bytes)"
+}
+if {[file exists $views/$design.spef]} {
+    fail "$design.spef is left in the views, with parasitics that sign-off times at no corner"
 }
 set ::env(CHECK_VIEWS_NOTCH) [dict get $layout notch]
 set lef [run_step lef]
@@ -854,7 +882,7 @@ foreach kind {setup hold late early through_late through_early} {
 
 # table of the corner
 puts ""
-puts "views check: $corner corner, $mode mode, Liberty view against the flat netlist with parasitics,\
+puts "views check: $corner corner, $mode mode, Liberty view against the flat netlist with sign-off's parasitics,\
     view less flat in ps, tolerance $tolerance_ps ps or [expr {round($tolerance_share * 100)}]%"
 puts [format "%-16s %-16s %6s %8s %8s %8s %8s %8s  %s" Group Clock Figures Setup Hold Late Early Missing Result]
 dict for {row entry} $rows {

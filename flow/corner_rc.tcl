@@ -19,3 +19,20 @@ proc corner_spef {nominal corner spef} {
     close $handle
     puts "corner parasitics: $spef, resistance x$resistance, capacitance x$capacitance"
 }
+
+# Write a corner's parasitics as sign-off spreads them, on the capacitance alone. Clear the date
+# too, so that two extractions of one layout give the same file.
+proc signoff_spef {nominal corner spef} {
+    set capacitance [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    set handle [open $nominal r]
+    set text [read $handle]
+    close $handle
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance PF" text]} {
+        error "corner parasitics: capacitance unit of $nominal not found"
+    }
+    regsub {\*DATE "[^"\n]*"} $text {*DATE ""} text
+    set handle [open $spef w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "corner parasitics: $spef, capacitance x$capacitance"
+}

@@ -15,7 +15,7 @@ proc corner_libraries {corner} {
     lsort -unique $libraries
 }
 
-# the final database with one corner's libraries, extracted wires and one mode's constraints
+# the final database with one corner's libraries and signed-off parasitics, and one mode's constraints
 proc load_final {corner mode} {
     define_corners $corner
     foreach library [corner_libraries $corner] {
@@ -24,7 +24,7 @@ proc load_final {corner mode} {
     read_db $::env(RESULTS_DIR)/6_final.odb
     set ::clock_tree_built 1
     read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
-    read_spef $::env(RESULTS_DIR)/6_final.spef
+    read_spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.spef
 }
 
 switch $view {
