@@ -204,7 +204,10 @@ Times are in ns. The port budgets count from the mean arrival at the port
 registers, so the chip's tree should balance its other sinks of the same clock
 against those means: at the slow corner 2.52 ns for ``clk_core``, 1.30 ns for
 ``hclk``, 1.26 ns for ``clk_smp_a`` and 1.52 ns for ``clk_smp_b`` (sign-off's
-port-skew figures, release 3.1). The Liberty views hold the same latencies in their arcs.
+port-skew figures, release 3.1). The Liberty views are written on sign-off's
+parasitics (section *Views*), on which the trees arrive up to 0.07 ns later
+than in the table (``clk_core`` 2.26 to 2.80 ns at slow and 0.98 to 1.21 ns at
+fast), and their arcs hold those latencies.
 
 The power controller stops ``clk_core`` only with ``core_stop_req`` high and
 ``core_stop_ack`` high, and may stop it in any phase after the acknowledge. The
@@ -310,16 +313,32 @@ View                                  Represents
 ``traunsee_cor_shift_typ.lib``        timing model at typical, scan shift mode
 ``traunsee_cor_shift_fast.lib``       timing model at fast, scan shift mode
 ``traunsee_cor.v``                    final netlist, without fill and tap cells
-``traunsee_cor.spef``                 parasitics of the final layout, nominal rules
+``traunsee_cor_slow.spef``            parasitics at slow, maximum RC
+``traunsee_cor_typ.spef``             parasitics at typical, nominal rules
+``traunsee_cor_fast.spef``            parasitics at fast, minimum RC
 ``traunsee_cor_func.sdc``,            constraints of each mode as the block was
 ``traunsee_cor_shift.sdc``            signed off
 ===================================== ================================================
 
+The parasitics are those that sign-off times the block on. The final layout
+is extracted with the kit's nominal rules and the via resistance of its
+technology LEF, and the capacitance is taken 12% higher at slow and 12% lower
+at fast, with the resistance unchanged. Time the netlist flat at each corner
+on that corner's SPEF.
+
+Release 3.2 and earlier shipped one nominal ``traunsee_cor.spef``, extracted
+on the flow's database with a tenth of the LEF's via resistance, and every
+timing model was written on it. Against the block on sign-off's parasitics
+those slow models asked up to 0.31 ns less setup at the AHB inputs and gave
+``hrdata`` up to 0.21 ns early, and the fast models asked up to 0.08 ns less
+hold. Take all the timing views and parasitics again from a build that holds
+the three SPEF files.
+
 Each timing model was written in a session of its own, with one corner loaded,
-from the constraints of its mode without the board driver. Time functional
-operation with the func models and the scan shift with the shift models, and
-load one corner at a time: with several corners in one session the fast model
-takes the slow delays, which can hide a hold miss. Clock-to-output and
+from the constraints of its mode without the board driver, on that corner's
+parasitics. Time functional operation with the func models and the scan shift
+with the shift models, and load one corner at a time: with several corners in
+one session the fast model takes the slow delays, which can hide a hold miss. Clock-to-output and
 combinational arcs carry no OCV derate, so apply the chip's own; setup and hold
 arcs already contain the block's.
 
@@ -332,8 +351,9 @@ edge at the pin, because the block's trees delay the clock to the first flop
 of each chain. The record *Hand-off views in shift mode* gives the figures.
 
 ``make views-check`` loads the views as you would and compares each model
-with the flat block in its mode at its corner (records *Hand-off views* and
-*Hand-off views in shift mode*).
+with the flat block in its mode at its corner, on parasitics that it extracts
+from the final layout as sign-off does (records *Hand-off views*, *Hand-off
+views in shift mode* and *Hand-off views on sign-off's parasitics*).
 
 The kit's extra DRC rules stand outside the sign-off configuration, as it
 allows above 10,000 cells. All six of their parts were run apart on the
