@@ -493,3 +493,13 @@ For the 2.1 layout (final DEF
      - 0
      - 0.730 mm2
      - 40,983
+   * - ``2026-12-27-views-signoff-parasitics``
+     - ``cee910b`` layout
+     - hand-off views on each corner's signed-off parasitics, compared with flat timing on them
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
