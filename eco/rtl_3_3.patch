@@ -57,7 +57,7 @@ index e36d499..7a3caba 100644
          always_ff @(posedge hclk or negedge rst_hclk_n) begin
              if (!rst_hclk_n) begin
 diff --git a/rtl/cor_dump.sv b/rtl/cor_dump.sv
-index 01c43a5..e5c5a74 100644
+index 01c43a5..32fa4cd 100644
 --- a/rtl/cor_dump.sv
 +++ b/rtl/cor_dump.sv
 @@ -13,6 +13,8 @@ module cor_dump #(
@@ -69,7 +69,7 @@ index 01c43a5..e5c5a74 100644
      output logic [NUM_LANES-1:0]       record_done,
      output logic [4:0]                 record_word,
      input  logic [NUM_LANES-1:0][31:0] record_data,
-@@ -128,11 +130,32 @@ module cor_dump #(
+@@ -128,6 +130,24 @@ module cor_dump #(
      assign open_now    = (state == IDLE) & !core_stop & (|can_open);
      assign handoff_now = (state == HANDOFF) & !core_stop & pipeline_empty;
  
@@ -79,7 +79,6 @@ index 01c43a5..e5c5a74 100644
 +    logic [17:0]          set_start;
 +    logic [NUM_LANES-1:0] set_lanes;
 +    logic                 set_moves;
-+    logic                 start_load;
 +
 +    assign open_start = record_start[lowest_lane(can_open)];
 +    assign set_start  = open_now ? open_start : current_start;
@@ -91,46 +90,27 @@ index 01c43a5..e5c5a74 100644
 +    end
 +
 +    assign set_moves  = (open_now || state != IDLE) && |(tick_discard & set_lanes);
-+    assign start_load = open_now || set_moves;
 +
      // Gate the banks that load at an integration's start, a record word,
      // a buffer write and a discarded integration. The gates open in reset,
      // because a zero-delay simulation that starts in reset clears a flop
-     // only at a clock edge.
-     logic open_clk;
-+    logic start_clk;
-     logic capture_clk;
-     logic write_clk;
-     logic short_clk;
-@@ -146,6 +169,13 @@ module cor_dump #(
-         .gclk      (open_clk)
+@@ -167,16 +187,25 @@ module cor_dump #(
+         .gclk      (short_clk)
      );
  
-+    cor_clock_gate u_start_gate (
-+        .clk       (clk),
-+        .enable    (start_load || !rst_n),
-+        .test_mode (test_mode),
-+        .gclk      (start_clk)
-+    );
-+
-     cor_clock_gate u_capture_gate (
-         .clk       (clk),
-         .enable    (request || !rst_n),
-@@ -168,15 +198,21 @@ module cor_dump #(
-     );
- 
-     // start and sequence number of the integration
+-    // start and sequence number of the integration
 -    always_ff @(posedge open_clk or negedge rst_n) begin
-+    always_ff @(posedge start_clk or negedge rst_n) begin
++    // Keep the start on the ungated clock, because a move compares the
++    // lanes' starts and would be too late for a clock gate's enable.
++    always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              current_start <= '0;
 -            current_seq   <= '0;
 -            next_seq      <= '0;
-         end else begin
--            current_start <= start_seen[lowest_lane(can_open)];
--            current_seq   <= next_seq;
--            next_seq      <= next_seq + 16'd1;
-+            current_start <= set_moves ? epoch_stamp : open_start;
++        end else if (set_moves) begin
++            current_start <= epoch_stamp;
++        end else if (open_now) begin
++            current_start <= open_start;
 +        end
 +    end
 +
@@ -138,14 +118,17 @@ index 01c43a5..e5c5a74 100644
 +        if (!rst_n) begin
 +            current_seq <= '0;
 +            next_seq    <= '0;
-+        end else begin
+         end else begin
+-            current_start <= start_seen[lowest_lane(can_open)];
+-            current_seq   <= next_seq;
+-            next_seq      <= next_seq + 16'd1;
 +            current_seq <= next_seq;
 +            next_seq    <= next_seq + 16'd1;
          end
      end
  
 diff --git a/rtl/cor_lane.sv b/rtl/cor_lane.sv
-index ac1f869..a844c17 100644
+index ac1f869..44281e0 100644
 --- a/rtl/cor_lane.sv
 +++ b/rtl/cor_lane.sv
 @@ -46,6 +46,8 @@ module cor_lane #(
@@ -157,19 +140,20 @@ index ac1f869..a844c17 100644
      input  logic        record_done,
      input  logic [4:0]  record_word,
      output logic [31:0] record_data,
-@@ -95,6 +97,11 @@ module cor_lane #(
+@@ -95,6 +97,12 @@ module cor_lane #(
      lane_state_t state_next;
      end_kind_t   end_kind;
  
-+    // tick inside the first 1,024 steps of an integration
-+    function automatic logic in_short_window(input logic [17:0] distance, input logic [18:0] length);
-+        in_short_window = (distance != '0) && (19'(distance) < SHORT_STEPS) && (19'(distance) < length);
++    // Tick inside the first 1,024 steps of an integration. INTEG_LEN is at
++    // least 4,096, so such a tick always comes before the integration's end.
++    function automatic logic in_short_window(input logic [17:0] distance);
++        in_short_window = (distance[17:10] == '0) && (distance[9:0] != '0);
 +    endfunction
 +
      // enable, clock gate and model copy on the core clock
      logic arm_sync;
      logic pending_valid;
-@@ -238,6 +245,14 @@ module cor_lane #(
+@@ -238,6 +246,15 @@ module cor_lane #(
      logic        switched;
      logic [31:0] header_delay;
      logic [31:0] header_phase;
@@ -178,13 +162,14 @@ index ac1f869..a844c17 100644
 +    logic        next_discard_set;
 +    logic        next_tick_known;
 +    logic [17:0] next_tick;
++    logic        next_short;
 +    logic        start_moved;
 +    logic [17:0] start_next;
 +    logic        moved_before;
  
      // fetch and correlator connections
      logic        fetch_enable_a;
-@@ -521,7 +536,9 @@ module cor_lane #(
+@@ -521,7 +538,9 @@ module cor_lane #(
      logic tick_load;
      logic tick_clk;
  
@@ -195,10 +180,13 @@ index ac1f869..a844c17 100644
  
      cor_clock_gate u_tick_gate (
          .clk       (clk_core),
-@@ -680,11 +697,43 @@ module cor_lane #(
+@@ -680,24 +699,48 @@ module cor_lane #(
          end
      end
  
+-    // start of the integration
+-    logic start_load;
+-    logic start_clk;
 +    // A tick inside the first 1,024 steps of an integration discards it, and
 +    // the discarded steps count as part of the next integration. Move the
 +    // record start to the tick one cycle after it is accepted, so that a
@@ -210,17 +198,25 @@ index ac1f869..a844c17 100644
 +        if (!rst_n) begin
 +            tick_discard <= 1'b0;
 +        end else begin
-+            tick_discard <= epoch_valid && in_progress && in_short_window(epoch_stamp - record_start, integ_len);
++            tick_discard <= epoch_valid && in_progress && in_short_window(epoch_stamp - record_start);
 +        end
 +    end
-+
+ 
+-    assign start_load = (clock_en && (begin_active || begin_next)) || !rst_n;
 +    assign follow           = discard_peer && ending_status && !record_done;
-+    assign next_discard_set = epoch_valid && ending_data && in_short_window(epoch_stamp - position_a, integ_len);
 +    assign next_tick_known  = tick_pending || next_discard || epoch_valid;
 +    assign next_tick        = (tick_pending || next_discard) ? tick_index : epoch_stamp;
-+    assign start_moved      = begin_next && next_tick_known && in_short_window(next_tick - begin_index, integ_len);
++    assign next_short       = in_short_window(next_tick - position_a);
++    assign next_discard_set = epoch_valid && ending_data && next_short;
++    assign start_moved      = begin_next && next_tick_known && next_short;
 +    assign start_next       = start_moved ? next_tick : begin_index;
-+
+ 
+-    cor_clock_gate u_start_gate (
+-        .clk       (clk_core),
+-        .enable    (start_load),
+-        .test_mode (test_mode),
+-        .gclk      (start_clk)
+-    );
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +            next_discard <= 1'b0;
@@ -230,26 +226,23 @@ index ac1f869..a844c17 100644
 +            next_discard <= 1'b1;
 +        end
 +    end
-+
-     // start of the integration
-     logic start_load;
-     logic start_clk;
  
--    assign start_load = (clock_en && (begin_active || begin_next)) || !rst_n;
-+    assign start_load = (clock_en && (begin_active || begin_next || tick_discard || follow)) || !rst_n;
- 
-     cor_clock_gate u_start_gate (
-         .clk       (clk_core),
-@@ -697,7 +746,7 @@ module cor_lane #(
+-    always_ff @(posedge start_clk or negedge rst_n) begin
++    // Keep the start on the lane clock, because a move compares the starts
++    // of the lanes and would be too late for a clock gate's enable.
++    always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              record_start <= '0;
-         end else begin
+-        end else begin
 -            record_start <= begin_index;
-+            record_start <= (begin_active || begin_next) ? start_next : epoch_stamp;
++        end else if (begin_active || begin_next) begin
++            record_start <= start_next;
++        end else if (tick_discard || follow) begin
++            record_start <= epoch_stamp;
          end
      end
  
-@@ -741,12 +790,19 @@ module cor_lane #(
+@@ -741,12 +784,19 @@ module cor_lane #(
          end
      end
  
