@@ -524,7 +524,7 @@ set tree_nets [lsearch -all -inline -not -regexp $tree_nets {_gated_\d+$}]
 set cts_common [list \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
-    -distance_between_buffers 150 \
+    -distance_between_buffers [expr {[info exists ::env(CTS_BUF_DISTANCE)] ? $::env(CTS_BUF_DISTANCE) : 150}] \
     -balance_levels \
     -repair_clock_nets \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
