@@ -271,7 +271,7 @@ RESULTS_3_3 = $(FLOW_WORK)/results/ihp-sg13g2/traunsee_cor/$(VARIANT_3_3)
 # its insertion limit and the workload's power 2.1 mW past its goal.
 MAKE_3_3 = $(MAKE) --no-print-directory FLOW_VARIANT=$(VARIANT_3_3) DESIGN_JSON=$(SOURCE_3_3)/design.json \
 	SYNTH_DIR=$(DIR_3_3)/synth CTS_BUF_DISTANCE=300
-FINAL_3_3_DEF_MD5 = unset
+FINAL_3_3_DEF_MD5 = 09842d3ff2ac4c49838f8294e35403cb
 
 source-3.3: $(DIR_3_3)/design.json
 
