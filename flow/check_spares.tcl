@@ -32,8 +32,8 @@ proc fail {text} {
 set mix {nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2 aoi21 sg13g2_a21oi_1 1 oai21 sg13g2_o21ai_1 1
     xor2 sg13g2_xor2_1 1 mux2 sg13g2_mux2_1 1 inv sg13g2_inv_1 2 buf2 sg13g2_buf_2 1
     buf8 sg13g2_buf_8 1 tiehi sg13g2_tiehi 1 tielo sg13g2_tielo 1}
-set expected_clusters 68
-set expected_flops {core 88 hclk 20 smp_a 10 smp_b 10}
+set expected_clusters [expr {[info exists ::env(SPARE_CLUSTERS)] ? $::env(SPARE_CLUSTERS) : 68}]
+set expected_flops [expr {[info exists ::env(SPARE_FLOPS)] ? $::env(SPARE_FLOPS) : {core 88 hclk 20 smp_a 10 smp_b 10}}]
 set domain_ports {core clk_core hclk hclk smp_a clk_smp_a smp_b clk_smp_b}
 set reach 200.0
 set two_stage_reach 157.0

@@ -10,10 +10,10 @@ lassign [core_box] core_x0 core_y0 core_x1 core_y1
 lassign [core_notch] notch_x0 notch_y0 notch_x1 notch_y1
 
 # Every logic cell must lie within reach of a complete cluster, by Manhattan distance between
-# centres. Sites are chosen 30 um inside the reach, so that legalization and the cells that
-# repair and the trees add later keep within it.
+# centres. Sites are chosen 30 um inside the reach, or at SPARE_SITE_REACH, so that
+# legalization and the cells that repair and the trees add later keep within it.
 set ::spare_reach 200.0
-set site_reach 170.0
+set site_reach [expr {[info exists ::env(SPARE_SITE_REACH)] ? $::env(SPARE_SITE_REACH) : 170.0}]
 set bin_size 10.0
 set grid_step 20.0
 set macro_margin 15.0
@@ -215,7 +215,7 @@ puts "spares: [llength $sites] clusters, every logic bin within [format %.0f $wo
 # Give spare flops to the fewest clusters: for each clock domain, add a pair to the cluster that
 # brings the most of the domain's registers within reach, until every register has one. Flops
 # far from their domain's registers would stretch its tree.
-set register_margin 15.0
+set register_margin [expr {[info exists ::env(SPARE_REGISTER_MARGIN)] ? $::env(SPARE_REGISTER_MARGIN) : 15.0}]
 set flop_reach [expr {$::spare_reach - $register_margin}]
 set cluster_domains [lrepeat [llength $sites] {}]
 foreach domain $domains {
