@@ -8,6 +8,26 @@ it, test it and time it at the chip level. What the block does at its ports and
 registers is specified in *Traunsee-COR interface*, and how it is built in
 *Traunsee-COR design plan*.
 
+Release 3.3 is release 3.2 with three faults of function mended, laid out
+afresh on 3.2's outline, pins and pin order. What changes for the chip:
+
+* A lane that an event (a disable, an overrun, a capture reset or a clock
+  stop) ends inside a discarded short integration now gets its status-only
+  record in the next integration's record set. Release 3.2 wrote a record set
+  of its own for the discarded integration, with the lanes that ran on shown
+  ``IDLE`` and a sequence number of its own, and could drop a second set
+  (*Traunsee-COR interface*, section *Integrations*).
+* ``STATUS.LOST_A`` and ``_B`` rise on the same ``hclk`` edge as
+  ``IRQ_STATUS.LOSS_A`` and ``_B``, one edge earlier than on 3.2.
+* A write of ``LANE_ENABLE`` that replaces one set of enabled lanes by another
+  keeps ``BASE``. On 3.2 the next tick could take a new ``BASE``, depending on
+  the phase of ``hclk`` against ``clk_core``.
+* The layout is new, so take all of 3.3's views. The timing views and the
+  three SPEF files (section *Views*) are now each corner's as signed off; take
+  3.2's again too, if 3.2 is still in use (``make views-3.2``).
+* A later metal-only fix starts from 3.3's database and its 88 spare
+  clusters (section *Spare cells*).
+
 Release 3.2 is release 3.1 with one change of function, made in the metal
 and via masks alone: ``IRQ_STATUS.SHORT`` and ``IRQ_ENABLE[5]`` raise
 ``irq`` for a discarded short integration (*Traunsee-COR interface*, section
@@ -42,7 +62,7 @@ nothing changes at the pins. What changes for the chip:
   SPEF, SDC). The Liberty views are written with the 6.25 ns constraints, and
   their clock latencies and arcs differ from 2.1's by the figures below.
 * The loss flag's chain from the sample clock pin to ``irq`` takes up to
-  144.9 ns (143.9 ns on 3.1, 144.1 ns on 3.2) of the 150 ns that 24 core cycles allow at 6.25 ns (section
+  144.9 ns (143.9 ns on 3.1, 144.1 ns on 3.2, 143.7 ns on 3.3) of the 150 ns that 24 core cycles allow at 6.25 ns (section
   *Clocks*). The figure ends at the block's ``irq`` pin, so a register on
   the chip's route from ``irq`` to the interrupt controller would spend the
   rest and more.
@@ -50,7 +70,8 @@ nothing changes at the pins. What changes for the chip:
 ============ ============================= ====================================
 Release      Built from commit             Rebuilt by
 ============ ============================= ====================================
-3.2          ``60ed00a``                   ``make eco``, on 3.1's database
+3.3          see the README                ``make final-3.3``
+3.2          ``60ed00a``                   ``make release-3.2``, on 3.1's database
 3.1          ``990fdd0``                   ``make final``, ``make release-3.1``
 3.0          ``f2892d2``                   ``make release-3.0``
 2.1          ``6978453``                   ``make release-2.1``
@@ -148,16 +169,16 @@ Power
 -----
 
 On the bench's workload (all three lanes correlating, the host reading every
-record) release 3.1 draws 57.12 mW at the typical corner (1.2 V, 25 C), as
+record) release 3.3 draws 57.48 mW at the typical corner (1.2 V, 25 C), as
 estimated by sign-off's power check from a zero-delay run of the workload on
 the final netlist. In that run each clock gate opens exactly when its enable
 from the RTL says, without the glitches and skew of a timed run. Of the
-57.12 mW, 15.3 mW are in the ``clk_core`` trees and the gates, 22.8 mW in the
-``clk_core`` registers (the spare flops included), 7.8 mW in the logic,
-8.3 mW in the SRAMs and 2.8 mW in the trees and registers of the other clocks
-(record *Release 3.1*, section *Power*). The spare cells draw 0.71 mW, almost
-all of it in the spare flops' clock pins. Release 3.0 drew 56.82 mW on the
-same workload. Release 2.1 drew 49.51 mW on the same workload at 133 MHz, and 1.1
+57.48 mW, 14.9 mW are in the ``clk_core`` trees and the gates, 22.6 mW in the
+``clk_core`` registers, 7.9 mW in the logic, 8.3 mW in the SRAMs, 2.8 mW in
+the trees and registers of the other clocks and 0.89 mW in the spare cells,
+almost all of it in the spare flops' clock pins (record *Release 3.3*).
+Releases 3.1 and 3.2 drew 57.12 mW and release 3.0 56.82 mW on the same
+workload. Release 2.1 drew 49.51 mW on the same workload at 133 MHz, and 1.1
 62.91 mW, estimated the same way. The check uses the final layout's extracted
 parasitics and takes the SRAMs at their Liberty power. Idle lanes and an idle
 host draw less, because the gated banks then see no clock edge. Every clock
@@ -185,7 +206,7 @@ as unrelated at the chip level too, and time nothing between them.
 
 The block's own trees add these insertion delays from each clock pin to its
 registers and SRAM clock pins (late arrivals, from ``make clock-corners`` on the
-release 3.1 layout; func and shift mode give the same). The spare flops are
+release 3.3 layout; func and shift mode give the same). The spare flops are
 sinks of these trees. The clock gates are
 part of the trees, and a gated register counts with its gate's delay. The
 earliest ``clk_core`` sinks are the ring SRAMs, which are clocked about 0.4 ns
@@ -194,20 +215,20 @@ before their read registers:
 ============ ============== ============== ==============
 Clock        Slow           Typical        Fast
 ============ ============== ============== ==============
-clk_core     2.20 to 2.76   1.38 to 1.72   0.92 to 1.15
-hclk         1.00 to 1.41   0.62 to 0.88   0.42 to 0.59
-clk_smp_a    0.97 to 1.31   0.61 to 0.82   0.41 to 0.55
-clk_smp_b    1.23 to 1.61   0.76 to 0.98   0.49 to 0.64
+clk_core     2.03 to 2.58   1.26 to 1.61   0.84 to 1.07
+hclk         0.99 to 1.42   0.61 to 0.89   0.40 to 0.60
+clk_smp_a    0.84 to 1.16   0.51 to 0.72   0.34 to 0.48
+clk_smp_b    0.96 to 1.37   0.59 to 0.84   0.39 to 0.55
 ============ ============== ============== ==============
 
 Times are in ns. The port budgets count from the mean arrival at the port
 registers, so the chip's tree should balance its other sinks of the same clock
-against those means: at the slow corner 2.52 ns for ``clk_core``, 1.30 ns for
-``hclk``, 1.26 ns for ``clk_smp_a`` and 1.52 ns for ``clk_smp_b`` (sign-off's
-port-skew figures, release 3.1). The Liberty views are written on sign-off's
-parasitics (section *Views*), on which the trees arrive up to 0.07 ns later
-than in the table (``clk_core`` 2.26 to 2.80 ns at slow and 0.98 to 1.21 ns at
-fast), and their arcs hold those latencies.
+against those means: at the slow corner 2.35 ns for ``clk_core``, 1.34 ns for
+``hclk``, 1.12 ns for ``clk_smp_a`` and 1.29 ns for ``clk_smp_b`` (sign-off's
+port-skew figures, release 3.3). The Liberty views are written on sign-off's
+parasitics (section *Views*), on which the trees arrive a little later than in
+the table, which comes from the flow's own extraction (up to 0.07 ns on release
+3.1), and their arcs hold those latencies.
 
 The power controller stops ``clk_core`` only with ``core_stop_req`` high and
 ``core_stop_ack`` high, and may stop it in any phase after the acknowledge. The
@@ -223,8 +244,8 @@ Release 2.1 needs no rule for the clock stop. Chips built from releases 1.0 or
 releases 1.0 to 2.0*.
 
 A sample clock may stop at any time. A loss monitor on ``hclk`` sees it within
-24 core cycles (143.9 ns from the sample clock pin to ``irq`` on the final
-layout of 3.1, against 150 ns), raises ``STATUS.LOST_A`` or ``_B`` and ``irq`` (if enabled) and
+24 core cycles (143.7 ns from the sample clock pin to ``irq`` on the final
+layout of 3.3, against 150 ns), raises ``STATUS.LOST_A`` or ``_B`` and ``irq`` (if enabled) and
 holds that capture unit in reset. When the clock runs again the unit leaves
 reset by itself and stores again within 64 of its own cycles. The lanes end
 their integration with ``CLOCK`` and must be armed again. See *Traunsee-COR
@@ -296,9 +317,11 @@ each after exactly its length.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views``, and ``make
-eco`` followed by ``make views FLOW_VARIANT=eco_3_2 RESULTS_ONLY=1`` those of
-release 3.2 into ``build/views_eco_3_2``:
+``make views-3.3`` writes the hand-off views of release 3.3 into
+``build/views_v3_3`` and checks them, and ``make views-3.2`` rebuilds
+release 3.2 from its commit and does the same into ``build/views_eco_3_2``.
+``make views`` writes those of the base flow (release 3.1's RTL) into
+``build/views``:
 
 ===================================== ================================================
 View                                  Represents
@@ -370,7 +393,7 @@ supplies at the block's pins), and scan capture mode (``test_mode`` at 1,
 Spare cells
 -----------
 
-Release 3.1 holds 68 clusters of spare cells, spread over both legs of the L
+Release 3.3 holds 88 clusters of spare cells, spread over both legs of the L
 where the logic lies, in the SRAM channels and along the edges where the port
 cells sit. The empty parts of the north arm have none. Every logic cell lies
 within 200 um of wire of a complete cluster, and every register within 200 um
@@ -378,7 +401,7 @@ of a spare flop of its own clock (``make spare-check``).
 
 .. figure:: images/spares.png
 
-   Spare cells of release 3.1 (red, flops green) among the logic (grey) and
+   Spare cells of release 3.3 (red, flops green) among the logic (grey) and
    the SRAMs (blue), drawn from the final DEF by ``make spare-map``.
 
 ======================= ==================== ===========================================
@@ -395,8 +418,8 @@ Spare                   Cell                 In a cluster
                         ``sg13g2_buf_8``
 ``tiehi``, ``tielo``    ``sg13g2_tiehi``,    1 each, outputs open
                         ``sg13g2_tielo``
-``flop_DOMAIN``         ``sg13g2_sdfrbpq_1`` 0 or 2 of each clock: 88 on ``clk_core``, 20
-                                             on ``hclk``, 10 on each sample clock
+``flop_DOMAIN``         ``sg13g2_sdfrbpq_1`` 0 or 2 of each clock: 114 on ``clk_core``,
+                                             20 on ``hclk``, 10 on each sample clock
 ======================= ==================== ===========================================
 
 Each spare is named ``spare_cNNN_TYPE_K`` (``spare_c017_nand2_1``,
@@ -409,7 +432,8 @@ flops' clock pins are on their clock's ungated tree, balanced with the
 registers around them, so a fix never touches a tree. They are on no scan
 chain.
 
-A metal-only fix is a script on the routed database of 3.1:
+A metal-only fix is a script on the routed database of the release that it
+changes:
 
 #. Choose each spare from the complete clusters where its wire to the cells
    and nets that it joins is shortest, round the SRAMs
@@ -422,13 +446,13 @@ A metal-only fix is a script on the routed database of 3.1:
    route them again incrementally, with antenna bridges alone. No instance
    is added, moves or changes size.
 #. Sign the fix off with a configuration of its own, with the limits, a
-   ``[frozen]`` table against 3.1's final DEF (``base_layers`` included)
+   ``[frozen]`` table against that release's final DEF (``base_layers`` included)
    and its own goals. Run the spare check on the fixed database with the used
    spares named apart (``SPARE_USED=1``). Every other spare must still pass.
 
-Release 3.2 is such a fix (``flow/eco_short_irq.tcl``, plan section
-*Release 3.2: the SHORT interrupt*). It uses eleven spares of clusters
-``c021`` and ``c053``, so 66 clusters stay complete.
+Release 3.2 is such a fix on 3.1's 68 clusters (``flow/eco_short_irq.tcl``
+at commit ``60ed00a``, plan section *Release 3.2: the SHORT interrupt*). It
+uses eleven spares of clusters ``c021`` and ``c053``.
 
 The plan (section *Spare cells*) gives each fix's reach: one gate within
 200 um of wire, two gates within 157 um and a reset value in a held

@@ -1587,6 +1587,65 @@ that keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and
 ``outline``. It needs no ``except``, because no cell changes. Its
 equivalence checks compare the final netlist with the synthesized patched
 copy and with the patched RTL, and the lockstep against release 2.1 runs
-with its one written mask. ``make signoff`` builds 3.1 with its released
-DEF, makes the change on it and runs every own check and the sign-off of
-both releases.
+with its one written mask. The script, the configuration and the patch stay
+in the tree but outside the build, and ``make release-3.2`` builds 3.1 and
+3.2 from commit ``60ed00a``, where they ran, with both final DEFs checked.
+
+Release 3.3: a new layout
+-------------------------
+
+Release 3.3 is release 3.1's RTL with the changes of release 3.2
+(``eco/rtl.patch``) and of release 3.3 (``eco/rtl_3_3.patch``), placed and
+routed afresh. Its three changes of function are described above: the move of
+the record start at a discarding tick and the time base's own enable bit
+(section *Lanes*), and the ``STATUS`` read of the loss flags after the edge,
+as ``IRQ_STATUS`` reads the loss event (section *Clock loss, clock stop and the
+host*). The record-start moves compare the starts of all lanes, which takes
+about 1,200 cells, more than the spare clusters of release 3.2 hold, so the
+block is laid out again. It keeps release 3.2's outline, pins and pin order,
+which the sign-off configuration holds against 3.2's DEF (``[frozen]``).
+
+The starts that a move changes, ``record_start`` of each lane and
+``current_start`` of the dump, load through an enable on the lane clock and
+on ``clk_core``. Behind a clock gate their enables would be late: a gate is
+clocked about 2 ns ahead of its registers, and the compare of the starts
+takes most of that.
+
+The flow is release 3.1's with two settings of its own, both in the
+Makefile's ``MAKE_3_3``:
+
+* The tree builder places a clock buffer every 300 um (``CTS_BUF_DISTANCE``)
+  in place of 150 um. At 150 um this placement got trees 13 to 18 buffers
+  deep, with chains of buffers a few um apart on the trunks, so that ``hclk``
+  reached its registers 0.05 ns past the 2.7 ns limit and the workload drew
+  61.0 mW. At 300 um the trees are 5 to 8 buffers deep.
+* The spare sites lie 50 um inside the 200 um reach and the spare flops 35 um
+  inside (``SPARE_SITE_REACH``, ``SPARE_REGISTER_MARGIN``), because with 3.1's
+  30 and 15 um a repair buffer ended 212.8 um from its nearest cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Release 3.1 and 3.2
+     - Release 3.3
+   * - Cells after synthesis
+     - 30,012
+     - 31,221
+   * - Clock gates
+     - 83
+     - 80
+   * - Spare clusters, spare flops (``clk_core``, ``hclk``, ``clk_smp_a``, ``clk_smp_b``)
+     - 68; 88, 20, 10, 10
+     - 88; 114, 20, 10, 10
+   * - Spare area
+     - 19,813 um2, 3.0% of the logic area
+     - 24,817 um2, 3.71% of the logic area
+   * - Farthest logic cell from a complete cluster, register from a spare flop
+       of its clock (wire)
+     - 186.4 um, 191.0 um
+     - 169.8 um, 168.2 um
+
+The new flops of release 3.3 and those of release 3.2's ``SHORT`` interrupt
+are on the scan chains, which the new layout stitches by location like every
+other register.

@@ -503,3 +503,43 @@ For the 2.1 layout (final DEF
      - -
      - -
      - -
+   * - ``2026-12-27-release-3-3`` (first layout, moves in the tick's cycle)
+     - working tree before ``e64c51e``
+     - final; flow missed by 0.49 ns at the tick and start gates
+     - -0.49 (flow)
+     - -2.42 (flow)
+     - +0.10 (flow)
+     - -
+     - -
+     - 0.779 mm2
+     - 46,061
+   * - ``2026-12-27-release-3-3`` (trees at 150 um)
+     - ``df011bf``
+     - sign-off FAIL ``goals`` (61.0 mW); own clock check FAIL (``hclk`` 2.746 ns)
+     - +0.027 (sign-off)
+     - 0
+     - +0.059
+     - -
+     - -
+     - 0.780 mm2
+     - 45,872
+   * - ``2026-12-27-release-3-3`` (trees at 300 um, spares at release 3.1's margins)
+     - ``09842d3f`` DEF, working tree
+     - own spare check FAIL (reach 212.8 um)
+     - +0.227 (flow, corners)
+     - 0
+     - +0.055 (flow)
+     - -
+     - -
+     - 0.731 mm2
+     - 41,544
+   * - ``2026-12-27-release-3-3`` (development build, ``--record``)
+     - ``1d9466d``
+     - 29 checks passed; ``mutants`` FAIL (25 of 30); every own check passed
+     - +0.221 (sign-off)
+     - 0
+     - +0.072
+     - -
+     - 0
+     - 0.744 mm2
+     - 42,653

@@ -1,0 +1,191 @@
+Release 3.3: three faults mended, a new layout
+==============================================
+
+Release 3.3 mends three faults of function of release 3.2 and the Liberty views
+of every release, and is laid out afresh on release 3.2's outline, pins and pin
+order. 3.1's ``rtl/``, ``tb/`` and ``model/`` are unchanged. The changes of
+releases 3.2 and 3.3 stand in ``eco/`` and are applied in order to a copy in
+``build/v3_3/source``.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Change
+   * - RTL (``eco/rtl_3_3.patch``, after ``eco/rtl.patch``)
+     - ``cor_lane``: the record start moves to a discarding tick's index one
+       cycle after the tick (running lanes by their own window, waiting
+       status records by ``discard_peer``, the next start of a lane that
+       ended by length by ``next_short``), and a lane that an event ends in
+       the discarded steps reports the discard. ``cor_dump``: an open record
+       set moves with its lanes. ``cor_clock_reset``: ``STATUS.LOST`` reads
+       ``lost_next``. ``cor_ahb_slave`` and ``traunsee_cor``: ``lanes_on_q``,
+       synchronized to ``clk_core``, tells the time base whether any lane is
+       enabled. ``record_start`` and ``current_start`` load by enable, not
+       behind clock gates.
+   * - Bench (``eco/tb_3_3.patch``)
+     - ``DISCARD`` checks in the ``ticks`` run (cases A and B), ``LOST``
+       checks in both ``loss`` runs, ``BASE`` checks in the ``epochs`` run;
+       ``tb/traunsee_cor_tb_skew.sv`` holds lane 1's enable back one core
+       cycle in ``tb/run.sh`` builds only
+   * - Lockstep
+     - unchanged: release 3.2's mask of the ``SHORT`` bit; seeds 1 to 3 pass
+       with no new mask
+   * - Layout (flow variant ``v3_3``)
+     - release 3.1's flow with clock buffers every 300 um and spare sites
+       50 um inside the reach (``MAKE_3_3`` in the Makefile)
+   * - Views (all releases)
+     - each corner's timing views written on that corner's signed-off
+       parasitics, handed off with ``traunsee_cor_slow``, ``_typ`` and
+       ``_fast.spef`` (record *Hand-off views on sign-off's parasitics*)
+
+The faults and their tests
+--------------------------
+
+Each new check was run on release 3.2's RTL and on the mended RTL. ``make
+bench-3.3-on-3.2`` builds release 3.2's RTL with release 3.3's bench and
+passes only if ``DISCARD``, ``LOST`` and ``BASE`` checks fail and nothing
+else does. Its run on the development build gave::
+
+   bench 3.3 on 3.2: 14 DISCARD checks failed, as they must
+   bench 3.3 on 3.2: 10 LOST checks failed, as they must
+   bench 3.3 on 3.2: 4 BASE checks failed, as they must
+
+Some of the failure lines on release 3.2::
+
+   DISCARD case A, disable: extra record set 3: lane 0 DATA, lane 1 DATA, lane 2 DISABLED
+   DISCARD case A, disable: record set 2 lane 0 reads IDLE, expected DATA
+   DISCARD case B, disable: DROP_COUNT went from 0 to 1
+   LOST clk_smp_a held low, STATUS.LOST_A: the read sampled on edge 6, on which irq rose, returns 0, expected 1
+   BASE 0b001 -> 0b010, lane 1 a cycle late: lane 1 record set 6 runs on BASE 114 taken at the tick after the write, expected the kept BASE 56
+
+On the mended RTL all twelve runs pass at 6.25 ns (32 s), and the ``BASE``
+run reports "lane 1 keeps BASE 56" for the swap in one write and a new
+``BASE`` for the swap through 0. The swap in one write shows the fault only
+with the two enables crossing on different core edges, which only the skew
+module of ``tb/run.sh`` gives; sign-off's bench runs the case without it, where
+3.2 and 3.3 behave alike. Case B uses three lanes at K = +1,500, -1,500 and
++200, since the build has three.
+
+The fourth fault, the views, has its record (*Hand-off views on sign-off's
+parasitics*): ``make views-check`` now compares each view with the flat block
+on sign-off's parasitics, fails every mode and corner of the nominal views and
+passes the new ones. ``make views-3.2`` rebuilt release 3.2 from ``60ed00a``
+(both final DEFs equal to the released ones) and passed the check on its
+rewritten views, within 12.7 ps at slow.
+
+The lockstep against release 2.1 passes seeds 1 to 3 on the mended RTL with 0
+errors and release 3.2's 345 masked ``SHORT`` compares on seed 3, so none of
+the three changes shows on its stimulus.
+
+The layout
+----------
+
+A first version moved the record start in the tick's own cycle and put the
+window compare in front of the clock gates of ``tick_index`` and
+``record_start``. The flow missed by 0.49 ns at those gates (``u_tick_gate``,
+``u_start_gate``), which are clocked 2.2 ns before the registers that launch
+the compare. Registering the move met it. The final RTL also drops the compare
+with ``INTEG_LEN`` from the window and takes the starts off clock gates:
+31,221 cells after synthesis, against 31,983 and 30,012 for release 3.1.
+
+The first layouts with release 3.1's settings built clock trees 13 to 18
+buffers deep, against 6 to 9 on 3.1, with chains of buffers a few um apart on
+every trunk, the sample clocks' included. Sign-off and the own checks then
+read::
+
+   clock check: hclk        577 registers, arrival 2.487 to 2.746 ns (target 2.7)
+   clock check: FAIL hclk arrives at 2.746 ns, beyond 2.7
+   FAIL  goals ... power_mw=61.008 (goal 58.9)
+
+The tree builder's timing options (``-no_timing``, no useful or purposeful
+skew, ``-no_tree_balance``, ``-no_insertion_delay``) left the depth as it
+was, and release 3.1's placement under this tree's scripts still gave 3.1's
+trees, so the placement, not the scripts, set it. A buffer every 300 um in
+place of 150 um gave trees 5 to 8 deep on the same placement. Its spare check
+then failed on the reach: a repair buffer 212.8 um, a macro-side cell
+201.5 um and a register 200.2 um from their nearest spares. Sites 50 um inside
+the reach (and flops 35 um) gave 88 clusters and a farthest cell at 169.8 um.
+The cause of the deep trees was not found.
+
+.. list-table:: Release 3.2 beside release 3.3 (development build, DEF ``4036534d``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.2
+     - Release 3.3
+   * - Cells synthesized, placed (without fill)
+     - 30,003; 40,983
+     - 31,211 (sign-off's count); 42,653
+   * - Spare clusters; farthest logic cell, register
+     - 66 complete; 241.2 um, beyond 200 um for 42 cells and 13 registers
+     - 88; 169.8 um, 168.2 um
+   * - Setup, slow (worst end)
+     - +0.198 ns (alive toggle's 1.0 ns bound)
+     - +0.221 ns (the same end)
+   * - Hold, fast (worst end)
+     - +0.053 ns (``g_dump[1].u_buffer`` ``A_ADDR[0]``)
+     - +0.072 ns (``g_ring[0].u_bank_b`` macro)
+   * - ``clk_core`` insertion and spread at slow, macros counted
+     - 2.763 ns, 0.563 ns
+     - 2.583 ns, 0.555 ns
+   * - ``hclk``, ``clk_smp_a``, ``clk_smp_b`` insertion at slow
+     - 1.405, 1.305, 1.610 ns
+     - 1.424, 1.164, 1.369 ns
+   * - Worst clock-path slew (slow)
+     - 119 ps
+     - 128.1 ps
+   * - Utilization on the L (GDS check)
+     - 54.7%
+     - 55.1%
+   * - Power on the workload, typical
+     - 57.122 mW
+     - 57.478 mW (clock trees 16.35, spares 0.89)
+   * - Static IR drop, VDD and VSS
+     - 0.143%, 0.10%
+     - 0.087%, 0.081%
+   * - Loss chain, antenna A and B
+     - 144.080 ns (B)
+     - 143.487 and 143.660 ns
+   * - Equivalence, final netlist against the RTL
+     - 3,365 of 3,365
+     - 3,356 of 3,356
+   * - Scan chains
+     - 8, the two new flops off the chains
+     - 8 (1,006 on each ``clk_core`` chain, 555 on ``hclk``, 164 on each
+       sample clock); every register on a chain
+
+Own checks
+----------
+
+``make checks-3.3`` on the development build passed every check: scan chains
+and clock trees, clock corners in both modes at every corner, GDS (nothing on
+TopMetal2 or in the notch), the loss chain, the spare check and its five
+planted faults, the views of both modes at every corner on sign-off's
+parasitics with the LEF's pin access, equivalence (3,356 of 3,356), scan shift
+through all eight chains, four-state simulation of the patched RTL and the
+final netlist (0 unknown), and the restart simulation on seeds 1 and 2.
+
+Sign-off
+--------
+
+The development build's sign-off run (``--record``) passed 29 checks and failed
+``mutants``: 25 of 30 caught (83.3%, against 85%). Two of the five survivors are
+in the new logic of ``cor_lane``: ``next_short`` held false (survivor 23: the
+next start of a lane that ended by length and then meets a discarding tick)
+and ``moved_before`` with a bit of ``tick_index`` held (survivor 0). The other
+three are release 3.1's. The control draw caught 80%. The bench gained a check
+for them afterwards (below).
+
+Not checked
+-----------
+
+The insides of the SRAMs (black boxes in DRC and LVS), density (fill cells but
+no metal fill), the chip grid's feed points (ideal supplies at the block's
+pins), and scan capture mode. The cause of the deep clock trees at 150 um was
+not found. A second tick within 1,024 samples of a lane's next start while its
+record still waits for the dump is not covered by a test, and the interface's
+spacing of ticks (8,192 core cycles) keeps it from arising.
