@@ -20,7 +20,7 @@ Ports
    * - ``clk_core``
      - in
      - 
-     - Core clock, 133 MHz. Can be stopped by the power controller after
+     - Core clock, 160 MHz (6.25 ns). Can be stopped by the power controller after
        ``core_stop_ack``.
    * - ``por_n``
      - in
@@ -139,7 +139,11 @@ last accepted tick is ignored, and so is a tick during a clock stop or within
 the third ``clk_core`` edge after ``por_n`` rises or ``SOFT_RESET_CORE``
 clears. A core reset also clears the spacing, so the first tick after it is
 accepted whatever came before. While a tick's stamps are in flight (at most 16 core
-cycles), every lane holds.
+cycles), every lane holds. A tick during a capture reset is accepted, but its
+stamp can only be taken after the restart, which discards every model armed
+during the reset. A lane that holds a model armed during a capture reset may
+start at a tick during that reset and end with ``CLOCK`` at the restart, or
+stay idle.
 
 The first accepted tick after ``LANE_ENABLE`` changes from 0 to a non-zero
 value, after every capture restart of either antenna and after every clock stop
@@ -157,7 +161,9 @@ which it holds a pending model (see Models below), starting at A index
 ``n = T_A(e)``.
 
 An active lane takes one step per A sample, in order, as fast as the ring
-allows (at most one step per core cycle). At step ``i`` of a model it reads A
+allows (at most one step per core cycle). A lane behind its writers is
+granted after the lanes that wait at a writer, so it then steps at little
+more than the input rate and can stay behind for milliseconds. At step ``i`` of a model it reads A
 sample ``n`` and B sample ``m = n + BASE + K``, where ``K`` is the integer
 delay below. Each step:
 
@@ -220,8 +226,10 @@ and becomes idle on:
 * the end of a clock stop (``STOP``);
 * clearing its enable bit (``DISABLED``).
 
-Pending models applied before such an event are discarded, so the lane stays
-idle until a tick at which it holds a model armed after the event. A model
+Such an event discards pending models: every lane's at a capture reset, at
+the capture restart and at the end of a clock stop, idle lanes' too, and only
+the ended lane's at an overrun or a disable. The lane then stays idle until a
+tick at which it holds a model armed after the event. A model
 armed during a clock stop is copied only once the stop has ended, so it counts
 as armed after that event.
 
@@ -233,10 +241,15 @@ The following details hold for the flags:
 * An event that arrives while a ``DATA`` record waits for the dump leaves that
   record as it is; the next integration then gets the status-only record.
 * A status-only record carries the flags of the events that ended it, and no
-  ``GAP``, ``CLAMPED`` or ``SWITCH``.
-* For ``GAP``, an integration lasts from its start until its record has been
-  taken, the first integration after a lane becomes active has no integration
-  before it, and a discarded short integration counts as part of the next.
+  ``GAP``, ``CLAMPED``, ``SWITCH`` or ``TICK``.
+* A sample clock lost while ``clk_core`` is stopped through the handshake ends
+  the lane with ``STOP`` alone, whether the sample clock returns before or
+  after ``clk_core``. The loss shows in ``STATUS.LOST`` and
+  ``IRQ_STATUS.LOSS``.
+* For ``GAP``, a lane's integration lasts until the lane has taken its last
+  step of it, and a change after that counts for the lane's next integration.
+  The first integration after a lane becomes active has no integration before
+  it, and a discarded short integration counts as part of the next.
 
 Models
 ------
@@ -250,10 +263,13 @@ change nothing.
 
 A model copied in core cycle ``c`` belongs to the first accepted tick after
 cycle ``c``, so an arm and a tick in one cycle apply the model at the next
-tick. A newer copy replaces a pending model that no tick has marked yet. From
-an accepted tick until the lane has reached that tick's A index (or left the
-active state), the core defers copying a newly armed model and holds
-``ARMED`` at 1.
+tick. A newer copy replaces a pending model that no tick has marked yet. A
+model armed while its lane is disabled stays pending through the ticks that
+pass meanwhile, and the lane starts at the first accepted tick after it is
+enabled. From an accepted tick until the lane has reached that tick's A index
+(or left the active state), the core defers copying a newly armed model and
+holds ``ARMED`` at 1. An idle lane defers it only while a tick's stamps are in
+flight.
 
 At a tick's A index an active lane with a marked pending model loads it: ``D``,
 ``P`` and the rates restart from the new values. At a tick without a pending
@@ -295,24 +311,31 @@ Bit   Flag         Meaning
                    this integration or the one before it
 22    ``TICK``     the integration was ended by a tick before ``N`` steps
 23    ``SWITCH``   a model was loaded at the first step
-24    ``IDLE``     the lane was idle for the whole integration
+24    ``IDLE``     the lane was idle for the whole integration (a lane that
+                   was not active in it gets ``DISABLED`` if it is disabled
+                   when its record is written, and ``IDLE`` otherwise)
 25    ``DISABLED`` the lane was disabled
 ===== ============ ==========================================================
 
 The sequence number counts integrations from ``por_n`` or a core reset,
-starting at 0, including dropped ones.
+starting at 0, including dropped ones. A discarded short integration takes no
+sequence number.
 
 Dump hand-off
 -------------
 
 The core writes each integration into the buffer after the one it last wrote,
 if the host has released it, otherwise into the other one, otherwise it drops
-the integration (``DROP_COUNT`` counts it). The check is made when the first
-record of the integration is about to be written, not at the previous hand-off.
-When the last record is written, the buffer passes to the host:
+the integration (``DROP_COUNT`` counts it). After a reset the first integration
+goes into buffer 0. The check is made when the first record of the integration
+is about to be written, not at the previous hand-off. Each lane's record is
+written when that lane finishes the integration, so the check is made when the
+first lane finishes it. When the last record is written, the buffer passes to the host:
 ``STATUS.HOST_OWNS[b]`` and ``IRQ_STATUS.READY[b]`` are set. The host reads the
 records and writes 1 to ``RELEASE[b]``, which returns the buffer to the core.
-Both buffers belong to the core after reset.
+The release clears ``HOST_OWNS[b]`` on the edge that ends the data phase of the
+``RELEASE`` write, so a buffer read whose address phase is sampled on that edge
+gets ERROR. Both buffers belong to the core after reset.
 
 Clock loss, restart and stop
 ----------------------------
@@ -323,7 +346,7 @@ the first loss takes 8 cycles without a change, counted from the release of
 the ``hclk`` reset, because the toggle starts only after the capture unit's
 own reset has released on its sample clock. ``STATUS.LOST_A``
 and ``IRQ_STATUS.LOSS_A`` rise on the same ``hclk`` edge, and ``irq`` with
-them if enabled. The flag comes at most 24 core cycles (180 ns) after the
+them if enabled. The flag comes at most 24 core cycles (150 ns) after the
 clock's last edge. While lost, the capture logic is held in reset. When the
 toggle runs again, the loss clears and the capture unit stores again within 64
 of its cycles.
@@ -432,10 +455,10 @@ gets ERROR for a model, ``ARM`` or ``RELEASE`` write, but a buffer read and
 ``STATUS`` still see the state from before the reset.
 
 The edge on which the slave leaves reset depends on when ``por_n`` rises.
-Inside the block ``por_n`` reaches the synchronizer within 7.5 ns (the maximum
+Inside the block ``por_n`` reaches the synchronizer within 6.25 ns (the maximum
 delay set on it), and ``hclk`` reaches it 0.65 ns to 1.94 ns after the pin
 (see *Traunsee-COR integration notes*, section *Clocks*). A ``por_n`` that
-rises between 2 ns and 12 ns after an edge is therefore first sampled on the
+rises between 2 ns and 14 ns after an edge is therefore first sampled on the
 next edge, and the count above holds exactly. Otherwise the slave may leave
 reset one edge earlier or later, and a transfer on that edge gets ERROR or is
 served, never dropped.
@@ -532,7 +555,11 @@ Offset Name             Access Fields
 ====== ================ ====== =============================================
 0x00   ``DELAY``        RW     signed, 13 integer and 19 fraction bits of a
                                sample
-0x04   ``DELAY_RATE``   RW     signed, 2^-32 samples per sample
+0x04   ``DELAY_RATE``   RW     signed, 2^-32 samples per sample; every
+                               value keeps the lane inside the ring at
+                               6.25 ns, and above about 0.35 (1.5e9) a
+                               slower ``clk_core`` can end it with
+                               ``OVERRUN``
 0x08   ``PHASE``        RW     turns, 2^-32
 0x0C   ``PHASE_RATE``   RW     signed, 2^-32 turns per sample
 0x10   ``ARM``          RW     write 1 to arm; reads ``ARMED``

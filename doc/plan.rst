@@ -88,7 +88,13 @@ Each antenna delivers two complex 4-bit samples per ``clk_smp`` cycle
 (64 MHz), which is 128 Msample/s, so it writes one 32-bit word every
 31.25 ns and each bank one every 125 ns. A lane consumes one sample of each
 antenna per core cycle, which is 133.3 Msample/s of capacity against 128 of
-input. The 4% margin lets a lane catch up after a dump or a tick. With four
+input. The margin lets a lane catch up after a dump or a tick while the other
+lanes are behind too. A lane behind its writers is granted after the lanes
+that wait at a writer, so it steps at little more than the input rate: at
+6.25 ns a lane left 1,793 samples behind while two lanes waited at their
+writer stepped at 130.0 Msample/s and took 0.86 ms to catch up, and with
+every lane behind the workload's lanes step at 140.8 Msample/s (record
+*Interface corrections*). With four
 lanes the banks of one antenna see one read per core cycle in total, against
 four read ports.
 
@@ -106,6 +112,19 @@ cycles after the lane registers its request:
 The next request on that antenna can leave once the grant has returned, so a
 lane can fetch one word every three cycles per antenna, against the one every
 four cycles that it needs.
+
+The delay rate bounds the B stream. While ``K`` is not clipped, a step takes
+``1 + r`` B samples on average, with ``r = DELAY_RATE / 2^32`` below 0.5 in
+size, so a lane that keeps up with its writers reads up to 1.5 x 128 = 192
+Msample/s of B. At 6.25 ns the fetch gives 4/3 x 160 = 213 Msample/s, so a
+lane stays inside the ring at every rate that the register holds, and the wrap
+of the 45-bit delay moves ``K`` by 3,840 samples, which the ring's bound of
+``|K| <= 1920`` covers. A scratch sweep of the bench at 6.25 ns, with one lane
+at rates from 0.05 to 0.4999 and -0.2 to -0.4999 for 400 us each (several
+wraps) beside two lanes at K near 0, saw no ``OVERRUN`` (record *Interface
+corrections*). At 7.5 ns the fetch gives 178 Msample/s, enough only below
+r = 0.39, and the same sweep ended the lane with ``OVERRUN`` at 0.38, 0.42 and
+0.49 but not at 0.36 and 0.40.
 
 Ring buffer and read window
 ---------------------------
