@@ -128,7 +128,7 @@ index 01c43a5..32fa4cd 100644
      end
  
 diff --git a/rtl/cor_lane.sv b/rtl/cor_lane.sv
-index ac1f869..44281e0 100644
+index ac1f869..9059075 100644
 --- a/rtl/cor_lane.sv
 +++ b/rtl/cor_lane.sv
 @@ -46,6 +46,8 @@ module cor_lane #(
@@ -193,7 +193,7 @@ index ac1f869..44281e0 100644
 +    // status-only record of the discarded integration goes into the next
 +    // record set. A lane whose record waits moves with the running lanes of
 +    // its integration, and a lane that has ended its integration by length
-+    // moves its next start.
++    // moves its next start, also when an event clears its pending tick.
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +            tick_discard <= 1'b0;
@@ -207,7 +207,7 @@ index ac1f869..44281e0 100644
 +    assign next_tick_known  = tick_pending || next_discard || epoch_valid;
 +    assign next_tick        = (tick_pending || next_discard) ? tick_index : epoch_stamp;
 +    assign next_short       = in_short_window(next_tick - position_a);
-+    assign next_discard_set = epoch_valid && ending_data && next_short;
++    assign next_discard_set = (epoch_valid || tick_pending) && ending_data && next_short;
 +    assign start_moved      = begin_next && next_tick_known && next_short;
 +    assign start_next       = start_moved ? next_tick : begin_index;
  
