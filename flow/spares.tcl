@@ -158,6 +158,16 @@ for {set y [expr {$core_y0 + $grid_step / 2}]} {$y < $core_y1 - 5.0} {set y [exp
     }
 }
 
+# Cover the free core as well as the logic where SPARE_COVER_CORE is set, because repair can
+# put a buffer on a long net where global placement left no logic.
+if {[info exists ::env(SPARE_COVER_CORE)] && $::env(SPARE_COVER_CORE)} {
+    foreach candidate $candidates {
+        lassign $candidate x y
+        dict set bins [list [expr {int(($x - $core_x0) / $bin_size)}] [expr {int(($y - $core_y0) / $bin_size)}]] $candidate
+    }
+    puts "spares: [dict size $bins] bins with the free core"
+}
+
 # Cover the bins greedily: take the bin farthest from every site, and put the next site at the
 # candidate within reach of it that covers the most bins not yet covered.
 set points [dict values $bins]
