@@ -268,14 +268,15 @@ SOURCE_3_3 = $(DIR_3_3)/source
 RESULTS_3_3 = $(FLOW_WORK)/results/ihp-sg13g2/traunsee_cor/$(VARIANT_3_3)
 # The clock trees take a buffer every 300 um. At the 150 um of release 3.1 the tree builder put
 # chains of up to 17 buffers into every tree of this placement, which took hclk 0.05 ns past
-# its insertion limit and the workload's power 2.1 mW past its goal. The spare sites are chosen
-# 50 um inside the 200 um reach, and the spare flops 35 um inside, because with release 3.1's 30
-# and 15 um a repair buffer ended 212.8 um and a register 200.2 um from their nearest spares.
-SPARES_3_3 = SPARE_SITE_REACH=150 SPARE_REGISTER_MARGIN=35 SPARE_CLUSTERS=88 \
-	SPARE_FLOPS="core 114 hclk 20 smp_a 10 smp_b 10"
+# its insertion limit and the workload's power 2.1 mW past its goal. The spare clusters cover
+# the free core as well as the logic, with sites 50 um inside the 200 um reach and spare flops
+# 35 um inside, because with release 3.1's rules a repair buffer ended 233.3 um from its nearest
+# cluster, in the empty northwest, and a register 200.2 um from a spare flop of its clock.
+SPARES_3_3 = SPARE_COVER_CORE=1 SPARE_SITE_REACH=150 SPARE_REGISTER_MARGIN=35 SPARE_CLUSTERS=110 \
+	SPARE_FLOPS="core 120 hclk 14 smp_a 10 smp_b 14"
 MAKE_3_3 = $(MAKE) --no-print-directory FLOW_VARIANT=$(VARIANT_3_3) DESIGN_JSON=$(SOURCE_3_3)/design.json \
 	SYNTH_DIR=$(DIR_3_3)/synth CTS_BUF_DISTANCE=300 $(SPARES_3_3)
-FINAL_3_3_DEF_MD5 = 4036534d7bc2a12f28e9a9f694140d55
+FINAL_3_3_DEF_MD5 = 49f84d8c1a5c2294e5a248d8de027fb5
 
 source-3.3: $(DIR_3_3)/design.json
 
