@@ -49,7 +49,7 @@ index 19595d6..4b6d5cb 100755
    if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
      passed=$((passed + 1))
 diff --git a/tb/traunsee_cor_tb.sv b/tb/traunsee_cor_tb.sv
-index 622eab1..0354398 100644
+index 622eab1..2977120 100644
 --- a/tb/traunsee_cor_tb.sv
 +++ b/tb/traunsee_cor_tb.sv
 @@ -82,6 +82,12 @@ module traunsee_cor_tb;
@@ -129,7 +129,7 @@ index 622eab1..0354398 100644
      sample_clock_enable[antenna] = 1'b1;
      start_capture(antenna, 64);
      while (sample_clock_held[antenna]) @(posedge hclk);
-@@ -3755,6 +3770,602 @@ module traunsee_cor_tb;
+@@ -3755,6 +3770,615 @@ module traunsee_cor_tb;
      while (capture_state[antenna] != CAPTURE_RUNNING) @(posedge hclk);
    endtask
  
@@ -387,13 +387,15 @@ index 622eab1..0354398 100644
 +    note("case B checked");
 +  endtask
 +
-+  // Cases C and D: lanes 0, 1 and 2 end an integration by its length at A index b, and the dump takes
-+  // their DATA records in lane order, so lane 2's waits longest. In case C a tick about 90 samples after
-+  // b reaches the lanes while lane 2's record waits, in case D a tick about 36 samples after b reaches
-+  // them before lane 2 reaches b. Lane 2 is disabled while its record waits, or in case C before it
-+  // reaches the tick's index. Its status record must go with the others into one set from the tick's
-+  // index.
-+  task automatic discard_case_c(bit early_tick);
++  // Cases C, D and E: lanes 0, 1 and 2 end an integration by its length at A index b, and the dump
++  // takes their DATA records in lane order, so lane 2's waits longest. In case C a tick about 90 samples
++  // after b reaches the lanes while lane 2's record waits, in case D a tick about 36 samples after b
++  // reaches them before lane 2 reaches b. Lane 2 is disabled while its record waits, or in case C before
++  // it reaches the tick's index. Its status record must go with the others into one set from the tick's
++  // index. In case E a tick about 53 samples after b reaches the lanes before they reach b, and every
++  // lane is disabled after lane 0 has started at b and before it reaches the tick's index, so that
++  // every status record belongs to the set from the tick's index.
++  task automatic discard_case_c(int variant);
 +    lane_flags_t expected [$];
 +    lane_flags_t flags;
 +    int first;
@@ -407,9 +409,11 @@ index 622eab1..0354398 100644
 +    int count;
 +    int found;
 +
-+    check_tag = early_tick ? "DISCARD case D, disable: " : "DISCARD case C, disable: ";
-+    note(early_tick ? "case D: lane 2 disabled while its DATA record waits, after a short tick"
-+                    : "case C: lane 2 disabled while a short tick meets its waiting DATA record");
++    check_tag = variant == 2 ? "DISCARD case E, disable: " : variant == 1 ? "DISCARD case D, disable: "
++                                                                          : "DISCARD case C, disable: ";
++    note(variant == 2 ? "case E: every lane disabled between b and a short tick's index"
++       : variant == 1 ? "case D: lane 2 disabled while its DATA record waits, after a short tick"
++                      : "case C: lane 2 disabled while a short tick meets its waiting DATA record");
 +    sky_delay = 3.0;
 +    power_on(200.0, 1'b0);
 +    configure(4096, IRQ_READY | IRQ_DROP);
@@ -440,24 +444,32 @@ index 622eab1..0354398 100644
 +    wait_writer(boundary - 200);
 +    read_count(REG_SHORT_COUNT, shorts_before);
 +    host_pause();
-+    issue_tick(1'b1, early_tick ? 28 : 90);
++    issue_tick(1'b1, variant == 2 ? 45 : variant == 1 ? 28 : 90);
 +    tick_index = (latest_tick.first_index[0] + 8) & INDEX_MASK;
 +    note($sformatf("short tick about %0d samples after b", index_distance(boundary, tick_index)));
 +    wait_writer(boundary + 100);
-+    set_lanes(5'b00011);
++    set_lanes(variant == 2 ? 5'b00000 : 5'b00011);
 +    host_enabled = 1'b1;
 +    note($sformatf("lane 2 disabled with the A writer %0d samples after b", index_distance(boundary, sample_index[0])));
 +
-+    // Collect the sets up to the first one with sums after b
-+    wait_data_set(first + 1, 0, 60_000.0, found);
-+    if (found < 0) fail("no record set with sums after the short tick");
-+    #(2000.0);
++    // Collect the sets up to the first one with sums after b, or in case E wait for the sets
++    if (variant == 2) begin
++      #(25_000.0);
++    end else begin
++      wait_data_set(first + 1, 0, 60_000.0, found);
++      if (found < 0) fail("no record set with sums after the short tick");
++      #(2000.0);
++    end
 +
 +    // Expect the set that ends at b, then one set from the tick's index
 +    flags = '0;
 +    for (int lane = 0; lane < 3; lane++) flags[lane] = FLAG_DATA;
 +    expected.push_back(flags);
 +    flags[2] = FLAG_DISABLED;
++    if (variant == 2) begin
++      flags[0] = FLAG_DISABLED;
++      flags[1] = FLAG_DISABLED;
++    end
 +    expected.push_back(flags);
 +    check_sets(first, first_sequence, expected);
 +    read_count(REG_SHORT_COUNT, shorts_after);
@@ -466,15 +478,16 @@ index 622eab1..0354398 100644
 +    end
 +    read_count(REG_DROP_COUNT, drops_after);
 +    if (drops_after != drops_before) fail($sformatf("DROP_COUNT went from %0d to %0d", drops_before, drops_after));
-+    note(early_tick ? "case D checked" : "case C checked");
++    note(variant == 2 ? "case E checked" : variant == 1 ? "case D checked" : "case C checked");
 +  endtask
 +
 +  task automatic run_discard();
 +    discard_case_a(1'b0);
 +    discard_case_a(1'b1);
 +    discard_case_b();
-+    discard_case_c(1'b0);
-+    discard_case_c(1'b1);
++    discard_case_c(0);
++    discard_case_c(1);
++    discard_case_c(2);
 +    check_tag = "DISCARD: ";
 +  endtask
 +
@@ -732,7 +745,7 @@ index 622eab1..0354398 100644
    // Main
  
    // Each test runs in a process of its own, started by the main process once the clocks run,
-@@ -3774,6 +4385,7 @@ module traunsee_cor_tb;
+@@ -3774,6 +4398,7 @@ module traunsee_cor_tb;
      wait (tests_start);
      if (test_name == "epochs") begin
        run_epochs();
@@ -740,7 +753,7 @@ index 622eab1..0354398 100644
        test_done = 1'b1;
      end
    end
-@@ -3798,6 +4410,7 @@ module traunsee_cor_tb;
+@@ -3798,6 +4423,7 @@ module traunsee_cor_tb;
      wait (tests_start);
      if (test_name == "loss") begin
        run_loss();
@@ -748,7 +761,7 @@ index 622eab1..0354398 100644
        test_done = 1'b1;
      end
    end
-@@ -3838,6 +4451,7 @@ module traunsee_cor_tb;
+@@ -3838,6 +4464,7 @@ module traunsee_cor_tb;
      wait (tests_start);
      if (test_name == "ticks") begin
        run_ticks();
@@ -756,7 +769,7 @@ index 622eab1..0354398 100644
        test_done = 1'b1;
      end
    end
-@@ -3863,6 +4477,7 @@ module traunsee_cor_tb;
+@@ -3863,6 +4490,7 @@ module traunsee_cor_tb;
      bus_trace = $test$plusargs("trace_bus");
      if ($value$plusargs("period_ns=%f", period)) core_period = period;
      if ($value$plusargs("por_release_ns=%f", period)) por_release_ns = period;
