@@ -40,19 +40,19 @@ traunsee_cor_3_3,bench_lane_msps,140.79
 traunsee_cor_3_3,bench_loss_flag_cycles,21
 traunsee_cor_3_3,bench_stop_ack_cycles,3
 traunsee_cor_3_3,bench_workload_end_ns,212797
-traunsee_cor_3_3,cell_area_um2,743674
+traunsee_cor_3_3,cell_area_um2,743866
 traunsee_cor_3_3,core_area_um2,3.79487e+06
 traunsee_cor_3_3,die_area_um2,3.88149e+06
 traunsee_cor_3_3,excepted_endpoints,4284
 traunsee_cor_3_3,exceptions,7
-traunsee_cor_3_3,hold_slack_ns,0.071956
+traunsee_cor_3_3,hold_slack_ns,0.037348
 traunsee_cor_3_3,max_delays_ns,7.25
 traunsee_cor_3_3,period_ns,6.25
-traunsee_cor_3_3,power_mw,57.478
-traunsee_cor_3_3,setup_slack_ns,0.221396
-traunsee_cor_3_3,synth_cells,31211
+traunsee_cor_3_3,power_mw,56.8471
+traunsee_cor_3_3,setup_slack_ns,0.268446
+traunsee_cor_3_3,synth_cells,31079
 traunsee_cor_3_3,timed_endpoints,30274
-traunsee_cor_3_3,wire_length_um,2.30788e+06
+traunsee_cor_3_3,wire_length_um,2.26505e+06
 traunsee_cor_eco,bench_ahb_stopped_cycles,2
 traunsee_cor_eco,bench_lane_msps,132.33
 traunsee_cor_eco,bench_loss_flag_cycles,18
