@@ -25,7 +25,7 @@ afresh on 3.2's outline, pins and pin order. What changes for the chip:
 * The layout is new, so take all of 3.3's views. The timing views and the
   three SPEF files (section *Views*) are now each corner's as signed off; take
   3.2's again too, if 3.2 is still in use (``make views-3.2``).
-* A later metal-only fix starts from 3.3's database and its 88 spare
+* A later metal-only fix starts from 3.3's database and its 110 spare
   clusters (section *Spare cells*).
 
 Release 3.2 is release 3.1 with one change of function, made in the metal
@@ -62,7 +62,7 @@ nothing changes at the pins. What changes for the chip:
   SPEF, SDC). The Liberty views are written with the 6.25 ns constraints, and
   their clock latencies and arcs differ from 2.1's by the figures below.
 * The loss flag's chain from the sample clock pin to ``irq`` takes up to
-  144.9 ns (143.9 ns on 3.1, 144.1 ns on 3.2, 143.7 ns on 3.3) of the 150 ns that 24 core cycles allow at 6.25 ns (section
+  144.9 ns (143.9 ns on 3.1, 144.1 ns on 3.2 and 3.3) of the 150 ns that 24 core cycles allow at 6.25 ns (section
   *Clocks*). The figure ends at the block's ``irq`` pin, so a register on
   the chip's route from ``irq`` to the interrupt controller would spend the
   rest and more.
@@ -169,13 +169,13 @@ Power
 -----
 
 On the bench's workload (all three lanes correlating, the host reading every
-record) release 3.3 draws 57.48 mW at the typical corner (1.2 V, 25 C), as
+record) release 3.3 draws 56.85 mW at the typical corner (1.2 V, 25 C), as
 estimated by sign-off's power check from a zero-delay run of the workload on
 the final netlist. In that run each clock gate opens exactly when its enable
 from the RTL says, without the glitches and skew of a timed run. Of the
-57.48 mW, 14.9 mW are in the ``clk_core`` trees and the gates, 22.6 mW in the
-``clk_core`` registers, 7.9 mW in the logic, 8.3 mW in the SRAMs, 2.8 mW in
-the trees and registers of the other clocks and 0.89 mW in the spare cells,
+56.85 mW, 14.3 mW are in the ``clk_core`` trees and the gates, 22.7 mW in the
+``clk_core`` registers, 7.8 mW in the logic, 8.3 mW in the SRAMs, 2.8 mW in
+the trees and registers of the other clocks and 0.93 mW in the spare cells,
 almost all of it in the spare flops' clock pins (record *Release 3.3*).
 Releases 3.1 and 3.2 drew 57.12 mW and release 3.0 56.82 mW on the same
 workload. Release 2.1 drew 49.51 mW on the same workload at 133 MHz, and 1.1
@@ -215,16 +215,16 @@ before their read registers:
 ============ ============== ============== ==============
 Clock        Slow           Typical        Fast
 ============ ============== ============== ==============
-clk_core     2.03 to 2.58   1.26 to 1.61   0.84 to 1.07
-hclk         0.99 to 1.42   0.61 to 0.89   0.40 to 0.60
-clk_smp_a    0.84 to 1.16   0.51 to 0.72   0.34 to 0.48
-clk_smp_b    0.96 to 1.37   0.59 to 0.84   0.39 to 0.55
+clk_core     1.90 to 2.44   1.19 to 1.51   0.80 to 1.01
+hclk         1.01 to 1.36   0.62 to 0.85   0.41 to 0.57
+clk_smp_a    0.90 to 1.26   0.56 to 0.78   0.38 to 0.52
+clk_smp_b    1.45 to 1.84   0.90 to 1.13   0.60 to 0.75
 ============ ============== ============== ==============
 
 Times are in ns. The port budgets count from the mean arrival at the port
 registers, so the chip's tree should balance its other sinks of the same clock
-against those means: at the slow corner 2.35 ns for ``clk_core``, 1.34 ns for
-``hclk``, 1.12 ns for ``clk_smp_a`` and 1.29 ns for ``clk_smp_b`` (sign-off's
+against those means: at the slow corner 2.17 ns for ``clk_core``, 1.29 ns for
+``hclk``, 1.19 ns for ``clk_smp_a`` and 1.75 ns for ``clk_smp_b`` (sign-off's
 port-skew figures, release 3.3). The Liberty views are written on sign-off's
 parasitics (section *Views*), on which the trees arrive a little later than in
 the table, which comes from the flow's own extraction (up to 0.07 ns on release
@@ -244,7 +244,7 @@ Release 2.1 needs no rule for the clock stop. Chips built from releases 1.0 or
 releases 1.0 to 2.0*.
 
 A sample clock may stop at any time. A loss monitor on ``hclk`` sees it within
-24 core cycles (143.7 ns from the sample clock pin to ``irq`` on the final
+24 core cycles (144.1 ns from the sample clock pin to ``irq`` on the final
 layout of 3.3, against 150 ns), raises ``STATUS.LOST_A`` or ``_B`` and ``irq`` (if enabled) and
 holds that capture unit in reset. When the clock runs again the unit leaves
 reset by itself and stores again within 64 of its own cycles. The lanes end
@@ -393,9 +393,9 @@ supplies at the block's pins), and scan capture mode (``test_mode`` at 1,
 Spare cells
 -----------
 
-Release 3.3 holds 88 clusters of spare cells, spread over both legs of the L
-where the logic lies, in the SRAM channels and along the edges where the port
-cells sit. The empty parts of the north arm have none. Every logic cell lies
+Release 3.3 holds 110 clusters of spare cells, spread over both legs of the L
+and the empty parts of the north arm, in the SRAM channels and along the
+edges where the port cells sit. Every logic cell lies
 within 200 um of wire of a complete cluster, and every register within 200 um
 of a spare flop of its own clock (``make spare-check``).
 
@@ -418,8 +418,9 @@ Spare                   Cell                 In a cluster
                         ``sg13g2_buf_8``
 ``tiehi``, ``tielo``    ``sg13g2_tiehi``,    1 each, outputs open
                         ``sg13g2_tielo``
-``flop_DOMAIN``         ``sg13g2_sdfrbpq_1`` 0 or 2 of each clock: 114 on ``clk_core``,
-                                             20 on ``hclk``, 10 on each sample clock
+``flop_DOMAIN``         ``sg13g2_sdfrbpq_1`` 0 or 2 of each clock: 120 on ``clk_core``,
+                                             14 on ``hclk``, 10 on ``clk_smp_a``, 14 on
+                                             ``clk_smp_b``
 ======================= ==================== ===========================================
 
 Each spare is named ``spare_cNNN_TYPE_K`` (``spare_c017_nand2_1``,

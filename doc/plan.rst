@@ -1620,7 +1620,7 @@ the record start at a discarding tick and the time base's own enable bit
 (section *Lanes*), and the ``STATUS`` read of the loss flags after the edge,
 as ``IRQ_STATUS`` reads the loss event (section *Clock loss, clock stop and the
 host*). The record-start moves compare the starts of all lanes, which takes
-about 1,200 cells, more than the spare clusters of release 3.2 hold, so the
+about 1,100 cells, more than the spare clusters of release 3.2 hold, so the
 block is laid out again. It keeps release 3.2's outline, pins and pin order,
 which the sign-off configuration holds against 3.2's DEF (``[frozen]``).
 
@@ -1638,9 +1638,13 @@ Makefile's ``MAKE_3_3``:
   deep, with chains of buffers a few um apart on the trunks, so that ``hclk``
   reached its registers 0.05 ns past the 2.7 ns limit and the workload drew
   61.0 mW. At 300 um the trees are 5 to 8 buffers deep.
-* The spare sites lie 50 um inside the 200 um reach and the spare flops 35 um
-  inside (``SPARE_SITE_REACH``, ``SPARE_REGISTER_MARGIN``), because with 3.1's
-  30 and 15 um a repair buffer ended 212.8 um from its nearest cluster.
+* The spare clusters cover the free core as well as the logic
+  (``SPARE_COVER_CORE``), with sites 50 um inside the 200 um reach and spare
+  flops 35 um inside (``SPARE_SITE_REACH``, ``SPARE_REGISTER_MARGIN``). With
+  3.1's rules a slew buffer that repair put on a long net in the empty
+  northwest ended 233.3 um from its nearest cluster. The read-data registers
+  that the tree step moves beside their SRAM pins come close to the flop
+  reach: the farthest lies 199.0 um from a spare flop of ``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -1650,20 +1654,20 @@ Makefile's ``MAKE_3_3``:
      - Release 3.3
    * - Cells after synthesis
      - 30,012
-     - 31,221
+     - 31,089
    * - Clock gates
      - 83
      - 80
    * - Spare clusters, spare flops (``clk_core``, ``hclk``, ``clk_smp_a``, ``clk_smp_b``)
      - 68; 88, 20, 10, 10
-     - 88; 114, 20, 10, 10
+     - 110; 120, 14, 10, 14
    * - Spare area
      - 19,813 um2, 3.0% of the logic area
-     - 24,817 um2, 3.71% of the logic area
+     - 28,628 um2, 4.29% of the logic area
    * - Farthest logic cell from a complete cluster, register from a spare flop
        of its clock (wire)
      - 186.4 um, 191.0 um
-     - 169.8 um, 168.2 um
+     - 161.9 um, 199.0 um
 
 The new flops of release 3.3 and those of release 3.2's ``SHORT`` interrupt
 are on the scan chains, which the new layout stitches by location like every

@@ -19,15 +19,16 @@ What changed
      - ``cor_lane``: the record start moves to a discarding tick's index one
        cycle after the tick (running lanes by their own window, waiting
        status records by ``discard_peer``, the next start of a lane that
-       ended by length by ``next_short``), and a lane that an event ends in
-       the discarded steps reports the discard. ``cor_dump``: an open record
+       ended by length by ``next_short``, also after an event has cleared
+       its pending tick), and a lane that an event ends in the discarded
+       steps reports the discard. ``cor_dump``: an open record
        set moves with its lanes. ``cor_clock_reset``: ``STATUS.LOST`` reads
        ``lost_next``. ``cor_ahb_slave`` and ``traunsee_cor``: ``lanes_on_q``,
        synchronized to ``clk_core``, tells the time base whether any lane is
        enabled. ``record_start`` and ``current_start`` load by enable, not
        behind clock gates.
    * - Bench (``eco/tb_3_3.patch``)
-     - ``DISCARD`` checks in the ``ticks`` run (cases A and B), ``LOST``
+     - ``DISCARD`` checks in the ``ticks`` run (cases A to E), ``LOST``
        checks in both ``loss`` runs, ``BASE`` checks in the ``epochs`` run;
        ``tb/traunsee_cor_tb_skew.sv`` holds lane 1's enable back one core
        cycle in ``tb/run.sh`` builds only
@@ -35,8 +36,9 @@ What changed
      - unchanged: release 3.2's mask of the ``SHORT`` bit; seeds 1 to 3 pass
        with no new mask
    * - Layout (flow variant ``v3_3``)
-     - release 3.1's flow with clock buffers every 300 um and spare sites
-       50 um inside the reach (``MAKE_3_3`` in the Makefile)
+     - release 3.1's flow with clock buffers every 300 um and spare clusters
+       over the free core, 50 um inside the reach (``MAKE_3_3`` in the
+       Makefile)
    * - Views (all releases)
      - each corner's timing views written on that corner's signed-off
        parasitics, handed off with ``traunsee_cor_slow``, ``_typ`` and
@@ -81,6 +83,31 @@ The lockstep against release 2.1 passes seeds 1 to 3 on the mended RTL with 0
 errors and release 3.2's 345 masked ``SHORT`` compares on seed 3, so none of
 the three changes shows on its stimulus.
 
+Cases C, D and E
+----------------
+
+The ticks run gained three cases in which the lanes, near K = 0, end an
+integration by length at b and the dump takes their DATA records one after
+another. In case C the tick's stamps reach the lanes while lane 2's record
+waits, in case D before lane 2 reaches b, and lane 2 is disabled while its
+record waits. Case D found a fault of the first mend: the disable cleared
+the lane's pending tick, and the next start then stayed at b, so the host saw
+a set of its own for lane 2 with lanes 0 and 1 ``IDLE``::
+
+   DISCARD case D, disable: record 2 lane 0: IDLE on an active lane
+
+``next_discard`` is now also set from a pending tick. Case E (a tick about 53
+samples after b reaching the lanes before b, every lane disabled while lane 0
+runs between b and the tick's index) catches the sign-off draw's survivor 23,
+``next_short`` held false in lane 0 alone, which cases C and D missed because
+lane 0's record is taken first::
+
+   DISCARD case E, disable: DROP_COUNT went from 0 to 1
+
+Survivor 0 (a bit of ``tick_index`` held in ``moved_before``) needs an event
+in the one cycle in which a lane stands at a pending tick's index, which the
+bench cannot place from outside the design, so it stays.
+
 The layout
 ----------
 
@@ -90,7 +117,8 @@ window compare in front of the clock gates of ``tick_index`` and
 ``u_start_gate``), which are clocked 2.2 ns before the registers that launch
 the compare. Registering the move met it. The final RTL also drops the compare
 with ``INTEG_LEN`` from the window and takes the starts off clock gates:
-31,221 cells after synthesis, against 31,983 and 30,012 for release 3.1.
+31,221 cells after synthesis, against 31,983 and 30,012 for release 3.1
+(31,089 with the mend of case D).
 
 The first layouts with release 3.1's settings built clock trees 13 to 18
 buffers deep, against 6 to 9 on 3.1, with chains of buffers a few um apart on
@@ -108,10 +136,16 @@ trees, so the placement, not the scripts, set it. A buffer every 300 um in
 place of 150 um gave trees 5 to 8 deep on the same placement. Its spare check
 then failed on the reach: a repair buffer 212.8 um, a macro-side cell
 201.5 um and a register 200.2 um from their nearest spares. Sites 50 um inside
-the reach (and flops 35 um) gave 88 clusters and a farthest cell at 169.8 um.
-The cause of the deep trees was not found.
+the reach (and flops 35 um) gave 88 clusters and a farthest cell at 169.8 um,
+but after the mend of case D the new placement put slew buffer
+``load_slew9500`` on a long net in the empty northwest, 233.3 um from any
+cluster. The clusters now cover the free core as well as the logic: 110
+clusters, the farthest logic cell at 161.9 um and the farthest register at
+199.0 um (a read-data register that the tree step moves beside its SRAM). A
+flop margin of 60 um left 165 ``clk_core`` registers without a cluster in
+reach. The cause of the deep trees was not found.
 
-.. list-table:: Release 3.2 beside release 3.3 (development build, DEF ``4036534d``)
+.. list-table:: Release 3.2 beside release 3.3 (development build, DEF ``49f84d8c``)
    :header-rows: 1
 
    * - Figure
@@ -119,37 +153,37 @@ The cause of the deep trees was not found.
      - Release 3.3
    * - Cells synthesized, placed (without fill)
      - 30,003; 40,983
-     - 31,211 (sign-off's count); 42,653
+     - 31,079 (sign-off's count); 42,441
    * - Spare clusters; farthest logic cell, register
      - 66 complete; 241.2 um, beyond 200 um for 42 cells and 13 registers
-     - 88; 169.8 um, 168.2 um
+     - 110; 161.9 um, 199.0 um
    * - Setup, slow (worst end)
      - +0.198 ns (alive toggle's 1.0 ns bound)
-     - +0.221 ns (the same end)
+     - +0.268 ns (the same end)
    * - Hold, fast (worst end)
      - +0.053 ns (``g_dump[1].u_buffer`` ``A_ADDR[0]``)
-     - +0.072 ns (``g_ring[0].u_bank_b`` macro)
+     - +0.037 ns (``g_ring[1].u_bank_b`` macro)
    * - ``clk_core`` insertion and spread at slow, macros counted
      - 2.763 ns, 0.563 ns
-     - 2.583 ns, 0.555 ns
+     - 2.437 ns, 0.532 ns
    * - ``hclk``, ``clk_smp_a``, ``clk_smp_b`` insertion at slow
      - 1.405, 1.305, 1.610 ns
-     - 1.424, 1.164, 1.369 ns
+     - 1.362, 1.256, 1.835 ns
    * - Worst clock-path slew (slow)
      - 119 ps
-     - 128.1 ps
+     - 120.5 ps
    * - Utilization on the L (GDS check)
      - 54.7%
      - 55.1%
    * - Power on the workload, typical
      - 57.122 mW
-     - 57.478 mW (clock trees 16.35, spares 0.89)
+     - 56.847 mW (``clk_core`` trees and gates 14.35, spares 0.93)
    * - Static IR drop, VDD and VSS
      - 0.143%, 0.10%
-     - 0.087%, 0.081%
+     - 0.098%, 0.082%
    * - Loss chain, antenna A and B
      - 144.080 ns (B)
-     - 143.487 and 143.660 ns
+     - 143.638 and 144.092 ns
    * - Equivalence, final netlist against the RTL
      - 3,365 of 3,365
      - 3,356 of 3,356
@@ -172,13 +206,11 @@ final netlist (0 unknown), and the restart simulation on seeds 1 and 2.
 Sign-off
 --------
 
-The development build's sign-off run (``--record``) passed 29 checks and failed
-``mutants``: 25 of 30 caught (83.3%, against 85%). Two of the five survivors are
-in the new logic of ``cor_lane``: ``next_short`` held false (survivor 23: the
-next start of a lane that ended by length and then meets a discarding tick)
-and ``moved_before`` with a bit of ``tick_index`` held (survivor 0). The other
-three are release 3.1's. The control draw caught 80%. The bench gained a check
-for them afterwards (below).
+The development build's sign-off runs (``--record``) passed 29 checks and
+failed ``mutants``: 25 of 30 caught (83.3%, against 85%). Two of the five
+survivors are in the new logic of ``cor_lane``, survivors 23 and 0 above. The
+other three are release 3.1's. The control draw caught 80%. Case E was added
+for survivor 23 afterwards.
 
 Not checked
 -----------
