@@ -8,8 +8,9 @@ include tools/tools.mk
 
 .PHONY: all synth synth-lanes floorplan place ci-flow floorplan-check timing equivalence early
 
-# the routed block and its hand-off views
-all: views
+# release 3.3's routed block and its hand-off views
+all: final-3.3
+	$(MAKE) --no-print-directory views-3.3
 
 # synthesis, and the lane count study
 synth: $(SYNTH_DIR)/traunsee_cor.v
