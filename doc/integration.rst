@@ -70,7 +70,7 @@ nothing changes at the pins. What changes for the chip:
 ============ ============================= ====================================
 Release      Built from commit             Rebuilt by
 ============ ============================= ====================================
-3.3          see the README                ``make final-3.3``
+3.3          ``24e02dc``                   ``make final-3.3``
 3.2          ``60ed00a``                   ``make release-3.2``, on 3.1's database
 3.1          ``990fdd0``                   ``make final``, ``make release-3.1``
 3.0          ``f2892d2``                   ``make release-3.0``
@@ -468,7 +468,10 @@ The restart simulation (``tests/restart/run.sh``, also run by
 ``make signoff``) stops and restarts each sample clock and ``clk_core`` 50
 times at random phase under sustained load on seeds 1 and 2, with ``clk_core``
 at 6.25 ns, and stops the core a second time inside a dump record after every
-other core stop. On releases 3.0 and 3.1, which share the RTL, it found no lost, duplicated or corrupted word
+other core stop. On release 3.3's patched RTL (clean ``make signoff`` of ``24e02dc``) it found no lost, duplicated or
+corrupted word on seed 1 (589,473 and 589,387 sample words and 3,058,595 core
+words, 81 short integrations, none dropped), with resumes within 12 and 5
+cycles. On releases 3.0 and 3.1, which share the RTL, it found no lost, duplicated or corrupted word
 in a running domain (589,484 and 589,572 sample words and 3,045,377 core words
 checked on seed 1), and the restarted domains resumed within 12 cycles (sample
 clocks) and 5 cycles (``clk_core``) against 64, as on releases 1.1 and 2.1. On

@@ -212,6 +212,40 @@ survivors are in the new logic of ``cor_lane``, survivors 23 and 0 above. The
 other three are release 3.1's. The control draw caught 80%. Case E was added
 for survivor 23 afterwards.
 
+Clean make signoff and --release
+--------------------------------
+
+From a clean clone of ``24e02dc`` with ``build`` empty, ``make signoff
+NUM_CORES=8`` rebuilt releases 3.1 and 3.2 from ``60ed00a`` with both
+released final DEFs, wrote and checked 3.2's views again (``views-3.2``), built
+release 3.3 with final DEF ``49f84d8c`` (the development build's), passed every
+own check of ``checks-3.3`` and ran the sign-off command::
+
+   SIGNOFF PASS traunsee_cor_3_3: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock is not applicable there, because that clone has no lock folder beside
+it. The kit's extra DRC rules found no marker in any of their six parts
+(6,831 s, beside the other checks), and the target ended with exit 0 after 119
+minutes. ``signoff run signoff/traunsee_cor_3_3.toml
+--release`` on the same build, from a clone beside the lock, gave::
+
+   PASS  mutants      2 of 2 items passed, 884 s
+   all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   control 80 % (at least 70), 16 of 20 caught (2 others proved equivalent)
+   SIGNOFF PASS traunsee_cor_3_3: 31 passed; not applicable: rebuilt, levels, faults
+
+in 15 minutes, with ``signoff/pending`` empty. The survivors are 0 (above) and
+release 3.1's 12, 14 and 19.
+
+CI
+--
+
+A rehearsal of ``.ci/run`` from a clean clone of ``1d9466d`` with an empty
+``HOME`` passed all 21 steps in 25.5 minutes. The two steps that the later
+bench changes touch, ``bench-3.3`` and ``bench-3.3-on-3.2``, passed again from a
+clean clone of the final bench with an empty ``HOME`` (14, 10 and 4 checks of
+the three rules failing on release 3.2, and no other).
+
 Not checked
 -----------
 

@@ -543,3 +543,23 @@ For the 2.1 layout (final DEF
      - 0
      - 0.744 mm2
      - 42,653
+   * - ``2026-12-27-release-3-3`` (development build, final DEF ``49f84d8c``, ``--record``)
+     - ``78fc358``
+     - 29 checks passed; ``mutants`` FAIL (25 of 30) with the bench before case E; every own check passed
+     - +0.268 (sign-off)
+     - 0
+     - +0.037
+     - -
+     - 0
+     - 0.744 mm2
+     - 42,441
+   * - ``2026-12-27-release-3-3`` (release, clean ``make signoff`` and ``--release``)
+     - ``24e02dc``
+     - clean ``make signoff`` SIGNOFF PASS; ``--release`` SIGNOFF PASS (31 checks)
+     - +0.268 (sign-off)
+     - 0
+     - +0.037
+     - -
+     - 0
+     - 0.744 mm2
+     - 42,441
