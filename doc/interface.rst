@@ -158,7 +158,9 @@ Lane operation
 A lane is disabled, idle or active. Setting its bit in ``CTRL.LANE_ENABLE``
 makes it idle. An idle lane becomes active at the first accepted tick ``e`` at
 which it holds a pending model (see Models below), starting at A index
-``n = T_A(e)``.
+``n = T_A(e)``. Whether an idle lane starts at an accepted tick is decided when
+that tick's stamps are back, up to 16 core cycles after it: the lane starts if
+it is then enabled.
 
 An active lane takes one step per A sample, in order, as fast as the ring
 allows (at most one step per core cycle). A lane behind its writers is
@@ -265,10 +267,10 @@ A model copied in core cycle ``c`` belongs to the first accepted tick after
 cycle ``c``, so an arm and a tick in one cycle apply the model at the next
 tick. A newer copy replaces a pending model that no tick has marked yet. A
 model armed while its lane is disabled stays pending through the ticks that
-pass meanwhile, and the lane starts at the first accepted tick after it is
-enabled. From an accepted tick until the lane has reached that tick's A index
-(or left the active state), the core defers copying a newly armed model and
-holds ``ARMED`` at 1. An idle lane defers it only while a tick's stamps are in
+pass meanwhile, and the lane starts at the first accepted tick whose stamps are
+back after it is enabled. From an accepted tick until the lane has reached
+that tick's A index (or left the active state), the core defers copying a
+newly armed model and holds ``ARMED`` at 1. An idle lane defers it only while a tick's stamps are in
 flight.
 
 At a tick's A index an active lane with a marked pending model loads it: ``D``,
