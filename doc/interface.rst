@@ -163,11 +163,21 @@ that tick's stamps are back, up to 16 core cycles after it: the lane starts if
 it is then enabled.
 
 An active lane takes one step per A sample, in order, as fast as the ring
-allows (at most one step per core cycle). A lane behind its writers is
-granted after the lanes that wait at a writer, so it then steps at little
-more than the input rate and can stay behind for milliseconds. At step ``i`` of a model it reads A
-sample ``n`` and B sample ``m = n + BASE + K``, where ``K`` is the integer
-delay below. Each step:
+allows (at most one step per core cycle). A lane behind its writer on one
+antenna is granted after the lanes that wait at that writer. With two or more
+lanes there it gets little more than one word of that antenna for each word
+written, so with ``K`` constant it steps at little more than the input rate
+and can stay behind for milliseconds. A start with ``K < 0``, a model switch
+that lowers ``K`` and a wrap of ``D`` from +1,920 to -1,920 samples leave a lane
+behind on B. While such a lane's ``K`` rises at ``r = DELAY_RATE / 2^32``, it
+steps at about 128 / (1 + r) Msample/s, and its A stream falls one sample
+further behind for each sample that ``K`` rises. It ends with ``OVERRUN`` once
+A is 4,064 samples behind, which a positive rate above about 0.007 (3e7) can
+bring about. That figure was measured with ``INTEG_LEN`` up to 16,384, and a
+longer integration gives a lower one. A negative rate leaves B at most 3,880
+samples behind and keeps the lane inside the ring. At step ``i`` of a model
+it reads A sample ``n`` and B sample ``m = n + BASE + K``, where ``K`` is the
+integer delay below. Each step:
 
 #. ``D`` is the 45-bit delay (13 integer and 32 fraction bits of a sample),
    loaded as ``DELAY * 2^13`` and advanced by ``DELAY_RATE`` (sign-extended)
@@ -557,11 +567,14 @@ Offset Name             Access Fields
 ====== ================ ====== =============================================
 0x00   ``DELAY``        RW     signed, 13 integer and 19 fraction bits of a
                                sample
-0x04   ``DELAY_RATE``   RW     signed, 2^-32 samples per sample; every
-                               value keeps the lane inside the ring at
-                               6.25 ns, and above about 0.35 (1.5e9) a
-                               slower ``clk_core`` can end it with
-                               ``OVERRUN``
+0x04   ``DELAY_RATE``   RW     signed, 2^-32 samples per sample. At
+                               6.25 ns a negative rate keeps the lane
+                               inside the ring, and so does a positive
+                               rate while the lane's B stream keeps up
+                               with its writer. A lane behind on B can
+                               end with ``OVERRUN`` at a positive rate
+                               above about 3e7 (0.007), see *Lane
+                               operation*
 0x08   ``PHASE``        RW     turns, 2^-32
 0x0C   ``PHASE_RATE``   RW     signed, 2^-32 turns per sample
 0x10   ``ARM``          RW     write 1 to arm; reads ``ARMED``

@@ -114,17 +114,36 @@ lane can fetch one word every three cycles per antenna, against the one every
 four cycles that it needs.
 
 The delay rate bounds the B stream. While ``K`` is not clipped, a step takes
-``1 + r`` B samples on average, with ``r = DELAY_RATE / 2^32`` below 0.5 in
-size, so a lane that keeps up with its writers reads up to 1.5 x 128 = 192
-Msample/s of B. At 6.25 ns the fetch gives 4/3 x 160 = 213 Msample/s, so a
-lane stays inside the ring at every rate that the register holds, and the wrap
-of the 45-bit delay moves ``K`` by 3,840 samples, which the ring's bound of
-``|K| <= 1920`` covers. A scratch sweep of the bench at 6.25 ns, with one lane
-at rates from 0.05 to 0.4999 and -0.2 to -0.4999 for 400 us each (several
-wraps) beside two lanes at K near 0, saw no ``OVERRUN`` (record *Interface
-corrections*). At 7.5 ns the fetch gives 178 Msample/s, enough only below
-r = 0.39, and the same sweep ended the lane with ``OVERRUN`` at 0.38, 0.42 and
-0.49 but not at 0.36 and 0.40.
+``1 + r`` B samples, with ``r = DELAY_RATE / 2^32`` below 0.5 in size. The A
+and B lags of a lane (samples behind their writers) differ by ``K``, so a lane
+whose B stream waits at its writer keeps A at most 1,960 samples behind and
+stays inside the ring at every rate. A lane behind on B is limited by its
+grants, not by the fetch (one word every three cycles, 213 Msample/s at
+6.25 ns). At 6.25 ns a word is written every five core cycles, and the lanes
+that wait at a writer request the bank of each new word in the cycle its count
+arrives. A lane behind was granted last at that bank, so it is granted after
+them, and its next request, three cycles later, meets them again at the next
+bank. With two or more lanes at the B writer it is held to one B word for each
+word written, and it gains only by the grants left free while the other lanes
+wait for the dump, at a rate ``e`` of 2.2 Msample/s with three lanes at
+``INTEG_LEN`` 4,096 and 1.0 Msample/s with five lanes or at 16,384. While
+``K`` rises, the held lane steps at about (128 + e) / (1 + r) Msample/s (85 at
+r = 0.5), and A falls one sample further behind for each sample that ``K``
+rises. The lane ends with ``OVERRUN`` when A is 4,064 samples (1,016 words)
+behind, or at a wrap of the delay while B is more than 56 words behind,
+because ``K`` then jumps from +1,920 to -1,920 and B moves back by 3,840
+samples. A start with ``K < 0``, a switch that lowers ``K`` and every such
+wrap leave B behind. After a wrap B is 3,880 samples behind, and a held lane
+ends once ``K`` has risen again to about +220 to +480. A held lane with a
+positive rate therefore loses no ground only below ``e / (128 - e)``, about
+0.017 with three lanes at 4,096 and 0.008 with five lanes or at 16,384, and
+less with longer integrations. A falling ``K`` leaves B behind instead of A,
+by at most 3,880 samples (970 words) unless a held rise came first, so every
+negative rate keeps the lane inside the ring. The runs of record *Delay rate*
+show each of these at 6.25 ns, with a delay wrap and ``K`` rising from the
+clip. The sweep of record *Interface corrections* saw no ``OVERRUN`` at
+6.25 ns because only one other lane waited at the B writer there, which does
+not hold a lane.
 
 Ring buffer and read window
 ---------------------------
