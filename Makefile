@@ -8,9 +8,9 @@ include tools/tools.mk
 
 .PHONY: all synth synth-lanes floorplan place ci-flow floorplan-check timing equivalence early
 
-# release 3.3's routed block and its hand-off views
-all: final-3.3
-	$(MAKE) --no-print-directory views-3.3
+# release 3.4's routed block and its hand-off views
+all: final-3.4
+	$(MAKE) --no-print-directory views-3.4
 
 # synthesis, and the lane count study
 synth: $(SYNTH_DIR)/traunsee_cor.v
@@ -345,6 +345,91 @@ bench-3.3-on-3.2:
 		echo "bench 3.3 on 3.2: a check of another rule failed"; exit 1; \
 	fi
 
+# Release 3.4: release 3.3 with one more change of the RTL and bench, laid out afresh in a flow
+# variant of its own with release 3.3's settings. Release 3.3's final DEF, which make final-3.3
+# rebuilds and checks, is the start of the frozen check.
+.PHONY: source-3.4 final-3.4 checks-3.4 views-3.4 signoff-3.4 drc-extra-3.4 bench-3.4-on-3.3
+
+PATCHES_3_4 = $(PATCHES_3_3) eco/rtl_3_4.patch eco/tb_3_4.patch
+VARIANT_3_4 = v3_4
+DIR_3_4 = build/v3_4
+SOURCE_3_4 = $(DIR_3_4)/source
+RESULTS_3_4 = $(FLOW_WORK)/results/ihp-sg13g2/traunsee_cor/$(VARIANT_3_4)
+# The spare clusters follow release 3.3's rules. On this placement they come to 105 clusters and
+# other counts of spare flops, which the spare check holds.
+SPARES_3_4 = SPARE_COVER_CORE=1 SPARE_SITE_REACH=150 SPARE_REGISTER_MARGIN=35 SPARE_CLUSTERS=105 \
+	SPARE_FLOPS="core 116 hclk 22 smp_a 12 smp_b 16"
+MAKE_3_4 = $(MAKE) --no-print-directory FLOW_VARIANT=$(VARIANT_3_4) DESIGN_JSON=$(SOURCE_3_4)/design.json \
+	SYNTH_DIR=$(DIR_3_4)/synth CTS_BUF_DISTANCE=300 $(SPARES_3_4)
+FINAL_3_4_DEF_MD5 = 5e22cbce447f73414d475ab8cb813fe1
+
+source-3.4: $(DIR_3_4)/design.json
+
+$(DIR_3_4)/design.json: $(PATCHES_3_4) design.json $(wildcard rtl/*.sv tb/* model/* tests/lockstep/* tests/restart/*)
+	rm -rf $(SOURCE_3_4)
+	mkdir -p $(SOURCE_3_4)/tests
+	cp -r design.json model rtl tb $(SOURCE_3_4)/
+	cp -r tests/lockstep tests/restart $(SOURCE_3_4)/tests/
+	for patch in $(PATCHES_3_4); do patch -p1 -d $(SOURCE_3_4) < $$patch || exit 1; done
+	python3 flow/eco_design.py $(SOURCE_3_4)/design.json $(SOURCE_3_4) > $@
+
+# the layout, and its final DEF against the released one
+final-3.4: source-3.4
+	$(MAKE_3_4) final
+	md5sum $(RESULTS_3_4)/6_final.def
+	[ "$(FINAL_3_4_DEF_MD5)" = unset ] || echo "$(FINAL_3_4_DEF_MD5)  $(RESULTS_3_4)/6_final.def" | md5sum -c - \
+		|| { echo "final-3.4: the release 3.4 DEF differs from the released one"; exit 1; }
+
+views-3.4: source-3.4
+	$(MAKE_3_4) views-check RESULTS_ONLY=1
+
+# every own check of the final layout, each run before any fails
+checks-3.4: source-3.4
+	status=0; \
+	$(MAKE_3_4) RESULTS_ONLY=1 backend-checks layout-checks || status=1; \
+	$(MAKE_3_4) RESULTS_ONLY=1 spare-plants || status=1; \
+	$(MAKE_3_4) RESULTS_ONLY=1 views-check || status=1; \
+	$(MAKE_3_4) RESULTS_ONLY=1 equivalence-final || status=1; \
+	SCAN_BUILD=$(CURDIR)/build/scan_3_4 SCAN_NETLIST=$(CURDIR)/$(RESULTS_3_4)/6_final.v tests/scan/run.sh || status=1; \
+	XPROP_BUILD=$(CURDIR)/build/xprop_3_4 XPROP_DESIGN=$(CURDIR)/$(SOURCE_3_4)/design.json \
+		XPROP_NETLIST=$(CURDIR)/$(RESULTS_3_4)/6_final.v tests/xprop/run.sh || status=1; \
+	bash $(SOURCE_3_4)/tests/restart/run.sh || status=1; \
+	exit $$status
+
+signoff-3.4: source-3.4
+	signoff run signoff/traunsee_cor_3_4.toml --out build/signoff/full_3_4
+
+drc-extra-3.4:
+	test -s $(RESULTS_3_4)/6_final.gds
+	signoff run -j $(DRC_EXTRA_JOBS) signoff/traunsee_cor_drc.toml -D results=$(RESULTS_3_4) --only drc \
+		--out build/signoff/drc_extra_3_4
+
+# The bench of release 3.4 on release 3.3's RTL, where the checks of the mended fault (cases F
+# and G of the discard checks) must fail and no other check may. The error limit is raised so
+# that both cases run to their end in the one run that holds them.
+BENCH_ON_3_3 = $(DIR_3_4)/bench_on_3_3
+
+bench-3.4-on-3.3:
+	rm -rf $(BENCH_ON_3_3)
+	mkdir -p $(BENCH_ON_3_3)
+	cp -r design.json model rtl tb $(BENCH_ON_3_3)/
+	for patch in eco/rtl.patch eco/rtl_3_3.patch eco/tb.patch eco/tb_3_3.patch eco/tb_3_4.patch; do \
+		patch -p1 -d $(BENCH_ON_3_3) < $$patch || exit 1; \
+	done
+	cd $(BENCH_ON_3_3) && BENCH_BUILD=build/bench BENCH_ARGS=+error_limit=100 tb/run.sh 6.25 > bench.log 2>&1; status=$$?; \
+	grep -h 'BENCH FAIL: ' build/bench/logs_6.25ns/*.log | sed 's/^.*BENCH FAIL: //' > failures.txt; \
+	tail -n 1 bench.log; \
+	if [ $$status -eq 0 ] || [ ! -s failures.txt ]; then \
+		echo "bench 3.4 on 3.3: the bench passed on release 3.3"; exit 1; \
+	fi; \
+	for tag in "DISCARD case F" "DISCARD case G"; do \
+		grep -q "^$$tag" failures.txt || { echo "bench 3.4 on 3.3: no $$tag check failed"; exit 1; }; \
+		echo "bench 3.4 on 3.3: $$(grep -c "^$$tag" failures.txt) $$tag checks failed, as they must"; \
+	done; \
+	if grep -v -E '^DISCARD( case [FG], |: [0-9]+ errors in test ticks$$)' failures.txt; then \
+		echo "bench 3.4 on 3.3: a check of another case failed"; exit 1; \
+	fi
+
 # Release 3.2 rebuilt from its release commit: release 3.1's flow, then the metal-only change on
 # its database, both final DEFs checked against the released ones. Its views are then written
 # again by this commit's scripts, on each corner's parasitics, and checked.
@@ -380,24 +465,22 @@ views-3.2: release-3.2
 	cp $(RELEASE_3_2_RESULTS)/eco_3_2/6_final.* $(RESULTS_3_2)/
 	$(MAKE) --no-print-directory FLOW_VARIANT=eco_3_2 RESULTS_ONLY=1 views-check
 
-# Release 3.3 and release 3.2's views, with release 3.2 rebuilt first for the frozen check and
-# its views. The extra DRC rules run beside the other checks, because they take longer than all
-# the rest. Every check takes the final databases as built, so that none runs a flow stage again
-# under another.
-DRC_EXTRA_LOG = build/drc_extra_3_3.log
+# Release 3.4, with release 3.3 rebuilt first for the frozen check. The extra DRC rules run
+# beside the other checks, because they take longer than all the rest. Every check takes the
+# final databases as built, so that none runs a flow stage again under another.
+DRC_EXTRA_LOG = build/drc_extra_3_4.log
 
-signoff: release-3.2 source-3.3
+signoff: source-3.3 source-3.4
 	$(MAKE) --no-print-directory final-3.3
-	$(MAKE) --no-print-directory drc-extra-3.3 > $(DRC_EXTRA_LOG) 2>&1 & drc=$$!; \
+	$(MAKE) --no-print-directory final-3.4
+	$(MAKE) --no-print-directory drc-extra-3.4 > $(DRC_EXTRA_LOG) 2>&1 & drc=$$!; \
 	echo "signoff: extra DRC rules running, log in $(DRC_EXTRA_LOG)"; \
-	$(MAKE) --no-print-directory views-3.2; views=$$?; \
-	$(MAKE) --no-print-directory checks-3.3; checks=$$?; \
-	$(MAKE) --no-print-directory signoff-3.3; signoff=$$?; \
+	$(MAKE) --no-print-directory checks-3.4; checks=$$?; \
+	$(MAKE) --no-print-directory signoff-3.4; signoff=$$?; \
 	wait $$drc; extra=$$?; \
 	tail -n 4 $(DRC_EXTRA_LOG); \
-	echo "signoff: release 3.2 views exit $$views"; \
-	echo "signoff: release 3.3 checks exit $$checks, sign-off exit $$signoff, extra DRC rules exit $$extra"; \
-	[ $$views -eq 0 ] && [ $$checks -eq 0 ] && [ $$signoff -eq 0 ] && [ $$extra -eq 0 ]
+	echo "signoff: release 3.4 checks exit $$checks, sign-off exit $$signoff, extra DRC rules exit $$extra"; \
+	[ $$checks -eq 0 ] && [ $$signoff -eq 0 ] && [ $$extra -eq 0 ]
 
 # Release 3.1 rebuilt from its release commit in the same way as the releases below.
 .PHONY: release-3.1

@@ -53,6 +53,24 @@ traunsee_cor_3_3,setup_slack_ns,0.268446
 traunsee_cor_3_3,synth_cells,31079
 traunsee_cor_3_3,timed_endpoints,30274
 traunsee_cor_3_3,wire_length_um,2.26505e+06
+traunsee_cor_3_4,bench_ahb_stopped_cycles,2
+traunsee_cor_3_4,bench_lane_msps,140.79
+traunsee_cor_3_4,bench_loss_flag_cycles,21
+traunsee_cor_3_4,bench_stop_ack_cycles,3
+traunsee_cor_3_4,bench_workload_end_ns,212797
+traunsee_cor_3_4,cell_area_um2,742422
+traunsee_cor_3_4,core_area_um2,3.79487e+06
+traunsee_cor_3_4,die_area_um2,3.88149e+06
+traunsee_cor_3_4,excepted_endpoints,4284
+traunsee_cor_3_4,exceptions,7
+traunsee_cor_3_4,hold_slack_ns,0.075545
+traunsee_cor_3_4,max_delays_ns,7.25
+traunsee_cor_3_4,period_ns,6.25
+traunsee_cor_3_4,power_mw,57.2024
+traunsee_cor_3_4,setup_slack_ns,0.276215
+traunsee_cor_3_4,synth_cells,31396
+traunsee_cor_3_4,timed_endpoints,30289
+traunsee_cor_3_4,wire_length_um,2.27639e+06
 traunsee_cor_eco,bench_ahb_stopped_cycles,2
 traunsee_cor_eco,bench_lane_msps,132.33
 traunsee_cor_eco,bench_loss_flag_cycles,18
