@@ -8,6 +8,20 @@ it, test it and time it at the chip level. What the block does at its ports and
 registers is specified in *Traunsee-COR interface*, and how it is built in
 *Traunsee-COR design plan*.
 
+Release 3.4 is release 3.3 with one more fault of function mended, laid out
+afresh on 3.3's outline, pins and pin order. What changes for the chip:
+
+* When a tick discards a short integration that a lane behind has not yet
+  reached, and the lanes that had entered it were ended by an event (a
+  disable, an overrun, a capture reset or a clock stop), their status-only
+  records now go into the next integration's record set. Release 3.3 wrote a
+  record set of its own for the discarded steps, with the lane behind shown
+  ``IDLE`` and a sequence number of its own (*Traunsee-COR interface*, section
+  *Integrations*).
+* The layout is new, so take all of 3.4's views (section *Views*).
+* A later metal-only fix starts from 3.4's database and its 105 spare
+  clusters (section *Spare cells*).
+
 Release 3.3 is release 3.2 with three faults of function mended, laid out
 afresh on 3.2's outline, pins and pin order. What changes for the chip:
 
@@ -62,7 +76,7 @@ nothing changes at the pins. What changes for the chip:
   SPEF, SDC). The Liberty views are written with the 6.25 ns constraints, and
   their clock latencies and arcs differ from 2.1's by the figures below.
 * The loss flag's chain from the sample clock pin to ``irq`` takes up to
-  144.9 ns (143.9 ns on 3.1, 144.1 ns on 3.2 and 3.3) of the 150 ns that 24 core cycles allow at 6.25 ns (section
+  144.9 ns (143.9 ns on 3.1, 144.1 ns on 3.2 and 3.3, 143.7 ns on 3.4) of the 150 ns that 24 core cycles allow at 6.25 ns (section
   *Clocks*). The figure ends at the block's ``irq`` pin, so a register on
   the chip's route from ``irq`` to the interrupt controller would spend the
   rest and more.
@@ -70,6 +84,7 @@ nothing changes at the pins. What changes for the chip:
 ============ ============================= ====================================
 Release      Built from commit             Rebuilt by
 ============ ============================= ====================================
+3.4          ``82025ee``                   ``make final-3.4``
 3.3          ``24e02dc``                   ``make final-3.3``
 3.2          ``60ed00a``                   ``make release-3.2``, on 3.1's database
 3.1          ``990fdd0``                   ``make final``, ``make release-3.1``
@@ -169,16 +184,16 @@ Power
 -----
 
 On the bench's workload (all three lanes correlating, the host reading every
-record) release 3.3 draws 56.85 mW at the typical corner (1.2 V, 25 C), as
+record) release 3.4 draws 57.20 mW at the typical corner (1.2 V, 25 C), as
 estimated by sign-off's power check from a zero-delay run of the workload on
 the final netlist. In that run each clock gate opens exactly when its enable
 from the RTL says, without the glitches and skew of a timed run. Of the
-56.85 mW, 14.3 mW are in the ``clk_core`` trees and the gates, 22.7 mW in the
-``clk_core`` registers, 7.8 mW in the logic, 8.3 mW in the SRAMs, 2.8 mW in
+57.20 mW, 14.7 mW are in the ``clk_core`` trees and the gates, 22.7 mW in the
+``clk_core`` registers, 7.7 mW in the logic, 8.3 mW in the SRAMs, 2.9 mW in
 the trees and registers of the other clocks and 0.93 mW in the spare cells,
-almost all of it in the spare flops' clock pins (record *Release 3.3*).
-Releases 3.1 and 3.2 drew 57.12 mW and release 3.0 56.82 mW on the same
-workload. Release 2.1 drew 49.51 mW on the same workload at 133 MHz, and 1.1
+almost all of it in the spare flops' clock pins (record *Release 3.4*).
+Release 3.3 drew 56.85 mW, releases 3.1 and 3.2 57.12 mW and release 3.0
+56.82 mW on the same workload. Release 2.1 drew 49.51 mW on the same workload at 133 MHz, and 1.1
 62.91 mW, estimated the same way. The check uses the final layout's extracted
 parasitics and takes the SRAMs at their Liberty power. Idle lanes and an idle
 host draw less, because the gated banks then see no clock edge. Every clock
@@ -206,7 +221,7 @@ as unrelated at the chip level too, and time nothing between them.
 
 The block's own trees add these insertion delays from each clock pin to its
 registers and SRAM clock pins (late arrivals, from ``make clock-corners`` on the
-release 3.3 layout; func and shift mode give the same). The spare flops are
+release 3.4 layout; func and shift mode give the same). The spare flops are
 sinks of these trees. The clock gates are
 part of the trees, and a gated register counts with its gate's delay. The
 earliest ``clk_core`` sinks are the ring SRAMs, which are clocked about 0.4 ns
@@ -215,17 +230,17 @@ before their read registers:
 ============ ============== ============== ==============
 Clock        Slow           Typical        Fast
 ============ ============== ============== ==============
-clk_core     1.90 to 2.44   1.19 to 1.51   0.80 to 1.01
-hclk         1.01 to 1.36   0.62 to 0.85   0.41 to 0.57
-clk_smp_a    0.90 to 1.26   0.56 to 0.78   0.38 to 0.52
-clk_smp_b    1.45 to 1.84   0.90 to 1.13   0.60 to 0.75
+clk_core     2.03 to 2.55   1.26 to 1.57   0.83 to 1.05
+hclk         1.15 to 1.50   0.71 to 0.92   0.47 to 0.61
+clk_smp_a    0.82 to 1.16   0.51 to 0.72   0.34 to 0.48
+clk_smp_b    1.02 to 1.41   0.63 to 0.87   0.41 to 0.57
 ============ ============== ============== ==============
 
 Times are in ns. The port budgets count from the mean arrival at the port
 registers, so the chip's tree should balance its other sinks of the same clock
-against those means: at the slow corner 2.17 ns for ``clk_core``, 1.29 ns for
-``hclk``, 1.19 ns for ``clk_smp_a`` and 1.75 ns for ``clk_smp_b`` (sign-off's
-port-skew figures, release 3.3). The Liberty views are written on sign-off's
+against those means: at the slow corner 2.28 ns for ``clk_core``, 1.40 ns for
+``hclk``, 1.12 ns for ``clk_smp_a`` and 1.32 ns for ``clk_smp_b`` (sign-off's
+port-skew figures, release 3.4). The Liberty views are written on sign-off's
 parasitics (section *Views*), on which the trees arrive a little later than in
 the table, which comes from the flow's own extraction (up to 0.07 ns on release
 3.1), and their arcs hold those latencies.
@@ -244,8 +259,8 @@ Release 2.1 needs no rule for the clock stop. Chips built from releases 1.0 or
 releases 1.0 to 2.0*.
 
 A sample clock may stop at any time. A loss monitor on ``hclk`` sees it within
-24 core cycles (144.1 ns from the sample clock pin to ``irq`` on the final
-layout of 3.3, against 150 ns), raises ``STATUS.LOST_A`` or ``_B`` and ``irq`` (if enabled) and
+24 core cycles (143.7 ns from the sample clock pin to ``irq`` on the final
+layout of 3.4, against 150 ns), raises ``STATUS.LOST_A`` or ``_B`` and ``irq`` (if enabled) and
 holds that capture unit in reset. When the clock runs again the unit leaves
 reset by itself and stores again within 64 of its own cycles. The lanes end
 their integration with ``CLOCK`` and must be armed again. See *Traunsee-COR
@@ -317,8 +332,9 @@ each after exactly its length.
 Views
 -----
 
-``make views-3.3`` writes the hand-off views of release 3.3 into
-``build/views_v3_3`` and checks them, and ``make views-3.2`` rebuilds
+``make views-3.4`` writes the hand-off views of release 3.4 into
+``build/views_v3_4`` and checks them, ``make views-3.3`` does the same for
+release 3.3 into ``build/views_v3_3``, and ``make views-3.2`` rebuilds
 release 3.2 from its commit and does the same into ``build/views_eco_3_2``.
 ``make views`` writes those of the base flow (release 3.1's RTL) into
 ``build/views``:
@@ -393,7 +409,7 @@ supplies at the block's pins), and scan capture mode (``test_mode`` at 1,
 Spare cells
 -----------
 
-Release 3.3 holds 110 clusters of spare cells, spread over both legs of the L
+Release 3.4 holds 105 clusters of spare cells, spread over both legs of the L
 and the empty parts of the north arm, in the SRAM channels and along the
 edges where the port cells sit. Every logic cell lies
 within 200 um of wire of a complete cluster, and every register within 200 um
@@ -401,7 +417,7 @@ of a spare flop of its own clock (``make spare-check``).
 
 .. figure:: images/spares.png
 
-   Spare cells of release 3.3 (red, flops green) among the logic (grey) and
+   Spare cells of release 3.4 (red, flops green) among the logic (grey) and
    the SRAMs (blue), drawn from the final DEF by ``make spare-map``.
 
 ======================= ==================== ===========================================
@@ -418,8 +434,8 @@ Spare                   Cell                 In a cluster
                         ``sg13g2_buf_8``
 ``tiehi``, ``tielo``    ``sg13g2_tiehi``,    1 each, outputs open
                         ``sg13g2_tielo``
-``flop_DOMAIN``         ``sg13g2_sdfrbpq_1`` 0 or 2 of each clock: 120 on ``clk_core``,
-                                             14 on ``hclk``, 10 on ``clk_smp_a``, 14 on
+``flop_DOMAIN``         ``sg13g2_sdfrbpq_1`` 0 or 2 of each clock: 116 on ``clk_core``,
+                                             22 on ``hclk``, 12 on ``clk_smp_a``, 16 on
                                              ``clk_smp_b``
 ======================= ==================== ===========================================
 
@@ -468,7 +484,7 @@ The restart simulation (``tests/restart/run.sh``, also run by
 ``make signoff``) stops and restarts each sample clock and ``clk_core`` 50
 times at random phase under sustained load on seeds 1 and 2, with ``clk_core``
 at 6.25 ns, and stops the core a second time inside a dump record after every
-other core stop. On release 3.3's patched RTL (clean ``make signoff`` of ``24e02dc``) it found no lost, duplicated or
+other core stop. On release 3.4's patched RTL (clean ``make signoff`` of ``82025ee``) it found no lost, duplicated or
 corrupted word on seed 1 (589,473 and 589,387 sample words and 3,058,595 core
 words, 81 short integrations, none dropped), with resumes within 12 and 5
 cycles. On releases 3.0 and 3.1, which share the RTL, it found no lost, duplicated or corrupted word

@@ -207,11 +207,16 @@ of that integration move their record start to the tick's index in the cycle
 the tick is accepted: a running lane by its own step count, a lane whose
 status-only record waits by comparing its start with the running lanes', and a
 lane that ended the previous integration by length when it starts the next.
-The dump moves a record set that it has opened in the same cycle. A status
-record of the discarded steps therefore lands in the next integration's set,
-whenever the event came. Each lane reports the discard once it reaches the
-index, or when an event ends it first, and the dump counts one discard for
-each tick index.
+The dump moves a record set that it has opened in the same cycle. A lane that
+is still in the previous integration at the tick, or waits with its record of
+it, may be the only lane left to take the discarded steps. It moves its next
+start when it starts the next integration, and the status-only records that
+wait at its position move with it one cycle later. The dump has no set open
+for them then, because it keeps the previous integration's set open until that
+lane's record is written. A status record of the discarded steps therefore
+lands in the next integration's set, whenever the event came. Each lane
+reports the discard once it reaches the index, or when an event ends it first,
+and the dump counts one discard for each tick index.
 
 Dump buffers and hand-off
 -------------------------
@@ -1691,3 +1696,39 @@ Makefile's ``MAKE_3_3``:
 The new flops of release 3.3 and those of release 3.2's ``SHORT`` interrupt
 are on the scan chains, which the new layout stitches by location like every
 other register.
+
+Release 3.4: a new layout
+-------------------------
+
+Release 3.4 is release 3.3 with one more change of the RTL
+(``eco/rtl_3_4.patch``), placed and routed afresh. A lane that starts the
+next integration with its start moved past a discarded short integration
+reports the move one cycle later (``next_moved``), and the status-only records
+that wait at its position (``moved_from``) move with it (section *Lanes*). The
+compare adds three flops and about 300 cells. The block keeps release 3.3's
+outline, pins and pin order, which the sign-off configuration holds against
+3.3's DEF (``[frozen]``).
+
+The flow and its settings are release 3.3's (``MAKE_3_4``). The spare clusters
+follow 3.3's rules, and on this placement they come to 105 clusters and other
+counts of spare flops, which ``SPARES_3_4`` gives to the spare check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Release 3.3
+     - Release 3.4
+   * - Cells after synthesis
+     - 31,089
+     - 31,406
+   * - Spare clusters, spare flops (``clk_core``, ``hclk``, ``clk_smp_a``, ``clk_smp_b``)
+     - 110; 120, 14, 10, 14
+     - 105; 116, 22, 12, 16
+   * - Spare area
+     - 28,628 um2, 4.29% of the logic area
+     - 28,359 um2, 4.23% of the logic area
+   * - Farthest logic cell from a complete cluster, register from a spare flop
+       of its clock (wire)
+     - 161.9 um, 199.0 um
+     - 180.3 um, 171.0 um

@@ -563,3 +563,23 @@ For the 2.1 layout (final DEF
      - 0
      - 0.744 mm2
      - 42,441
+   * - ``2026-12-28-release-3-4`` (development build, final DEF ``5e22cbce``, ``--record``)
+     - ``82025ee``
+     - SIGNOFF PASS (30 checks); every own check passed after the spare counts of 3.4
+     - +0.276 (sign-off)
+     - 0
+     - +0.076
+     - -
+     - 0
+     - 0.742 mm2
+     - 42,376
+   * - ``2026-12-28-release-3-4`` (release, clean ``make signoff`` and ``--release``)
+     - ``82025ee``
+     - clean ``make signoff`` SIGNOFF PASS (31 checks); ``--release`` SIGNOFF PASS (31 checks)
+     - +0.276 (sign-off)
+     - 0
+     - +0.076
+     - -
+     - 0
+     - 0.742 mm2
+     - 42,376
